@@ -1,0 +1,348 @@
+kde_engine interface
+====================
+
+kde_engine takes pixel pairs from the die-to-die aligner on its accumulate stream, replays of the same
+frames from the frame buffer on its lookup stream, and sends one flag beat for each replayed pair to the
+defect-merge block. Software configures it over AHB-Lite. This document gives everything that is seen
+at the ports and registers. The function itself (normalizer, quantizer, smoothing, log code, threshold)
+is defined in the kde_engine specification, section Function.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - notes
+   * - acc_valid, acc_first, acc_last
+     - in
+     - 1, 1, 1
+     - west
+     - clk_core
+     - acc_first marks the first pair of a frame, acc_last the last
+   * - acc_ready
+     - out
+     - 1
+     - west
+     - clk_core
+     - registered, low while in reset
+   * - acc_test, acc_ref
+     - in
+     - 72, 72
+     - west
+     - clk_core
+     - pixel p, detector d at bits ``36p + 12d +: 12``
+   * - acc_seg
+     - in
+     - 6
+     - west
+     - clk_core
+     - pixel p at bits ``3p +: 3``
+   * - lkp_valid, lkp_first, lkp_last
+     - in
+     - 1, 1, 1
+     - west
+     - clk_core
+     - no ready; lkp_first marks the first beat of a replay, lkp_last the last
+   * - lkp_tag
+     - in
+     - 16
+     - west
+     - clk_core
+     - one tag per pair
+   * - lkp_test, lkp_ref, lkp_seg
+     - in
+     - 72, 72, 6
+     - west
+     - clk_core
+     - as on the accumulate stream
+   * - lkp_open
+     - out
+     - 1
+     - west
+     - clk_core
+     - registered grant for one replay
+   * - flg_valid, flg_first, flg_last
+     - out
+     - 1, 1, 1
+     - east
+     - clk_core
+     - from the flag register
+   * - flg_flag, flg_code, flg_seg, flg_tag
+     - out
+     - 2, 16, 6, 16
+     - east
+     - clk_core
+     - pixel p: flag at bit p, code at ``8p +: 8``, segment at ``3p +: 3``; the pair's tag
+   * - clk_core, rst_core_n
+     - in
+     - 1, 1
+     - south
+     -
+     - core clock, asynchronous active-low core reset
+   * - clk_fab, rst_fab_n
+     - in
+     - 1, 1
+     - south
+     -
+     - fabric clock, AHB bus reset (active low, synchronous to clk_fab)
+   * - ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0], ahb_hwdata[31:0], ahb_hready
+     - in
+     - 52
+     - south
+     - clk_fab
+     - HBURST and HPROT are not used and not ported
+   * - ahb_hreadyout, ahb_hresp, ahb_hrdata[31:0]
+     - out
+     - 34
+     - south
+     - clk_fab
+     -
+   * - scan_en, scan_mode, scan_in[7:0]
+     - in
+     - 1, 1, 8
+     - south
+     -
+     - seven chains on clk_core, one on clk_fab
+   * - scan_out[7:0]
+     - out
+     - 8
+     - south
+     -
+     -
+
+Streams
+-------
+
+A transfer on the accumulate stream is a cycle with acc_valid and acc_ready both high. acc_valid may
+rise at any time and need not wait for acc_ready. Every cycle with lkp_valid high is a lookup beat.
+Both streams carry one pair (two pixels) a transfer.
+
+Frames
+~~~~~~
+
+A frame is FRAME_PAIRS pairs (register, 1 to 16,384, reset value 16,384).
+
+* A frame opens at a transferred pair that carries acc_first while no frame is open. Frame n is counted
+  in count set n mod 2.
+* A frame closes at the pair that carries acc_last or at its FRAME_PAIRS-th pair, whichever comes first.
+  If the two do not coincide, ERROR.acc_length is set.
+* A pair that is transferred while no frame is open and does not carry acc_first is discarded and sets
+  ERROR.acc_discard. After a frame closed early or by count, the rest of the source frame is therefore
+  discarded up to the next first marker, so the frame count stays aligned with the frame buffer.
+* A pair with acc_first inside an open frame sets ERROR.acc_length and belongs to the open frame.
+
+acc_ready is high only when the engine is out of reset and has swept its count banks, every update unit
+has room for the pairs in flight, and either a frame is open or a new frame may open. A new frame may
+open only while CTRL.enable is 1, the count set of that frame is clear, and at most one earlier frame
+has not yet finished its replay. acc_ready can fall for one cycle after a closing pair.
+
+Replays and grants
+~~~~~~~~~~~~~~~~~~
+
+lkp_open is a grant for exactly one replay. It rises when the copies hold the codes and thresholds of
+the next frame to be replayed, no replay of that frame has started, and no dropped replay is in
+progress. It falls in the cycle after the first beat of an accepted replay.
+
+* A replay begins at a beat with lkp_first while no replay is in progress. It is accepted if lkp_open
+  is high in that cycle, and dropped otherwise. A dropped replay sets ERROR.drop, counts in DROPPED and
+  gives no flags. The decision holds to the replay's last beat, so a replay is never accepted in part.
+* A replay ends at the beat with lkp_last or at its FRAME_PAIRS-th beat, whichever comes first. If they
+  do not coincide, ERROR.lkp_length is set. A beat with lkp_first inside a replay sets ERROR.lkp_length
+  and belongs to the replay.
+* A beat outside a replay that does not carry lkp_first is discarded and sets ERROR.lkp_discard.
+* The frame buffer starts a replay only while it sees lkp_open high, and after the replay's last beat
+  it waits for lkp_open to fall and rise again. Replays follow the order in which frames were
+  accumulated, and the k-th accepted replay is looked up in the histogram of the k-th closed frame.
+
+Flags
+~~~~~
+
+Every beat of an accepted replay gives one beat on the flag stream exactly L = 5 register stages after
+the input register, that is, a beat on the lkp_ ports in cycle c gives flg_valid in cycle c + 6.
+flg_first marks the replay's first beat and flg_last the beat that ended it (by marker or by count).
+flg_tag is the beat's tag. Dropped and discarded beats give nothing. The latency is the same for every
+pixel and is fixed at RTL freeze. The defect-merge block aligns flags to tags by count.
+
+Throughput
+~~~~~~~~~~
+
+With both streams offered continuously and no bank conflicts, one 32,768-pixel frame passes every
+16,384 + turnaround cycles (turnaround by width in the kde_engine specification, section Smoothing
+engine and turnaround). Accumulation of frame k+1 runs during the replay of frame k, and stalls when
+the count set of frame k+1 is not yet clear or frame k-1 has not yet been replayed.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two pixels of one pair on one bin
+     - the count grows by 2
+   * - two pixels of one pair on one bank, different words
+     - both are counted; the bank's update unit takes them in order, and acc_ready falls if its queue
+       fills
+   * - an increment on a word whose SRAM read is outstanding
+     - held in the buffer entry and added to the word when the read data returns; no count is lost
+   * - an increment on a word that was just evicted
+     - the re-read follows the write-back of the same word in the bank's port queue
+   * - smoothing writes against lookup reads of the copies
+     - cannot meet: smoothing starts only while the copies are free (no accepted replay has beats before
+       the copies), and lkp_open rises only after smoothing has written both copies
+   * - a replay started while lkp_open is low
+     - dropped as a whole (see Replays and grants); lkp_open does not rise before its last beat
+   * - acc_last or lkp_last before the FRAME_PAIRS-th pair
+     - the frame or replay closes at the marker, with a length error
+   * - no acc_last or lkp_last by the FRAME_PAIRS-th pair
+     - the frame or replay closes at the FRAME_PAIRS-th pair, with a length error; later pairs are
+       discarded until the next first marker
+   * - a register write while CTRL.enable is 1 or the engine is not idle
+     - ERROR response, no change (configuration registers and CTRL.enable = 1 alike)
+   * - clearing CTRL.enable in mid-frame
+     - the open frame completes, every closed frame is smoothed, granted and replayed, then the engine
+       is idle; no new frame opens until enable is set again
+   * - an AHB access while the core is in reset
+     - ERROR response
+   * - accumulate or lookup traffic while the core is in reset
+     - acc_ready and lkp_open are low, so no transfer is accepted; lookup beats are ignored
+   * - an access in the first cycle after a reset ends
+     - see Resets
+
+Configuration and enable
+------------------------
+
+Configuration (GAIN, BP, FRACTION, FRAME_PAIRS) can be written only while the engine is idle
+(STATUS.idle = 1), and CTRL.enable can be set only while the engine is idle. A write at any other time
+gets an AHB ERROR response and changes nothing. Clearing CTRL.enable is accepted at any time. The
+engine is idle when CTRL.enable is 0, no accumulate frame is open, every accumulated frame has been
+replayed, the update units are empty and the reset sweep is done. Software clears enable, polls
+STATUS.idle, writes the new configuration and sets enable again. The next frame opens at the next
+transferred pair with acc_first.
+
+If the frame buffer never replays an accumulated frame, the engine never becomes idle. A core reset
+then returns it to idle.
+
+Register map
+------------
+
+Registers are 32 bits wide at word addresses of the AHB slave. Only word accesses are supported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - bits
+     - reset
+   * - 0x000
+     - ID
+     - RO
+     - [7:0] SMOOTH_WIDTH, [15:8] lookup latency L, [31:16] 0x4B44
+     - 0x4B44_05WW
+   * - 0x004
+     - CTRL
+     - RW
+     - [0] enable
+     - 0
+   * - 0x008
+     - STATUS
+     - RO
+     - [0] idle, [1] lkp_open, [2] accumulate frame open, [3] replay in progress
+     -
+   * - 0x00C
+     - ERROR
+     - W1C
+     - [0] acc_length, [1] lkp_length, [2] drop, [3] acc_discard, [4] lkp_discard (sticky)
+     - 0
+   * - 0x010
+     - FRAME_PAIRS
+     - RW, idle only
+     - [14:0], 1 to 16,384
+     - 16,384
+   * - 0x014
+     - DROPPED
+     - RO
+     - [15:0] dropped replays, saturating
+     - 0
+   * - 0x020 + 4d
+     - GAIN[d], d = 0 to 2
+     - RW, idle only
+     - [11:0] unsigned Q2.10
+     - 0x400
+   * - 0x040 + 4s
+     - FRACTION[s], s = 0 to 7
+     - RW, idle only
+     - [15:0]
+     - 0
+   * - 0x080 + 4s
+     - SEG_PIXELS[s]
+     - RO
+     - [15:0] pixels of segment s in the last closed frame
+     - 0
+   * - 0x0C0 + 4s
+     - THRESHOLD[s]
+     - RO
+     - [5:0] threshold of segment s from the last smoothing
+     - 0
+   * - 0x100 + 4(24s + 8a + i)
+     - BP[s][a][i], a = 0 to 2 (x, y, z), i = 0 to 6
+     - RW, idle only
+     - [9:0] signed breakpoint
+     - (i - 3) x 64
+
+The slave answers ERROR, with the two-cycle AHB error response, and changes nothing for: a write that
+the idle rule refuses, a write to a read-only register, FRAME_PAIRS of 0 or above 16,384, slot 7 of a
+breakpoint group, any unmapped offset, ahb_hsize other than a word, and ahb_haddr[1:0] not zero. Reads
+of mapped registers return OKAY, with unused bits as 0. IDLE and BUSY transfers get a zero-wait OKAY.
+An access crosses to clk_core by a four-phase handshake, so the data phase takes several clk_fab cycles.
+
+Resets
+------
+
+Core reset
+~~~~~~~~~~
+
+rst_core_n resets all of the clk_core domain: configuration registers return to their reset values
+(CTRL.enable = 0), the frame state, queues, buffers, counters and sticky errors are cleared, and
+acc_ready, lkp_open and flg_valid are low. The reset reaches the logic two clk_core edges after the
+synchronizer asserts, and is released four edges after rst_core_n rises. The count banks are then swept
+to zero (256 cycles) before acc_ready can rise. The lookup copies are not cleared, because no replay is
+granted before smoothing has written them. While the core is in reset, every AHB access is answered
+ERROR. A request that was raised before the core reset is never executed after it.
+
+Fabric reset
+~~~~~~~~~~~~
+
+rst_fab_n resets the AHB slave and the fabric half of the handshake. While it is low, ahb_hreadyout is
+high with an OKAY response, and the first address phase after its release is captured. The core keeps
+streaming. An access that was in its data phase when the fabric reset came is abandoned: it may or may
+not have taken effect in the core, and no response is given.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it must cover
+   * - rst_core_n
+     - 16 clk_core cycles and 4 clk_fab cycles
+     - the reset synchronizer and its two extra flops, and the fabric side seeing the core reset
+       through its synchronizer
+   * - rst_fab_n
+     - 6 clk_fab cycles
+     - the fabric half of the handshake and the core side seeing the request fall
+
+Both resets may be applied together and in any order. An access or a stream transfer in the first
+cycle after a reset ends is handled as in normal operation, subject to acc_ready and lkp_open.

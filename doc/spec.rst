@@ -1,0 +1,351 @@
+kde_engine specification
+========================
+
+kde_engine is the kernel-density outlier engine of the wafer-inspection image processor. It bins every
+pixel of a frame into a 3-D grid of normalized detector differences per care-area segment, smooths the
+frame's histogram, and flags the pixels of the same frame whose smoothed density falls below a
+per-segment percentile. The chip carries eight copies, each between the die-to-die aligner (west) and
+the defect-merge block (east). We harden it as one flat macro on ASAP7 at 1.0 GHz.
+
+The ports, the register map and the frame protocol are specified in the interface specification
+(kde_engine interface). This document gives the function, the micro-architecture, the clocking and the
+floorplan.
+
+Data flow
+---------
+
+Both streams carry two pixels a cycle. A pixel has test and reference samples of three detectors
+(12 bits each, unsigned) and a 3-bit segment. Detectors 0, 1 and 2 give the grid axes x, y and z.
+
+* The accumulate stream carries frame k. Its pixels are normalized, quantized to a bin and counted in
+  count set k mod 2.
+* When frame k is closed, the smoothing engine reads and clears its set, smooths it, writes the log
+  codes to both lookup copies and feeds the percentile unit, which computes one threshold per segment.
+* The lookup stream replays frame k from the frame buffer. Its pixels are normalized and quantized in
+  the same way, their codes are read from the lookup copies, and each pixel is flagged against its
+  segment's threshold.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - module
+     - instances
+   * - normalizer
+     - kde_norm
+     - 12 (2 streams x 2 pixels x 3 detectors)
+   * - quantizer
+     - kde_quant
+     - 4 (2 streams x 2 pixels)
+   * - accumulator with four update units
+     - kde_accum, kde_accum_unit
+     - 1, 4
+   * - count banks (fakeram_256x64)
+     - kde_count_bank
+     - 8
+   * - smoothing engine
+     - kde_smooth
+     - 1
+   * - percentile unit
+     - kde_pctl
+     - 1
+   * - lookup and flag
+     - kde_lookup
+     - 1
+   * - lookup copies (fakeram_256x128)
+     - kde_lookup_bank
+     - 2
+   * - frame sequencer
+     - kde_frame_ctrl
+     - 1
+   * - registers
+     - kde_regs
+     - 1
+   * - AHB-Lite slave and clock-domain handshake
+     - kde_ahb, kde_handshake
+     - 1, 1
+   * - clock gate, synchronizer, reset synchronizer
+     - kde_icg, kde_sync, kde_reset_sync
+     - wrappers
+
+Function
+--------
+
+All arithmetic below is exact. The Python reference model (model/kde_model.py) implements it bit for
+bit, and the testbench's expected results come from it.
+
+Normalizer
+~~~~~~~~~~
+
+For detector d the difference ``diff = test - ref`` is a 13-bit signed value. It is multiplied by
+``gain[d]``, an unsigned 12-bit Q2.10 value (0x400 is 1.0). The product is rounded half up and
+saturated::
+
+    v = clamp((diff * gain[d] + 512) >> 10, -512, 511)
+
+where ``>>`` is an arithmetic shift, so the rounding is toward plus infinity at exactly one half.
+
+Quantizer
+~~~~~~~~~
+
+Each segment has seven signed 10-bit breakpoints per axis. The index on axis a is the number of the
+segment's breakpoints on that axis that are less than or equal to the value, so it lies in 0 to 7 and
+no order of the breakpoints is assumed. The bin is::
+
+    bin = {seg[2:0], z[2:0], y[2:0], x[2:0]}      (4,096 bins per frame, 512 per segment)
+
+Count banks
+~~~~~~~~~~~
+
+Counts are 16 bits. Bin b is held in bank ``{y[0], x[2]}``, word ``{seg, z, y[2:1]}`` and count lane
+``x[1:0]`` (bits ``16*lane +: 16`` of the 64-bit word). A frame uses one count set of four banks, and
+the set is the frame's parity. A frame holds at most 16,384 pairs, so no count exceeds 32,768 and
+nothing saturates.
+
+Smoothing
+~~~~~~~~~
+
+The smoothed value of a bin is the separable 1-2-1 kernel on x, y and z within the bin's segment::
+
+    S(z, y, x) = sum over dz, dy, dx in {-1, 0, 1} of w(dz) w(dy) w(dx) C(z+dz, y+dy, x+dx)
+    w(0) = 2, w(-1) = w(1) = 1, C = 0 outside the 8 x 8 x 8 grid of the segment
+
+The kernel's weights add up to 64, so S is at most 64 x 32,768 = 2^21 and fits 22 bits.
+
+Log code
+~~~~~~~~
+
+The code of S is 8 bits. It is 0 for S = 0. Otherwise, with ``e = floor(log2 S)``, it is
+``{e + 1 (5 bits), m (3 bits)}``, where m holds the three bits below the leading one of S, zero-filled
+when e < 3. Since e + 1 is at most 22, the level ``code[7:2]`` lies in 0 to 45.
+
+Percentile and threshold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each segment s the percentile unit builds a histogram of the level, weighted by the raw count of
+each bin: ``hist[L]`` is the sum of C over the segment's bins whose level is L, and ``cum(L)`` is
+``hist[0] + ... + hist[L]``. ``N_s = cum(45)`` is the number of the segment's pixels in the frame. With
+``F_s`` the segment's 16-bit fraction register, the threshold is the lowest level L with::
+
+    cum(L) * 65536 > F_s * N_s
+
+The threshold is 0 when N_s is 0, so nothing in an empty segment is flagged. Both sides fit 31 bits.
+
+Lookup and flag
+~~~~~~~~~~~~~~~
+
+The lookup word at address ``{seg, z, y[2:1]}`` holds 16 codes, one byte each, at byte index
+``{y[0], x}``. A pixel is flagged when the level of its bin's code is below its segment's threshold.
+The flag leaves with the code, the segment and the pair's tag.
+
+Micro-architecture
+------------------
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+The latency from the lookup input register to the flag register is fixed at L = 5 cycles for every
+pixel. The limit of the specification is 11. The split is chosen so that the three balanced stages each
+carry about 360 to 500 ps at SS before placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - cycle
+     - logic before it
+   * - R0 input
+     - 0
+     - port
+   * - R1
+     - 1
+     - test minus ref, radix-4 Booth partial products, compression to two rows
+   * - R2
+     - 2
+     - carry-propagate add with the rounding constant 2^9, saturation to 10 bits
+   * - R3 address
+     - 3
+     - the segment's 21 breakpoints selected by the registered segment, 7 compares per axis, word
+       address and byte select
+   * - lookup copy
+     - 4
+     - wire to the copy, which samples the address (218 ps clock to data at SS)
+   * - R4 flag
+     - 5
+     - 16-way byte select, level compare with the segment's threshold; the flg_ ports come straight
+       from these flops
+
+R0 to R1, R1 to R2 and R2 to R3 are the balanced stages. R3 to the copy and the copy to R4 are the
+SRAM access and are excluded from the stage balance, as are port paths. The accumulate lanes use the
+same three stages and end in the update units.
+
+Update units
+~~~~~~~~~~~~
+
+Each bank has an update unit with an increment queue, a write-back buffer of N = 8 words, forwarding
+around the SRAM read, and an in-order port queue. Every bank is a single-port SRAM, so an update of a
+word that is not buffered costs a read and a later write-back.
+
+* The increment queue holds every increment that can be in flight behind the acc_ready flop. acc_ready
+  is high only while every increment queue and port queue has room for six more pairs.
+* An increment that hits a buffered word adds to it without an SRAM access. Two increments to one bin
+  in a cycle add 2.
+* A miss takes a victim only among entries that hold their data and were not hit in that cycle. If none
+  qualifies, the increment waits in its queue. The victim's data moves to the port queue as a
+  write-back, and the new word is read.
+* Increments that meet an entry whose read is outstanding are held in the entry and added when the data
+  returns, one cycle after the read. This is the forwarding around the 218 ps access.
+* Port operations of one bank stay in order, so a re-read always follows the write-back of the same
+  word.
+* After the closing pair of a frame, each unit writes back its buffer. The set is closed when all four
+  units are empty.
+
+N is sized from the sustained workload, which is eight interleaved segments with differences spread
+about 1.5 bins either side of each segment's hot centre. A queue model gave an accumulate time of 17,038
+cycles a frame at N = 4 and 16,676 at N = 8. Uniformly random bins miss on almost every pixel and load
+each bank port at about 0.98 operations a cycle. That is the bank-conflict case, which the frame-rate
+target excludes, and the bench reports its rate and stall cycles without a bound.
+
+Smoothing engine and turnaround
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SMOOTH_WIDTH (W) is the number of bins smoothed a cycle. The engine walks the closed set segment by
+segment, plane z by plane and row y by row, reading W bins a cycle, and writes zero to each word in the
+cycle after reading it, while the other banks are read. The x filter works within the line, the y
+filter uses a two-line buffer and the z filter a two-plane buffer. A 128-bit lookup word holds two lines
+and is written to both copies at the count word's address. The raw count of each bin travels with its
+level to the percentile unit, which keeps one histogram per segment being streamed and scans the
+previous segment's histogram for its threshold at max(1, W/8) levels a cycle.
+
+Turnaround is counted from the later of "set closed" and "copies free" to the rise of lkp_open. With
+both streams offered continuously and no bank conflicts, the frame period is 16,384 cycles of replay
+plus the turnaround, and the goal of the specification is::
+
+    frame_cycles - 16384 - 4096 / W <= 200
+
+.. list-table:: Turnaround budget by width (plan figures, in cycles)
+   :header-rows: 1
+
+   * - W
+     - reads
+     - filter latency
+     - last scan
+     - interlock
+     - turnaround
+     - allowed
+     - frame period
+   * - 4
+     - 1,024
+     - about 25
+     - 46
+     - about 10
+     - about 1,105
+     - 1,224
+     - about 17,490
+   * - 8
+     - 512
+     - about 13
+     - 46
+     - about 10
+     - about 581
+     - 712
+     - about 16,965
+   * - 16
+     - 256
+     - about 8
+     - 23
+     - about 10
+     - about 297
+     - 456
+     - about 16,681
+
+The measured figures are in the README's results table.
+
+Frame sequencing
+~~~~~~~~~~~~~~~~
+
+The frame sequencer keeps the parity of the accumulate frames, the state of each count set (free,
+filling, draining, closed, smoothing), the "copies free" state and the number of frames that have
+opened but not finished their replay. A new accumulate frame may open only while at most one earlier
+frame is pending. The frame buffer holds two frames, so this keeps accumulation from running two
+frames ahead of the replay (see the design review). The rules seen at the ports are in the interface
+specification.
+
+Sizes
+-----
+
+* Count banks: 8 x 256 words x 64 bits hold two sets of 4,096 16-bit counts.
+* Lookup copies: 2 x 256 words x 128 bits hold 4,096 8-bit codes each, one copy per lookup lane.
+* Breakpoints: 8 segments x 3 axes x 7 x 10 bits = 1,680 configuration bits, selected by segment in
+  each of the four lanes.
+* Macro area: 8 x (16.72 x 42.0) + 2 x (16.72 x 84.0) = 8,427 um2.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - clk_core
+     - 1.0 ns
+     - everything but the AHB slave and the fabric half of the handshake
+   * - clk_fab
+     - 2.5 ns, asynchronous to clk_core
+     - AHB slave, fabric half of the handshake
+
+* rst_core_n is asynchronous. It passes a reset synchronizer of two DFFASRHQNx1 cells (asynchronous
+  assert, synchronous release, not scanned) and then two more clk_core flops without reset. Their output
+  is the only reset of the core logic, so every synchronous reset, clock-gate enable and port gate
+  changes on a clock edge. In scan mode the reset port is selected over the synchronizer.
+* rst_fab_n is the AHB bus reset, released in step with clk_fab by the system. The fabric domain uses
+  it as a synchronous reset timed like an AHB input.
+* Every other flop has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous
+  reset. A clock gate whose group holds reset flops is enabled during reset.
+* The minimum length of each reset is given in the interface specification.
+
+Every register group with an enable is clock gated. Configuration groups, the update buffers, the
+smoothing engine and the histogram use instantiated gates (ICGx1_ASAP7_75t_L behind kde_icg, with SE
+tied to scan_en). The lane stages are written with load enables, and synthesis infers their gates.
+
+Clock tree
+~~~~~~~~~~
+
+The insertion delay from the clk_core pin to every flop and SRAM clock pin must be 350 ps or less at
+SS. An estimate from the south-edge pin to the far north corners is about 343 ps with LVT cells, so the
+tree uses LVT buffers and clock gates, a trunk on M6/M7 under a double-width rule to the die centre,
+and clock gates as the leaf drivers of their groups. The SRAM clock pins hang one level above the flops
+(about 40 ps early), which gives the 50 ps of hold that the SRAM inputs need at every corner as setup
+margin and lengthens the SRAM read paths by 40 ps.
+
+Test
+~~~~
+
+Scan uses mux-D SDFH flops, which have only an inverting output, so a chain inverts at each flop.
+There are eight chains, seven on clk_core and one on clk_fab, with no lockup latches and no chain
+ending on a synchronizer's first stage. In the shift mode both clocks run at 10 ns, scan_en is free and
+timed, and scan_mode is 1.
+
+Floorplan and power
+-------------------
+
+The outline is a rectangle with a height of 1.2 times its width. It is set from the first full
+netlist at 53 % utilization (cells, taps and macros over the core) and fixed at RTL freeze.
+
+* West band: port registers at the edge, the accumulate lanes in the north half, the lookup lanes in
+  the south half, and the configuration registers with their segment multiplexers between them. R3 of
+  the lookup lanes stays in this band, so the long wire to the copies falls in the excluded SRAM stage
+  and adds hold margin at the SRAM pins.
+* Count banks: two columns of four 16.7 x 42 um macros, set 0 facing east and set 1 facing west, with
+  the update units and the smoothing engine in the channel between them.
+* Lookup copies: a column of two 16.7 x 84 um macros facing west, with the byte select at their pins
+  and the flag registers in a strip at the east edge.
+* South band: AHB slave, handshake and registers, with the clock, reset, AHB and scan pins.
+* Macros keep M4 horizontal, so they are placed R0, MX, MY or R180, never rotated by 90 degrees.
+  The fakeram pins are all on one long side, and that side faces the logic that uses it.
+* Pins: west and east on M4/M6, south on M5/M7. Signals route on M1 to M7.
+* Power: M1/M2 rails, M5/M6/M7 straps, and M8/M9 straps that carry power only, with the block's
+  supply pins on M9. The macros' M4 power pins are tied in by M5 straps over each macro. Static IR drop
+  is at most 3 % per rail, with 3 mW added for each SRAM.
