@@ -152,3 +152,75 @@ Second review
      - Two more clk_core flops without reset after the synchronizer. Their output is the only reset of
        the core logic, clock-gate enables and port gates. The minimum reset length covers them.
      - bench runs reset_core, reset_both; static timing of the released reset
+
+Review of the changed protocol
+------------------------------
+
+The changes of the second review (first markers, the pending-frame rule, drain on disable, idle-only
+configuration, the held lkp_open and the registered core reset) were reviewed in the same way, by a
+reviewer who had no part in them and who had the requirements, the plan and the changed
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - T1
+     - high
+     - A core reset alone in mid-traffic discards the rest of the accumulating frame while the frame
+       buffer keeps it, so every later replay meets the next frame's histogram and the buffer can be
+       overrun again.
+     - None in the block: the engine cannot see which frames the buffer holds. The interface now
+       requires the frame buffer to be flushed and both streams restarted at a frame boundary with a
+       core reset. A frame number on both streams would make the block robust, and is left open.
+     - open; bench run reset_core follows the stated procedure
+   * - T2
+     - medium-high
+     - After a false lkp_last, lkp_open could rise during the rest of the buffer's replay, and a buffer
+       that waits for lkp_open to fall after its last beat then waits for ever.
+     - The grant rule is one replay for each rise of lkp_open, and a replay may start right after the
+       previous one's last beat when lkp_open rose during it.
+     - bench run replays
+   * - T3
+     - high
+     - A source frame that loses its last pairs and its acc_last merges with the next frame, so the
+       engine runs one frame behind the buffer and either deadlocks or misaligns every later replay.
+     - None yet. No marker rule survives every single fault; the frame number of T1 is the robust fix.
+       The interface lists the marker faults that keep alignment.
+     - open; bench run markers covers the faults that keep alignment
+   * - T4
+     - medium
+     - If the aligner stops inside a frame after enable is cleared, the engine never becomes idle and
+       only a core reset helps.
+     - None: the interface states it, and a core reset with the flush of T1 is the way back.
+     - open (documented)
+   * - T5
+     - medium
+     - The interface said an access right after a core reset is handled normally, but the fabric side
+       still answers ERROR for up to three clk_fab cycles, configuration waits for the 256-cycle sweep,
+       and transfers in the two cycles before the reset takes hold are lost.
+     - The interface now gives these windows and tells software to poll STATUS.idle after a core reset.
+     - bench run reset_core
+   * - T6
+     - medium-low
+     - A clearing write against a new error, reads of thresholds during smoothing, and an enable clear
+       against an opening pair had no stated outcome, and STATUS had no reset value.
+     - Outcomes added to the interface: the error bit stays set, the two reads are order-free, the frame
+       may open.
+     - bench run errors
+   * - T7
+     - low
+     - Idle did not cover beats still in the lookup pipeline, so a breakpoint write could reach the last
+       beats of a replay.
+     - Idle requires the last beat to have read the copies, which is after its R3 stage.
+     - bench run enable
+   * - T8
+     - low
+     - The frame-rate budget depends on how fast the frame buffer reacts to lkp_open.
+     - The interface states the assumed reaction of two cycles.
+     - bench run workload

@@ -140,7 +140,9 @@ A frame is FRAME_PAIRS pairs (register, 1 to 16,384, reset value 16,384).
 acc_ready is high only when the engine is out of reset and has swept its count banks, every update unit
 has room for the pairs in flight, and either a frame is open or a new frame may open. A new frame may
 open only while CTRL.enable is 1, the count set of that frame is clear, and at most one earlier frame
-has not yet finished its replay. acc_ready can fall for one cycle after a closing pair.
+has not yet finished its replay. acc_ready falls for one cycle after a frame that opens and closes on
+one pair. Because acc_ready is registered, a pair with acc_first can still open a frame in the cycle
+after CTRL.enable is cleared; that frame is then completed and replayed like any other.
 
 Replays and grants
 ~~~~~~~~~~~~~~~~~~
@@ -156,9 +158,11 @@ progress. It falls in the cycle after the first beat of an accepted replay.
   do not coincide, ERROR.lkp_length is set. A beat with lkp_first inside a replay sets ERROR.lkp_length
   and belongs to the replay.
 * A beat outside a replay that does not carry lkp_first is discarded and sets ERROR.lkp_discard.
-* The frame buffer starts a replay only while it sees lkp_open high, and after the replay's last beat
-  it waits for lkp_open to fall and rise again. Replays follow the order in which frames were
-  accumulated, and the k-th accepted replay is looked up in the histogram of the k-th closed frame.
+* The frame buffer starts a replay only while it sees lkp_open high, and at most one replay for each
+  rise of lkp_open. If lkp_open rose again while its replay was still running (after an early
+  lkp_last, for example), the next replay may start right after that replay's last beat. Replays
+  follow the order in which frames were accumulated, and the k-th accepted replay is looked up in the
+  histogram of the k-th closed frame.
 
 Flags
 ~~~~~
@@ -175,7 +179,9 @@ Throughput
 With both streams offered continuously and no bank conflicts, one 32,768-pixel frame passes every
 16,384 + turnaround cycles (turnaround by width in the kde_engine specification, section Smoothing
 engine and turnaround). Accumulation of frame k+1 runs during the replay of frame k, and stalls when
-the count set of frame k+1 is not yet clear or frame k-1 has not yet been replayed.
+the count set of frame k+1 is not yet clear or frame k-1 has not yet been replayed. The figure assumes
+that the frame buffer sends the first beat of a replay within two cycles of the rise of lkp_open, as the
+testbench's frame buffer does. Each further cycle of reaction adds one cycle to the frame period.
 
 Where requests meet
 -------------------
@@ -215,20 +221,30 @@ Where requests meet
      - acc_ready and lkp_open are low, so no transfer is accepted; lookup beats are ignored
    * - an access in the first cycle after a reset ends
      - see Resets
+   * - a write clearing an ERROR bit in the cycle that the same error occurs again
+     - the bit stays set, so no error is lost
+   * - a read of THRESHOLD or SEG_PIXELS while smoothing runs or a frame closes
+     - the order is free: a read of one register returns either the old or the new value, and reads of
+       several registers can mix two frames
+   * - clearing CTRL.enable in the cycle that a pair with acc_first is transferred
+     - the order is free: the frame may open, and is then completed and replayed
 
 Configuration and enable
 ------------------------
 
 Configuration (GAIN, BP, FRACTION, FRAME_PAIRS) can be written only while the engine is idle
 (STATUS.idle = 1), and CTRL.enable can be set only while the engine is idle. A write at any other time
-gets an AHB ERROR response and changes nothing. Clearing CTRL.enable is accepted at any time. The
-engine is idle when CTRL.enable is 0, no accumulate frame is open, every accumulated frame has been
-replayed, the update units are empty and the reset sweep is done. Software clears enable, polls
+gets an AHB ERROR response and changes nothing. Clearing CTRL.enable and clearing ERROR bits are
+accepted at any time. The engine is idle when CTRL.enable is 0, no accumulate frame is open, every
+accumulated frame has been replayed and its last beat has read the lookup copies, the update units are
+empty and the reset sweep is done. A dropped replay in progress does not hold off idle. Software clears enable, polls
 STATUS.idle, writes the new configuration and sets enable again. The next frame opens at the next
 transferred pair with acc_first.
 
-If the frame buffer never replays an accumulated frame, the engine never becomes idle. A core reset
-then returns it to idle.
+If the frame buffer never replays an accumulated frame, acc_ready stays low from the third frame on
+and the engine never becomes idle. The same holds when the aligner stops inside a frame after enable
+was cleared. There is no abort, so a core reset (with the frame-buffer flush of section Resets) is then
+the only way back to idle.
 
 Register map
 ------------
@@ -256,8 +272,8 @@ Registers are 32 bits wide at word addresses of the AHB slave. Only word accesse
    * - 0x008
      - STATUS
      - RO
-     - [0] idle, [1] lkp_open, [2] accumulate frame open, [3] replay in progress
-     -
+     - [0] idle, [1] lkp_open, [2] accumulate frame open, [3] replay in progress (accepted or dropped)
+     - 0 until the sweep ends, then 0x1
    * - 0x00C
      - ERROR
      - W1C
@@ -313,11 +329,21 @@ Core reset
 
 rst_core_n resets all of the clk_core domain: configuration registers return to their reset values
 (CTRL.enable = 0), the frame state, queues, buffers, counters and sticky errors are cleared, and
-acc_ready, lkp_open and flg_valid are low. The reset reaches the logic two clk_core edges after the
-synchronizer asserts, and is released four edges after rst_core_n rises. The count banks are then swept
-to zero (256 cycles) before acc_ready can rise. The lookup copies are not cleared, because no replay is
-granted before smoothing has written them. While the core is in reset, every AHB access is answered
-ERROR. A request that was raised before the core reset is never executed after it.
+acc_ready, lkp_open and flg_valid are low. The reset reaches the logic at the second clk_core edge after
+rst_core_n falls, so a transfer in the cycle before that is accepted and lost with the reset. The reset
+is released at the fourth or fifth edge after rst_core_n rises (five when the first synchronizer stage
+resolves late). The count banks are then swept to zero (256 cycles) before acc_ready can rise and
+before the engine is idle, so software polls STATUS.idle before it writes the configuration. The lookup
+copies are not cleared, because no replay is granted before smoothing has written them.
+
+While the core is in reset, every AHB access is answered ERROR. The fabric side sees the core reset
+through a two-flop synchronizer, so accesses up to three clk_fab cycles after the core's own release are
+still answered ERROR. A request that was raised before the core reset is never executed after it.
+
+A core reset alone discards the rest of the frame that was accumulating and any replay in progress,
+but the frame buffer still holds its frames. The system must therefore flush the frame buffer and
+restart both streams at a frame boundary together with a core reset, or later replays meet the wrong
+histograms.
 
 Fabric reset
 ~~~~~~~~~~~~
