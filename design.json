@@ -1,0 +1,93 @@
+{
+  "top": "kde_engine",
+  "files": [
+    "rtl/kde_icg.sv",
+    "rtl/kde_sync.sv",
+    "rtl/kde_reset_sync.sv",
+    "rtl/kde_norm.sv",
+    "rtl/kde_quant.sv",
+    "rtl/kde_accum_unit.sv",
+    "rtl/kde_accum.sv",
+    "rtl/kde_count_bank.sv",
+    "rtl/kde_smooth.sv",
+    "rtl/kde_pctl.sv",
+    "rtl/kde_lookup.sv",
+    "rtl/kde_lookup_bank.sv",
+    "rtl/kde_frame_ctrl.sv",
+    "rtl/kde_regs.sv",
+    "rtl/kde_handshake.sv",
+    "rtl/kde_ahb.sv",
+    "rtl/kde_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "kde_engine_tb",
+    "files": [
+      "tb/kde_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=uniform",
+      "+test=hot",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=replays",
+      "+test=markers",
+      "+test=errors",
+      "+test=enable",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=reset_both +seed=1"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/kde_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/kde_engine.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "frame_overhead_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
