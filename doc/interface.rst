@@ -363,12 +363,18 @@ Minimum lengths
      - minimum length
      - what it must cover
    * - rst_core_n
-     - 16 clk_core cycles and 4 clk_fab cycles
-     - the reset synchronizer and its two extra flops, and the fabric side seeing the core reset
-       through its synchronizer
+     - 9 clk_core cycles
+     - the internal reset lasts at least 10 cycles, long enough for the fabric side to see it through
+       its synchronizer (3 clk_fab edges) and for a request raised on that edge to reach the core
+       (3 more clk_core edges) while the core still treats it as stale
    * - rst_fab_n
-     - 6 clk_fab cycles
-     - the fabric half of the handshake and the core side seeing the request fall
+     - 3 clk_fab cycles
+     - the core can still act on a request for 3 clk_core edges after it falls, and the fabric side
+       must not take that acknowledge as the answer to its first access after the reset
+
+The lengths assume that a two-flop synchronizer shows a change within three edges of its clock. They
+scale as 9 = floor(3 Tf / Tc) + 2 and 3 = floor(6 Tc / Tf) + 1 for other clock periods. Four-state
+simulation with random synchronizer outcomes failed at 5 clk_core cycles and at 1 clk_fab cycle.
 
 Both resets may be applied together and in any order. An access or a stream transfer in the first
 cycle after a reset ends is handled as in normal operation, subject to acc_ready and lkp_open.
