@@ -258,7 +258,11 @@ module kde_pctl #(
           mul_count <= mul_count + 1'b1;
           if (mul_count == 3'(MUL_STEPS-1)) begin
             if (total_held == '0) begin
-              thresholds[6*scan_seg +: 6] <= '0;
+              for (int seg = 0; seg < 8; seg++) begin
+                if (scan_seg == 3'(seg)) begin
+                  thresholds[6*seg +: 6] <= '0;
+                end
+              end
               done  <= (scan_seg == 3'd7);
               state <= IDLE;
             end else begin
@@ -274,7 +278,11 @@ module kde_pctl #(
           value_valid <= pick_valid;
           sum_valid   <= value_valid;
           if (hit) begin
-            thresholds[6*scan_seg +: 6] <= 6'(LOW_LEVEL) + 6'(sum_level);
+            for (int seg = 0; seg < 8; seg++) begin
+              if (scan_seg == 3'(seg)) begin
+                thresholds[6*seg +: 6] <= 6'(LOW_LEVEL) + 6'(sum_level);
+              end
+            end
             done        <= (scan_seg == 3'd7);
             state       <= IDLE;
             pick_valid  <= 1'b0;
