@@ -251,7 +251,7 @@ module kde_regs #(
     if (hit_ctrl)
       read_data[0] = cfg_enable;
     if (hit_status)
-      read_data[3:0] = {status_replay, status_acc_open, status_lkp_open, status_idle};
+      read_data[3:0] = {status_replay, status_acc_open, status_lkp_open, config_open};
     if (hit_error)
       read_data[4:0] = error_flags;
     if (hit_frame_pairs)

@@ -37,7 +37,16 @@ module kde_reset_sync (
     reset_sync <= reset_hold;
   end
 
-  // Scan mode takes the reset straight from the port so that test can control it.
-  assign reset = scan_mode ? ~rst_n : reset_sync;
+  // BYPASS MULTIPLEXER
+  // Scan mode takes the reset straight from the port so that test can control it. The AND-OR cell
+  // is instantiated because synthesis otherwise adds a consensus term through which the raw port
+  // structurally reaches every core register even while scan_mode is held at 0.
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (~scan_mode),
+    .A2 (reset_sync),
+    .B1 (scan_mode),
+    .B2 (~rst_n),
+    .Y  (reset)
+  );
 
 endmodule
