@@ -210,8 +210,9 @@ Where requests meet
    * - no acc_last or lkp_last by the FRAME_PAIRS-th pair
      - the frame or replay closes at the FRAME_PAIRS-th pair, with a length error; later pairs are
        discarded until the next first marker
-   * - a register write while CTRL.enable is 1 or the engine is not idle
-     - ERROR response, no change (configuration registers and CTRL.enable = 1 alike)
+   * - a configuration write, or a write that sets CTRL.enable from 0 to 1, while the engine is not
+       idle
+     - ERROR response, no change; writing CTRL.enable = 1 while it is already 1 is answered OKAY
    * - clearing CTRL.enable in mid-frame
      - the open frame completes, every closed frame is smoothed, granted and replayed, then the engine
        is idle; no new frame opens until enable is set again
@@ -337,8 +338,8 @@ before the engine is idle, so software polls STATUS.idle before it writes the co
 copies are not cleared, because no replay is granted before smoothing has written them.
 
 While the core is in reset, every AHB access is answered ERROR. The fabric side sees the core reset
-through a two-flop synchronizer, so accesses up to three clk_fab cycles after the core's own release are
-still answered ERROR. A request that was raised before the core reset is never executed after it.
+through a two-flop synchronizer, so an access up to three clk_fab cycles after the core's own release
+can still be answered ERROR. Software retries it, or waits that long. A request that was raised before the core reset is never executed after it.
 
 A core reset alone discards the rest of the frame that was accumulating and any replay in progress,
 but the frame buffer still holds its frames. The system must therefore flush the frame buffer and
