@@ -1,0 +1,32 @@
+set core_period 10000
+set fab_period 10000
+set scan_mode 1
+source [file join [file dirname [info script]] kde_engine.shared.sdc]
+
+# SCAN PORTS
+# Chain 7 holds the fabric flops and the other seven the core flops
+set core_scan_in {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
+set core_scan_out {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports -filter "direction == input" scan_*]
+set_load 10 [get_ports scan_*]
+set_input_delay {*}$core_edge -max 3000 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$core_edge -min 0 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$fab_edge -max 3000 -add_delay [get_ports {scan_en scan_in[7]}]
+set_input_delay {*}$fab_edge -min 0 -add_delay [get_ports {scan_en scan_in[7]}]
+set_output_delay {*}$core_edge -max 3000 [get_ports $core_scan_out]
+set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
+set_output_delay {*}$fab_edge -max 3000 [get_ports {scan_out[7]}]
+set_output_delay {*}$fab_edge -min 0 [get_ports {scan_out[7]}]
+# scan_en carries a delay against each clock so that each domain's flops are timed against their own
+# clock. Pairing one clock's delay with the other domain's flops describes no real path, so those
+# two pairings are cut; each flop keeps the check against its own clock.
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fab]
+set_false_path -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_core]
+
+# CORE RESET
+# With scan_mode set, rst_core_n drives the core reset straight through the bypass. The tester
+# holds it steady around the capture edges, so its paths are bounded like the scan inputs and
+# hold is not checked.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_max_delay 3000 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
