@@ -1,0 +1,32 @@
+# NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Sparse M5 to M7 straps leave room for signals, and M8 and M9 carry power only
+define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core_grid -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width $rail_width -followpins
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
+  lassign $strap width pitch
+  add_pdn_stripe -grid core_grid -layer $layer -width $width -pitch $pitch -offset [expr {$pitch / 4.0}] -extend_to_core_ring
+}
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M5}
+add_pdn_connect -grid core_grid -layers {M5 M6}
+# The default via arrays break the V6 and V8 spacing rules of the kit, so the cuts are spread
+add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core_grid -layers {M7 M8}
+add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRID
+# Dense M5 straps cross the M4 supply pins of each macro
+define_pdn_grid -name macro_grid -macro -cells {fakeram_.*} -voltage_domains CORE -halo $macro_halo -grid_over_boundary
+lassign $macro_strap_m5 width pitch
+add_pdn_stripe -grid macro_grid -layer M5 -width $width -pitch $pitch -offset [expr {$pitch / 2.0}]
+add_pdn_connect -grid macro_grid -layers {M4 M5}
+add_pdn_connect -grid macro_grid -layers {M5 M6}
+
+pdngen

@@ -1,0 +1,216 @@
+#!/usr/bin/env python3
+
+import argparse
+import re
+import sys
+
+ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+        if match:
+            settings.setdefault(match.group(1), match.group(2).strip("{}"))
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    design = {"components": [], "pins": [], "blockages": [], "rows": []}
+    section = None
+    statement = ""
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "UNITS":
+            design["dbu"] = float(words[3])
+        elif words[0] == "DIEAREA":
+            numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+            design["die"] = numbers[:4]
+        elif words[0] == "ROW":
+            design["rows"].append(words)
+        elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES"):
+            section = words[0]
+        elif words[0] == "END" and len(words) > 1 and words[1] == section:
+            section = None
+        elif section:
+            statement += " " + line.strip()
+            if statement.rstrip().endswith(";"):
+                parse_statement(design, section, statement.strip())
+                statement = ""
+    return design
+
+
+def parse_statement(design, section, text):
+    words = text.split()
+    if section == "COMPONENTS":
+        match = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
+        component = {"name": words[1].replace("\\", ""), "master": words[2]}
+        if match:
+            component.update(status=match.group(1), x=float(match.group(2)), y=float(match.group(3)),
+                             orient=match.group(4))
+        design["components"].append(component)
+    elif section == "PINS":
+        layer = re.search(r"\+ LAYER (\w+)", text)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
+        design["pins"].append({"name": words[1], "layer": layer.group(1) if layer else None,
+                               "x": float(place.group(2)) if place else None,
+                               "y": float(place.group(3)) if place else None})
+    elif section == "BLOCKAGES" and "PLACEMENT" in words:
+        numbers = [float(value) for value in re.findall(r"-?\d+", text.split("RECT", 1)[1])]
+        design["blockages"].append(numbers[:4])
+
+
+def macro_index(name):
+    numbers = [int(value) for value in re.findall(r"\d+", name)]
+    if len(numbers) >= 2:
+        return numbers[-2] * 4 + numbers[-1]
+    return numbers[0]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    sizes = read_lef_sizes(args.lef)
+    design = read_def(args.def_file)
+    dbu = design["dbu"]
+    failures = []
+
+    def fail(text):
+        failures.append(text)
+        print("FAIL " + text)
+
+    # OUTLINE AND UTILIZATION
+    die = [value / dbu for value in design["die"]]
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = float(settings["aspect_ratio"])
+    if abs(height / width - aspect) > 0.005 * aspect:
+        fail(f"outline {width:.3f} x {height:.3f} um is not {aspect} times as high as wide")
+    rows = []
+    for row in design["rows"]:
+        site = row[2]
+        x, y, count, step = float(row[3]), float(row[4]), int(row[7]), float(row[11])
+        rows.append((x / dbu, y / dbu, (x + count * step) / dbu))
+    row_height = sizes[site][1]
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows),
+            max(r[1] for r in rows) + row_height)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cell_area = 0.0
+    missing = set()
+    for component in design["components"]:
+        if component["master"] in sizes:
+            w, h = sizes[component["master"]]
+            cell_area += w * h
+        else:
+            missing.add(component["master"])
+    if missing:
+        fail(f"no LEF size for {sorted(missing)[:5]}")
+    utilization = cell_area / core_area
+    target = float(settings["utilization"])
+    print(f"outline {width:.3f} x {height:.3f} um, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
+          f"utilization {100 * utilization:.1f}% (start {100 * target:.0f}%)")
+    if not target <= utilization <= target + 0.15:
+        fail(f"placed utilization {100 * utilization:.1f}% is outside {100 * target:.0f}% to {100 * target + 15:.0f}%")
+
+    # MACROS
+    halo = float(settings["macro_halo"])
+    bank_master = settings["count_bank_master"]
+    copy_master = settings["lookup_copy_master"]
+    macros = [c for c in design["components"] if c["master"] in (bank_master, copy_master)]
+    if len(macros) != 10:
+        fail(f"{len(macros)} macros instead of 10")
+    cells = [c for c in design["components"] if c not in macros and "x" in c]
+    for macro in macros:
+        w, h = sizes[macro["master"]]
+        box = (macro["x"] / dbu, macro["y"] / dbu, macro["x"] / dbu + w, macro["y"] / dbu + h)
+        keep_out = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+        if macro["orient"] not in ORIENTATIONS:
+            fail(f"macro {macro['name']} is turned ({macro['orient']})")
+        if macro["master"] == bank_master:
+            wanted = "FN" if macro_index(macro["name"]) < 4 else "N"
+        else:
+            wanted = "N"
+        if macro["orient"] != wanted:
+            fail(f"macro {macro['name']} is {ORIENTATIONS.get(macro['orient'], macro['orient'])}, "
+                 f"not {ORIENTATIONS[wanted]}")
+        covered = any(b[0] / dbu <= keep_out[0] + 1e-3 and b[1] / dbu <= keep_out[1] + 1e-3 and
+                      b[2] / dbu >= keep_out[2] - 1e-3 and b[3] / dbu >= keep_out[3] - 1e-3
+                      for b in design["blockages"])
+        if not covered:
+            fail(f"macro {macro['name']} has no placement blockage of {halo} um around it")
+        for cell in cells:
+            if cell["master"] not in sizes or cell["master"].startswith(settings["tap_cell"]):
+                continue
+            cw, ch = sizes[cell["master"]]
+            cell_box = (cell["x"] / dbu, cell["y"] / dbu, cell["x"] / dbu + cw, cell["y"] / dbu + ch)
+            if overlaps(cell_box, keep_out):
+                fail(f"cell {cell['name']} lies in the keep-out of {macro['name']}")
+                break
+
+    # PINS
+    sides = {"acc_": ("west", settings["west_layers"]), "lkp_": ("west", settings["west_layers"]),
+             "flg_": ("east", settings["east_layers"])}
+    middle = (die[1] + die[3]) / 2
+    for pin in design["pins"]:
+        name = pin["name"]
+        if name in ("VDD", "VSS"):
+            if pin["layer"] != "M9":
+                fail(f"supply pin {name} is on {pin['layer']}, not on M9")
+            continue
+        side, layers = next((sides[p] for p in sides if name.startswith(p)), ("south", settings["south_layers"]))
+        if pin["x"] is None:
+            fail(f"pin {name} is not placed")
+            continue
+        x, y = pin["x"] / dbu, pin["y"] / dbu
+        edge = {"west": abs(x - die[0]) < 0.5, "east": abs(x - die[2]) < 0.5, "south": abs(y - die[1]) < 0.5}
+        if not edge[side]:
+            fail(f"pin {name} at ({x:.2f}, {y:.2f}) is not on the {side} edge")
+        if pin["layer"] not in layers.split():
+            fail(f"pin {name} is on {pin['layer']}, not on {layers}")
+        if name.startswith("acc_") and y < middle or name.startswith("lkp_") and y > middle:
+            fail(f"pin {name} is in the wrong half of the west edge")
+
+    # ROUTING LAYERS
+    for key in ("signal_layers", "clock_layers"):
+        low, high = (int(layer[1:]) for layer in settings[key].split("-"))
+        if low < 1 or high > 7:
+            fail(f"{key} {settings[key]} leave M1 to M7")
+
+    # SCAN FLOPS
+    masters = [c["master"] for c in design["components"]]
+    scan = sum(m.startswith("SDFH") for m in masters)
+    plain = sum(m.startswith(("DFFHQ", "DFFL")) for m in masters)
+    print(f"scan flops {scan}, flops without scan {plain}")
+    if not scan or plain:
+        fail(f"{scan} scan flops and {plain} flops without a scan input")
+
+    print(f"{len(failures)} failed" if failures else "floorplan and scan checks passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
