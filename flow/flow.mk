@@ -17,7 +17,7 @@ SS_LIBS := $(foreach vt,LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib
            $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(PLATFORM)/lib/NLDM/fakeram_256x128.lib
 LAYOUT_ENV := FLOW_OUT=$(FLOW_DIR) SDC_FUNC=$(SDC_FUNC)
 
-.PHONY: synth units floorplan place eqcheck early picture check check-floorplan FORCE
+.PHONY: synth units floorplan place equivalence early picture check check-floorplan FORCE
 .DELETE_ON_ERROR:
 synth: $(FLOW_DIR)/synth/kde_engine.v
 units: $(FLOW_DIR)/units/cells_by_unit.tsv
@@ -72,8 +72,8 @@ $(FLOW_DIR)/placed.def: $(STAMPS)/place.hash
 	tail -1 $(FLOW_DIR)/place.log
 
 # EQUIVALENCE OF THE PLACED NETLIST
-eqcheck: $(FLOW_DIR)/placed.def
-	$(call equivalence,$(FLOW_DIR)/eqcheck,$(FLOW_DIR)/placed_noscan.v,$(FLOW_DIR)/synth/hints,$(abspath $(RTL_FILES)),$(SMOOTH_WIDTH),$(SS_LIBS))
+equivalence: $(FLOW_DIR)/placed.def
+	$(call equivalence,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/placed_noscan.v,$(FLOW_DIR)/synth/hints,$(abspath $(RTL_FILES)),$(SMOOTH_WIDTH),$(SS_LIBS))
 
 # CONSTRAINTS AND TAPS BEFORE ROUTING
 early: $(FLOW_DIR)/placed.def
