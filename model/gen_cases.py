@@ -409,8 +409,95 @@ def case_corners():
                 config, acc, lkp)
 
 
+def shuffled(source, items):
+    items = list(items)
+    for index in range(len(items) - 1, 0, -1):
+        other = source.below(index + 1)
+        items[index], items[other] = items[other], items[index]
+    return items
+
+
+def case_sparse():
+    """One bin a segment with a count of a power of two, and two single pixels whose neighbours
+    smooth to 1 to 7. The replay looks up every bin, empty bins included."""
+    source = Source(9009)
+    config = model.Config(frame_pairs=2048)
+    config.fraction = [30, 100, 65535, 0, 1000, 40000, 3855, 7282]
+    hot = [(2, 2, 1), (7, 7, 7), (0, 0, 0), (4, 3, 6), (3, 3, 3), (0, 7, 4), (5, 5, 7), (7, 0, 2)]
+    singles = [((5, 1, 6), (6, 3, 6)), ((0, 0, 7), (3, 3, 6)), ((4, 4, 7), (4, 6, 6)),
+               ((0, 7, 0), (1, 0, 3)), ((7, 0, 6), (0, 7, 7)), ((6, 1, 7), (7, 3, 6)),
+               ((0, 0, 6), (1, 2, 7)), ((2, 6, 6), (3, 4, 6))]
+    targets = []
+    for segment in range(model.SEGMENTS):
+        targets += [(segment, *hot[segment])] * (2048 >> segment)
+        targets += [(segment, *place) for place in singles[segment]]
+    targets = shuffled(source, targets)
+    pairs = [[pixel_on_bin(source, *targets[2 * i + p]) for p in range(model.PIXELS)]
+             for i in range(len(targets) // 2)]
+    acc = source_frame(pairs)
+
+    scan = [[pixel_on_bin(source, *model.split_bin(bin_index + p)) for p in range(model.PIXELS)]
+            for bin_index in range(0, model.BINS, 2)]
+    lkp = build_lookup([(source_frame(scan), False)], config.frame_pairs)
+    return Case("sparse", "isolated bins, powers of two and small smoothed values, every bin looked up",
+                config, acc, lkp)
+
+
+def case_evict():
+    """Frame 0 visits twelve words of bank 0 in turn, ten pairs on count lane 1 at each visit, so
+    that every word is evicted and read again with counts of 20 to 160. Frame 1 puts the two pixels
+    of every pair on different random words of bank 2."""
+    source = Source(10010)
+    config = model.Config(frame_pairs=960)
+    config.fraction = [source.between(1000, 8000) for _ in range(model.SEGMENTS)]
+    words = []
+    while len(words) < 12:
+        word = (source.below(model.SEGMENTS), source.below(8), 2 * source.below(4))
+        if word not in words:
+            words.append(word)
+    pairs = []
+    while len(pairs) < 960:
+        for segment, z, y in words:
+            pairs += [[pixel_on_bin(source, segment, z, y, 1) for _ in range(model.PIXELS)]
+                      for _ in range(10)]
+    frames = [source_frame(pairs[:960])]
+
+    pool = []
+    while len(pool) < 32:
+        word = (source.below(model.SEGMENTS), source.below(8), 2 * source.below(4) + 1)
+        if word not in pool:
+            pool.append(word)
+    pairs = []
+    for _ in range(960):
+        first = source.below(len(pool))
+        second = (first + 1 + source.below(len(pool) - 1)) % len(pool)
+        pairs.append([pixel_on_bin(source, *pool[index], source.below(4)) for index in (first, second)])
+    frames.append(source_frame(pairs))
+
+    # Seven words in turn in every bank, so that each bank's last read comes late in the frame,
+    # with six other words buffered
+    words = []
+    while len(words) < 7:
+        word = (source.below(model.SEGMENTS), source.below(8), 2 * source.below(4))
+        if word not in words:
+            words.append(word)
+    pairs = []
+    for number, (segment, z, y) in enumerate(words):
+        for _ in range(137 if number < 6 else 138):
+            pair = []
+            for _ in range(model.PIXELS):
+                bank = source.below(4)
+                x = 4 * (bank & 1) + source.below(4)
+                pair.append(pixel_on_bin(source, segment, z, y + (bank >> 1), x))
+            pairs.append(pair)
+    frames.append(source_frame(pairs))
+    acc, lkp = replayed_once(frames, config)
+    return Case("evict", "evictions, re-reads and the last read of a frame in the update units",
+                config, acc, lkp)
+
+
 CASES = [case_workload, case_uniform, case_hot, case_short, case_markers, case_replay,
-         case_single, case_corners]
+         case_single, case_corners, case_sparse, case_evict]
 
 
 # VECTOR FILES
