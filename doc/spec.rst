@@ -131,6 +131,12 @@ each bin: ``hist[L]`` is the sum of C over the segment's bins whose level is L, 
 
 The threshold is 0 when N_s is 0, so nothing in an empty segment is flagged. Both sides fit 31 bits.
 
+A segment holds at most 32,768 pixels and the largest kernel weight is 8, so S is at most 2^18 and
+the level of any bin is at most 38. A bin with a count C of 1 or more has S of at least 8C, so its level
+is at least 8. Only levels 8 to 38 can therefore carry weight in the histogram, and the percentile unit
+keeps just those, which gives the same threshold as the rule above for every frame that the engine
+can accumulate. When N_s is not 0 the threshold lies in 8 to 38.
+
 Lookup and flag
 ~~~~~~~~~~~~~~~
 
@@ -259,7 +265,11 @@ plus the turnaround, and the goal of the specification is::
      - 456
      - about 16,681
 
-The measured figures are in the README's results table.
+The measured figures are in the README's results table. Width 16 is not built: the smoothing engine
+and the percentile unit refuse it at elaboration, because a segment then streams in 32 cycles while
+its threshold scan takes up to 42, and the zero writes would become a sweep that outlasts the
+turnaround. The first synthesis showed that width 16 is furthest from the planned cell count in any
+case (see the runs table).
 
 Frame sequencing
 ~~~~~~~~~~~~~~~~
