@@ -1,6 +1,7 @@
 set core_period 1000
 set fab_period 2500
 set scan_mode 0
+set crossing_bound 1000
 
 # SCAN PORTS
 # The shift enable is held low in functional operation

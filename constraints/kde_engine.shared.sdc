@@ -60,9 +60,10 @@ set_output_delay {*}$fab_edge -min 0 [get_ports -filter "direction == output" ah
 # CLOCK DOMAIN CROSSINGS
 # Every transfer between the two clocks goes through the four-phase handshake, whose data is held
 # while the synchronized request or acknowledge settles. The data wires are bounded to one core
-# period so that they settle before the two-flop synchronizer passes the control bit.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+# period so that they settle before the two-flop synchronizer passes the control bit. The shift mode
+# widens the bound to its own period (crossing_bound).
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
 # The receiving side never samples crossing data in the cycle that it changes, so hold is not checked
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]

@@ -1,6 +1,9 @@
 set core_period 10000
 set fab_period 10000
 set scan_mode 1
+# scan_en carries a 3 ns delay against each clock, and its paths into the other domain count as
+# crossings, so in this mode crossings are bounded by the shift period rather than the core period
+set crossing_bound 10000
 source [file join [file dirname [info script]] kde_engine.shared.sdc]
 
 # SCAN PORTS
@@ -17,11 +20,6 @@ set_output_delay {*}$core_edge -max 3000 [get_ports $core_scan_out]
 set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
 set_output_delay {*}$fab_edge -max 3000 [get_ports {scan_out[7]}]
 set_output_delay {*}$fab_edge -min 0 [get_ports {scan_out[7]}]
-# scan_en carries a delay against each clock so that each domain's flops are timed against their own
-# clock. Pairing one clock's delay with the other domain's flops describes no real path, so those
-# two pairings are cut; each flop keeps the check against its own clock.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fab]
-set_false_path -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # CORE RESET
 # With scan_mode set, rst_core_n drives the core reset straight through the bypass. The tester
