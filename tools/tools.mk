@@ -49,3 +49,6 @@ endef
 comma := ,
 space := $(subst ,, )
 yaml_list = $(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))
+
+# Hold repair of the ECO stage pads only the ends that miss the margin
+ECO_HOLD_OPTIONS := -hold_missed_only
