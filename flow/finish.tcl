@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] back_session.tcl]
 set ::clock_tree_built 1
-open_stage $out_dir/route.odb
+open_stage $out_dir/eco.odb
 set final_dir $out_dir/final
 file mkdir $final_dir
 
