@@ -60,7 +60,7 @@ own-checks:
 # OUTLINE AND UTILIZATION
 check-outline:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/check_outline.py --def $(FINAL_DEF) --start-def $(START_DEF) --lef $(CHECK_LEFS) \
+	python3 scripts/check_outline.py --def $(FINAL_DEF) --start-def $(START_DEF) --start-netlist $(FLOW_DIR)/synth/kde_engine.v --lef $(CHECK_LEFS) \
 	  --aspect $(OUTLINE_ASPECT) --utilization $(OUTLINE_UTILIZATION) | tee $(CHECKS_DIR)/outline.txt; \
 	  exit $${PIPESTATUS[0]}
 

@@ -119,16 +119,32 @@ def measure(path, sizes, grid, aspect):
     if missing:
         failures.append(f"no LEF size for {len(missing)} masters, such as {sorted(missing)[:3]}")
     utilization = sum(counted.values()) / core_area
+    design["counted"], design["core_area"] = counted, core_area
     print(f"{path}: core {(core[2] - core[0]) / dbu:.3f} x {(core[3] - core[1]) / dbu:.3f} um, "
           f"cells {counted['cells']:.1f} um2, taps {counted['taps']:.1f} um2, macros {counted['macros']:.1f} um2, "
           f"utilization {100 * utilization:.2f} %")
     return design, utilization, failures
 
 
+def netlist_cell_area(path, sizes):
+    """Standard-cell area of a synthesized netlist, taps and macros aside."""
+    area, missing = 0.0, set()
+    for master in re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(", open(path).read(), re.M):
+        if UNCOUNTED.match(master) or master.startswith("TAPCELL"):
+            continue
+        if master not in sizes:
+            missing.add(master)
+            continue
+        area += sizes[master][0] * sizes[master][1]
+    return area, missing
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="layout to judge")
     parser.add_argument("--start-def", help="first floorplan, held to the starting utilization")
+    parser.add_argument("--start-netlist", help="synthesized netlist whose cells, with the first floorplan's "
+                        "taps and macros, give the starting utilization (the scan swap comes after it)")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--aspect", type=float, default=1.2)
     parser.add_argument("--utilization", type=float, default=0.53)
@@ -146,6 +162,13 @@ def main():
     if args.start_def:
         start, start_utilization, found = measure(args.start_def, sizes, grid, args.aspect)
         failures += found
+        if args.start_netlist and start_utilization is not None:
+            cells, missing = netlist_cell_area(args.start_netlist, sizes)
+            if missing:
+                failures.append(f"no LEF size for {len(missing)} netlist masters, such as {sorted(missing)[:3]}")
+            counted = start["counted"]
+            start_utilization = (cells + counted["taps"] + counted["macros"]) / start["core_area"]
+            print(f"{args.start_netlist}: cells {cells:.1f} um2, starting utilization {100 * start_utilization:.2f} %")
         if start["die"] != design["die"]:
             failures.append(f"die {design['die']} differs from the first floorplan's {start['die']}")
         if start_utilization is not None and abs(start_utilization - args.utilization) > args.tolerance:
