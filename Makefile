@@ -13,7 +13,7 @@ include signoff.mk
 # SIGN-OFF GROUPS RUN BY CI
 .PHONY: signoff-function ci
 signoff-function:
-	signoff run signoff/kde_engine.toml --only lock,design,bench,goals,mutants
+	signoff run signoff/kde_engine.toml --only lock,design,bench,goals,mutants,coverage
 
 ci: model-test signoff-function place equivalence early check-floorplan
 

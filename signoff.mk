@@ -7,7 +7,7 @@ FLOW_DIR ?= build/flow
 CHECKS_DIR ?= build/checks
 FINAL_DIR ?= $(FLOW_DIR)/final
 FINAL_DEF ?= $(FINAL_DIR)/kde_engine.def
-FINAL_DB ?= $(FLOW_DIR)/route.odb
+FINAL_DB ?= $(FLOW_DIR)/eco.odb
 FINAL_NETLIST ?= $(FINAL_DIR)/kde_engine.v
 # Parasitics of the routed database; without them the timing checks extract their own
 FINAL_SPEF_SS ?=
@@ -218,3 +218,9 @@ scan-shift-fails: $(KIT_CELLS)
 	$(call expect_failure,$@,$(FAIL_DIR)/scan/scan_shift.log,SCAN chain .*expected,$(SIM4) --timescale 1ns/1ps \
 	  --top scan_shift_tb $(CHECK_MODELS) $(KIT_CELLS) $(FAIL_DIR)/scan/broken.v \
 	  $(FAIL_DIR)/scan/scan_shift_tb.sv)
+
+# CLONE CANDIDATES
+# Fan-out and worst setup slack at SS of the registers that feed every lane
+.PHONY: clone-candidates
+clone-candidates:
+	$(call timing_check,scripts/fanout_registers.tcl,$(FINAL_DB),constraints/kde_engine.func.sdc,$(CHECKS_DIR)/clone_candidates.txt)

@@ -359,3 +359,25 @@ netlist at 53 % utilization (cells, taps and macros over the core) and fixed at 
 * Power: M1/M2 rails, M5/M6/M7 straps, and M8/M9 straps that carry power only, with the block's
   supply pins on M9. The macros' M4 power pins are tied in by M5 straps over each macro. Static IR drop
   is at most 3 % per rail, with 3 mW added for each SRAM.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. The frozen figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - SMOOTH_WIDTH
+     - 8
+   * - lookup latency L
+     - 5 cycles from the input register to the flag register, as the testbench measures it on every
+       beat
+   * - outline
+     - die 170.262 x 204.314 um (34,787 um2), core 161.622 x 195.480 um, from the synthesized
+       netlist at 53 % utilization (52.88 % counted), height 1.2 times the width
+
+From here on a change of the RTL needs a reason from a report, a review or a failing test, written
+in the runs records, and the outline stays as given.

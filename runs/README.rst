@@ -1,0 +1,65 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are in ps: setup at SS in the functional
+mode, hold at the worst corner. Layout figures before routing use ideal clocks. Records of the runs
+are in the files named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 13 9 6 9 8 6 16 21
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - W = 4, RTL of 03:59
+     - placement
+     - 0 (+49.5)
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - die 167.3 x 200.8 um, 45,834 cells
+     - first_synthesis.rst
+   * - W = 8, RTL of 03:59
+     - placement
+     - 0 (+61.8)
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - die 170.3 x 204.3 um, 51,069 cells
+     - first_synthesis.rst
+   * - W = 8, first whole sign-off, 04:30
+     - GDS, sign-off FAIL
+     - 0 (+34.3)
+     - 0
+     - -0.9 (FF)
+     - 0
+     - 0
+     - cell area 10,861 um2, 61,687 cells
+     - first_full_signoff.rst
+   * - W = 8, commit 6759ea9, 06:01
+     - GDS, sign-off FAIL (slack, record)
+     - 0 (+16.8)
+     - 0
+     - -1.8 (FF)
+     - 1 edge over adjusted capacity (5 before repair)
+     - 0
+     - cell area 10,646 um2, 62,155 cells
+     - second_full_signoff.rst
+   * - W = 8, commit 5b9800e (hold ECO), 06:45
+     - GDS, SIGNOFF PASS
+     - 0 (+16.8)
+     - 0
+     - +8.3 (FF)
+     - 1 edge over adjusted capacity (5 before repair)
+     - 0
+     - cell area 10,657 um2, 62,284 cells
+     - final_signoff.rst

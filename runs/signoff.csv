@@ -1,0 +1,21 @@
+name,figure,value
+kde_engine,bench_acc_stall_cycles,524
+kde_engine,bench_frame_cycles,16949
+kde_engine,bench_lookup_latency,5
+kde_engine,bench_smooth_width,8
+kde_engine,bench_uniform_pixels_per_cycle,1.868
+kde_engine,bench_uniform_stall_cycles,577
+kde_engine,cell_area_um2,10656.6
+kde_engine,core_area_um2,31593.9
+kde_engine,die_area_um2,34786.9
+kde_engine,excepted_endpoints,40948
+kde_engine,exceptions,10
+kde_engine,frame_overhead_cycles,53
+kde_engine,hold_slack_ns,0.008264
+kde_engine,max_delays_ns,14
+kde_engine,period_ns,1
+kde_engine,power_mw,75.9376
+kde_engine,setup_slack_ns,0.01679
+kde_engine,synth_cells,48699
+kde_engine,timed_endpoints,78130
+kde_engine,wire_length_um,431977
