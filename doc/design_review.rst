@@ -53,7 +53,7 @@ First review
        in a balanced stage.
      - Stage 1 takes the subtract, partial products and compression, stage 2 the add, rounding and
        saturation, stage 3 the segment select, compares and address. R3 stays in the west band.
-     - placed stage-delay report; routed stage-balance table (not yet run)
+     - routed stage-balance table (make stage-balance): 850.0, 849.0 and 798.2 ps, spread 51.8 ps
    * - R6
      - medium-high
      - The write-back buffer could evict an entry with a pending read or one hit in the same cycle, and
@@ -84,18 +84,19 @@ First review
      - Synchronous reset did not reach registers behind a closed clock gate. SDFL is a falling-edge
        flop.
      - Clock gates of groups with reset flops are enabled during reset. Rising flops map to SDFH only.
-     - bench run reset_both; four-state check after reset (not yet run)
+     - bench run reset_both; four-state check after reset on the RTL and the final netlist (make xcheck,
+       make xcheck-netlist)
    * - R11
      - medium
      - The estimate for the 350 ps insertion cap was about 343 ps with LVT cells (430 ps with RVT).
      - LVT clock cells, M5 wire estimate, clock gates as leaf drivers, a trial tree.
-     - insertion-delay script on the first tree (not yet run)
+     - insertion-delay script on the routed tree (make insertion-delay): 307.3 ps at SS
    * - R12
      - medium-low
      - The 868 fakeram inputs need 50 ps of hold and were about 30 ps short, which meant about 4,300
        hold buffers.
      - SRAM clock pins one tree level early, and the R3 wire used as hold delay.
-     - hold at FF in the first full sign-off run (not yet run)
+     - hold at FF in the whole sign-off runs: -1.8 ps before the hold ECO stage, +8.3 ps after it
 
 Second review
 -------------

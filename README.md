@@ -11,9 +11,10 @@ lookup-copy SRAMs.
 
 ![Routed layout](runs/layout.png)
 
-The specification is in `doc/spec.rst`, the ports, registers and frame protocol in
-`doc/interface.rst`, and the design review in `doc/design_review.rst`. The runs that decided
-something are recorded in `runs/`.
+The RTL is frozen at SMOOTH_WIDTH 8, a lookup latency of 5 and an outline of 170.262 x 204.314 um
+(kde_engine specification, section RTL freeze). The folder `doc/` holds the kde_engine
+specification, the kde_engine interface (ports, registers and frame protocol) and the kde_engine
+design review. The runs that decided something are recorded in `runs/`.
 
 ## Targets and results
 
