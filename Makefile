@@ -9,6 +9,7 @@ include tb/tb.mk
 include flow/flow.mk
 include flow/route.mk
 include signoff.mk
+include flow/handoff.mk
 
 # SIGN-OFF GROUPS RUN BY CI
 .PHONY: signoff-function ci

@@ -1,0 +1,12 @@
+# FUNCTIONAL MODE WITHOUT PORT DRIVERS
+# The functional constraints are read with set_driving_cell turned into a no-op. A timing model can
+# count a port's driving cell into every arc that starts there (about 25 ps from the clock port on
+# ASAP7), and the top then adds its own driver again, so the views are written from undriven ports.
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell {args} {}
+try {
+  source [file join [file dirname [info script]] kde_engine.func.sdc]
+} finally {
+  rename set_driving_cell {}
+  rename views_set_driving_cell set_driving_cell
+}

@@ -68,7 +68,9 @@ It runs the reference model's tests, the sign-off command's lock, design, bench,
 checks, the flow through placement, the equivalence of the placed netlist with the RTL, the early
 sign-off check on the placed layout, and the floorplan and scan checks.
 
-`make signoff` rebuilds the block from a clean checkout to GDS, runs the whole sign-off and then the
+`make handoff` writes the hand-off views (abstract LEF, Liberty at SS and FF, SPEF at SS and FF,
+netlist, SDC of both modes and GDS) into `build/flow/handoff/`. `make signoff` rebuilds the block
+from a clean checkout to GDS, runs the whole sign-off and then the
 project's own checks (`make own-checks`). `make bench` runs the testbench alone, and
 `make own-checks-fail` shows each own check failing on a damaged copy.
 
