@@ -268,8 +268,8 @@ plus the turnaround, and the goal of the specification is::
 The measured figures are in the README's results table. Width 16 is not built: the smoothing engine
 and the percentile unit refuse it at elaboration, because a segment then streams in 32 cycles while
 its threshold scan takes up to 42, and the zero writes would become a sweep that outlasts the
-turnaround. The first synthesis showed that width 16 is furthest from the planned cell count in any
-case (see the runs table).
+turnaround. The growth of those two units from width 4 to width 8 suggests about 60,000 cells at
+width 16, an estimate that puts it furthest from the planned count.
 
 Frame sequencing
 ~~~~~~~~~~~~~~~~
