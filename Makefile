@@ -11,6 +11,7 @@ include flow/route.mk
 include signoff.mk
 include flow/handoff.mk
 include doc/doc.mk
+include eco/eco.mk
 
 # SIGN-OFF GROUPS RUN BY CI
 # The outline goal is measured on the placed layout of the same run

@@ -179,7 +179,12 @@ specification.
      - None in the block: the engine cannot see which frames the buffer holds. The interface now
        requires the frame buffer to be flushed and both streams restarted at a frame boundary with a
        core reset. A frame number on both streams would make the block robust, and is left open.
-     - open; bench run reset_core follows the stated procedure
+       Release 1.1 detects a core reset alone: FRAMES restarts from 0 while the frame buffer keeps
+       its count, and the software check sees the lasting difference (kde_engine integration notes,
+       section Recovery from marker faults). The engine still does not recover by itself, the streams
+       still carry no frame number, and recovery is still a core reset with the flush.
+     - open; bench run reset_core follows the stated procedure; release 1.1: the reference model's
+       FRAMES test of a core reset alone
    * - T2
      - medium-high
      - After a false lkp_last, lkp_open could rise during the rest of the buffer's replay, and a buffer
@@ -192,8 +197,13 @@ specification.
      - A source frame that loses its last pairs and its acc_last merges with the next frame, so the
        engine runs one frame behind the buffer and either deadlocks or misaligns every later replay.
      - None yet. No marker rule survives every single fault; the frame number of T1 is the robust fix.
-       The interface lists the marker faults that keep alignment.
-     - open; bench run markers covers the faults that keep alignment
+       The interface lists the marker faults that keep alignment. Release 1.1 detects the fault: the
+       frame buffer's count of frames stored then stays exactly one above FRAMES[15:0], which the
+       software check reports as a loss of alignment (kde_engine integration notes, section Recovery
+       from marker faults). The engine still does not recover by itself, the streams still carry no
+       frame number, and recovery is still the core reset with the flush of T1.
+     - open; bench run markers covers the faults that keep alignment; release 1.1: the reference
+       model's FRAMES test of a merged frame
    * - T4
      - medium
      - If the aligner stops inside a frame after enable is cleared, the engine never becomes idle and

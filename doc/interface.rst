@@ -290,6 +290,12 @@ Registers are 32 bits wide at word addresses of the AHB slave. Only word accesse
      - RO
      - [15:0] dropped replays, saturating
      - 0
+   * - 0x018
+     - FRAMES (release 1.1)
+     - RO
+     - [15:0] frames closed, [31:16] accepted replays ended, both since the core reset and wrapping at
+       2^16 (section Alignment with the frame buffer)
+     - 0
    * - 0x020 + 4d
      - GAIN[d], d = 0 to 2
      - RW, idle only
@@ -321,6 +327,59 @@ the idle rule refuses, a write to a read-only register, FRAME_PAIRS of 0 or abov
 breakpoint group, any unmapped offset, ahb_hsize other than a word, and ahb_haddr[1:0] not zero. Reads
 of mapped registers return OKAY, with unused bits as 0. IDLE and BUSY transfers get a zero-wait OKAY.
 An access crosses to clk_core by a four-phase handshake, so the data phase takes several clk_fab cycles.
+In release 1.0, 0x018 is unmapped and answers ERROR.
+
+Alignment with the frame buffer
+-------------------------------
+
+FRAMES (release 1.1) lets software check that the engine and the frame buffer still agree on the
+frame count. Its low half counts the frames that the engine has closed and its high half the accepted
+replays that have ended. The frame buffer keeps the same two counts, so a lost or merged frame shows as
+a lasting difference. The check that software makes is given in the integration notes, section
+Recovery from marker faults.
+
+The counts move as follows. Cycles are clk_core cycles, and cycle c is the cycle of the transfer or
+beat named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - FRAMES[15:0]
+     - FRAMES[31:16]
+   * - a pair in cycle c closes a frame, by acc_last or as its FRAME_PAIRS-th pair (a frame of one pair
+       included)
+     - +1 at the edge that ends cycle c + 1
+     - unchanged
+   * - a beat in cycle c ends an accepted replay, by lkp_last or as its FRAME_PAIRS-th beat
+     - unchanged
+     - +1 at the edge that ends cycle c + 1
+   * - a discarded pair or beat, a pair or beat inside an open frame or replay
+     - unchanged
+     - unchanged
+   * - every beat of a dropped replay (counted in DROPPED only)
+     - unchanged
+     - unchanged
+   * - CTRL.enable cleared
+     - unchanged; frames that are open still close and count, and no new frame opens
+     - unchanged; granted replays still end and count
+   * - core reset
+     - 0 from the edge at which the reset reaches the logic
+     - 0 from the same edge
+   * - fabric reset alone
+     - unchanged
+     - unchanged
+
+* Both halves wrap from 0xFFFF to 0, about every 1.1 s at the frame period of section Throughput.
+* A close or an end whose count would move at or after the edge at which a core reset reaches the logic
+  is lost with the reset. Counting starts again with the first frame that closes, and the first
+  replay that ends, after the reset. A frame that was open at the reset is not counted.
+* A read takes both halves at one clk_core edge, the edge at which the core executes the request, so
+  they belong together. A read whose edge is also the edge of an increment returns the count before
+  that increment. Software must not depend on this order, because the edge of a read is not visible
+  at the AHB ports, and should take such a read as either count.
+* A write to FRAMES answers ERROR and changes nothing, as for every read-only register.
+* scan_en has no effect on the counts in functional operation.
 
 Resets
 ------

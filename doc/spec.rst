@@ -9,7 +9,10 @@ the defect-merge block (east). We harden it as one flat macro on ASAP7 at 1.0 GH
 
 The ports, the register map and the frame protocol are specified in the interface specification
 (kde_engine interface). This document gives the function, the micro-architecture, the clocking and the
-floorplan.
+floorplan. Release 1.1 adds the read-only register FRAMES at 0x018, which counts closed frames and
+accepted replays that ended (kde_engine interface, section Alignment with the frame buffer). Its two
+counters sit in kde_frames inside the register unit. A read of FRAMES is ORed into the slave's read
+data and masks its read error, both ahead of the response registers.
 
 Data flow
 ---------
@@ -58,9 +61,9 @@ Both streams carry two pixels a cycle. A pixel has test and reference samples of
    * - frame sequencer
      - kde_frame_ctrl
      - 1
-   * - registers
-     - kde_regs
-     - 1
+   * - registers, with the FRAMES counters from release 1.1
+     - kde_regs, kde_frames
+     - 1, 1
    * - AHB-Lite slave and clock-domain handshake
      - kde_ahb, kde_handshake
      - 1, 1
