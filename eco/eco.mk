@@ -48,3 +48,37 @@ $(ECO_DIR)/units/kde_engine_units.v: $(ECO_DIR)/stamps/synth.hash
 	$(SYNTH) $(SYNTH_SCRIPT) units $(ECO_DIR)/units $(SDC_FUNC) $(SMOOTH_WIDTH) $(ECO_RTL) \
 	  > $(ECO_DIR)/units.log 2>&1 || { tail -20 $(ECO_DIR)/units.log; exit 1; }
 	cat $(ECO_DIR)/units/cells_by_unit.tsv
+
+# ECO STAGE ON THE ROUTED DATABASE OF RELEASE 1.0
+# The stage reads the released database and chain record and writes its own, with the new unit's
+# cells placed, stitched, repaired and routed. The finish stage of the flow then writes the netlist,
+# DEF and GDS of the ECO layout.
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_ENV := FLOW_OUT=$(ECO_LAYOUT) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
+ECO_SCRIPTS := eco/frames_eco.tcl eco/settings.tcl flow/back_session.tcl flow/back_scan.tcl flow/back_check_chains.tcl \
+               flow/settings.tcl flow/settings_back.tcl flow/checks.tcl
+
+.PHONY: eco-layout eco-final
+eco-layout: $(ECO_LAYOUT)/eco.odb
+eco-final: $(ECO_LAYOUT)/final/kde_engine.gds
+
+$(ECO_LAYOUT)/unit_cells.tcl: $(ECO_DIR)/units/kde_engine_units.v eco/frames_cells.py
+	@mkdir -p $(dir $@)
+	python3 eco/frames_cells.py $< --unit kde_frames --prefix u_regs.u_frames. --out $@
+
+$(ECO_DIR)/stamps/layout.hash: $(FLOW_DIR)/eco.odb $(ECO_LAYOUT)/unit_cells.tcl FORCE
+	$(call stamp,$(FLOW_DIR)/eco.odb $(FLOW_DIR)/scan_chains.json $(ECO_LAYOUT)/unit_cells.tcl $(ECO_SCRIPTS) $(SDC_FILES) tools/tools.mk,$(ECO_HOLD_OPTIONS))
+
+$(ECO_LAYOUT)/eco.odb: $(ECO_DIR)/stamps/layout.hash
+	$(ECO_ENV) START_DB=$(FLOW_DIR)/eco.odb START_CHAINS=$(FLOW_DIR)/scan_chains.json UNIT_CELLS=$(ECO_LAYOUT)/unit_cells.tcl \
+	  ECO_HOLD_OPTIONS='$(ECO_HOLD_OPTIONS)' /usr/bin/time -f "frames eco %e s" \
+	  $(PNR) eco/frames_eco.tcl > $(ECO_DIR)/layout.log 2>&1 || { tail -20 $(ECO_DIR)/layout.log; exit 1; }
+	tail -1 $(ECO_DIR)/layout.log
+
+$(ECO_DIR)/stamps/final.hash: $(ECO_LAYOUT)/eco.odb FORCE
+	$(call stamp,$< flow/finish.tcl flow/back_stream.py flow/back_check_chains.tcl $(BACK_SCRIPTS) $(SDC_FILES) tools/tools.mk,)
+
+$(ECO_LAYOUT)/final/kde_engine.gds: $(ECO_DIR)/stamps/final.hash
+	$(ECO_ENV) /usr/bin/time -f "frames final %e s" $(PNR) flow/finish.tcl > $(ECO_DIR)/finish.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/finish.log; exit 1; }
+	tail -1 $(ECO_DIR)/finish.log

@@ -1,7 +1,8 @@
-diff -ruN a/rtl/kde_engine.sv b/rtl/kde_engine.sv
---- a/rtl/kde_engine.sv	2026-12-25 10:42:30.123139989 +0000
-+++ b/rtl/kde_engine.sv	2026-12-25 10:42:30.341161990 +0000
-@@ -509,7 +509,9 @@
+diff --git a/rtl/kde_engine.sv b/rtl/kde_engine.sv
+index 1a1411e..1604e17 100644
+--- a/rtl/kde_engine.sv
++++ b/rtl/kde_engine.sv
+@@ -509,7 +509,9 @@ module kde_engine #(
      .err_lkp_length  (err_lkp_length),
      .err_drop        (err_drop),
      .err_acc_discard (err_acc_discard),
@@ -12,15 +13,13 @@ diff -ruN a/rtl/kde_engine.sv b/rtl/kde_engine.sv
    );
  
    // FABRIC CROSSING AND AHB SLAVE
-diff -ruN a/rtl/kde_frames.sv b/rtl/kde_frames.sv
---- a/rtl/kde_frames.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/kde_frames.sv	2026-12-25 10:42:30.131365075 +0000
-@@ -0,0 +1,63 @@
-+// FRAMES register: frames closed and accepted replays ended since the core reset.
-+// Added by the frame-count ECO (release 1.1). Each count moves at the edge after the R0 cycle of
-+// the pair or beat that ends its frame or replay, and wraps at 2^16. The read term and the hit
-+// are combined with the register slave's response ahead of its registers, so that the slave's
-+// own read logic stays as it is.
+diff --git b/rtl/kde_frames.sv b/rtl/kde_frames.sv
+new file mode 100644
+index 0000000..a372199
+--- /dev/null
++++ b/rtl/kde_frames.sv
+@@ -0,0 +1,59 @@
++// Counts of closed frames and ended replays, read as the FRAMES register.
 +module kde_frames (
 +  input  logic        clk,
 +  input  logic        reset,
@@ -79,10 +78,11 @@ diff -ruN a/rtl/kde_frames.sv b/rtl/kde_frames.sv
 +  assign read_term = read_hit ? {replays_ended, frames_closed} : 32'd0;
 +
 +endmodule
-diff -ruN a/rtl/kde_regs.sv b/rtl/kde_regs.sv
---- a/rtl/kde_regs.sv	2026-12-25 10:42:30.123860318 +0000
-+++ b/rtl/kde_regs.sv	2026-12-25 10:42:30.340801295 +0000
-@@ -32,7 +32,10 @@
+diff --git a/rtl/kde_regs.sv b/rtl/kde_regs.sv
+index ebd08e7..1fd27da 100644
+--- a/rtl/kde_regs.sv
++++ b/rtl/kde_regs.sv
+@@ -32,7 +32,10 @@ module kde_regs #(
    input  logic          err_lkp_length,
    input  logic          err_drop,
    input  logic          err_acc_discard,
@@ -94,7 +94,7 @@ diff -ruN a/rtl/kde_regs.sv b/rtl/kde_regs.sv
  );
  
    localparam logic [15:0] ID_CODE = 16'h4B44;
-@@ -225,6 +228,25 @@
+@@ -225,6 +228,25 @@ module kde_regs #(
        dropped <= dropped + 16'd1;
    end
  
@@ -120,7 +120,7 @@ diff -ruN a/rtl/kde_regs.sv b/rtl/kde_regs.sv
    // READ MULTIPLEXER
    logic [69:0] bp_group_read;
    logic [9:0]  bp_read;
-@@ -284,8 +306,8 @@
+@@ -284,8 +306,8 @@ module kde_regs #(
      end else begin
        resp_valid <= req_valid;
        if (req_valid) begin
