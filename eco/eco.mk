@@ -82,3 +82,16 @@ $(ECO_LAYOUT)/final/kde_engine.gds: $(ECO_DIR)/stamps/final.hash
 	$(ECO_ENV) /usr/bin/time -f "frames final %e s" $(PNR) flow/finish.tcl > $(ECO_DIR)/finish.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/finish.log; exit 1; }
 	tail -1 $(ECO_DIR)/finish.log
+
+# OWN CHECKS ON THE ECO LAYOUT
+# The same checks as on release 1.0, pointed at the ECO's database, netlist, chains and RTL
+ECO_CHECK_VARS = FINAL_DEF=$(ECO_LAYOUT)/final/kde_engine.def FINAL_DB=$(ECO_LAYOUT)/eco.odb \
+                 FINAL_NETLIST=$(ECO_LAYOUT)/final/kde_engine.v SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.json \
+                 CHECKS_DIR=$(ECO_DIR)/checks CHECK_RTL='$(ECO_RTL)'
+
+.PHONY: eco-own-checks eco-own-checks-fail
+eco-own-checks:
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks $(ECO_CHECK_VARS)
+
+eco-own-checks-fail:
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks-fail $(ECO_CHECK_VARS)

@@ -267,7 +267,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
   set d_pin [$flop findITerm D]
   set old [$d_pin getNet]
   set gate [new_cell "${unit_prefix}splice_read_data_$bit" $splice_or [centre_of $flop]]
-  set new [new_net "${unit_prefix}splice_read_data_$bit"]
+  set new [new_net "${unit_prefix}splice_read_data_${bit}_y"]
   $d_pin disconnect
   [$gate findITerm A] connect $old
   [$gate findITerm B] connect [dict get $port_nets "read_term\[$bit\]"]
@@ -278,11 +278,11 @@ set error_flop [find_inst $read_error_flop]
 set d_pin [$error_flop findITerm D]
 set old [$d_pin getNet]
 set inverter [new_cell "${unit_prefix}splice_read_miss" $splice_inverter [centre_of $error_flop]]
-set miss [new_net "${unit_prefix}splice_read_miss"]
+set miss [new_net "${unit_prefix}splice_read_miss_y"]
 [$inverter findITerm A] connect [dict get $port_nets read_hit]
 [$inverter findITerm Y] connect $miss
 set gate [new_cell "${unit_prefix}splice_read_error" $splice_and [centre_of $error_flop]]
-set new [new_net "${unit_prefix}splice_read_error"]
+set new [new_net "${unit_prefix}splice_read_error_y"]
 $d_pin disconnect
 [$gate findITerm A] connect $old
 [$gate findITerm B] connect $miss
@@ -524,3 +524,12 @@ if {$violations || $wiring} {
 if {$setup_misses || $hold_misses} {
   error "$setup_misses setup and $hold_misses hold ends fail after the ECO: see $report_dir/eco.txt"
 }
+
+# NETLIST FOR THE EQUIVALENCE CHECK
+# The reference lacks the scan outputs, so this copy drops them; the database above keeps them.
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $out_dir/eco_noscan.v

@@ -5,8 +5,8 @@ design = "eco/design.json"
 # testbench are the patched copies that make writes to build/eco/src.
 [files]
 synth = "build/eco/synth/kde_engine.v"
-def = "build/eco/final/kde_engine.def"
-gds = "build/eco/final/kde_engine.gds"
+def = "build/eco/layout/final/kde_engine.def"
+gds = "build/eco/layout/final/kde_engine.gds"
 
 [frozen]
 start = "build/flow/final/kde_engine.def"
@@ -17,7 +17,7 @@ reason = "the ECO adds the FRAMES counters and read terms to the released layout
 # The estimate and its derivation are in the ECO's run record
 [[goal]]
 figure = "cells_added"
-max = 560
+max = 552
 
 [[goal]]
 figure = "cells_moved"
