@@ -41,14 +41,19 @@ OWN_FAILURE_TESTS := $(addsuffix -fails,$(OWN_CHECKS))
 .PHONY: signoff own-checks own-checks-fail $(OWN_CHECKS) $(OWN_FAILURE_TESTS)
 
 # SIGN-OFF
-# The layout is rebuilt as far as its inputs changed, then judged by the sign-off command and by
-# the project's own checks. Both always run, and either one failing fails the target. The command
-# stays on a line of its own, because make -n runs every line that calls make.
-signoff: final
-	@mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/signoff_run.failed
-	signoff run signoff/kde_engine.toml $(SIGNOFF_OPTIONS) || touch $(CHECKS_DIR)/signoff_run.failed
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks
-	@if [ -e $(CHECKS_DIR)/signoff_run.failed ]; then echo "signoff run failed"; exit 1; fi
+# Release 1.0 is rebuilt as far as its inputs changed and the frame-count ECO is applied to it. Each
+# layout is then judged by the sign-off command and by the project's own checks. All four always
+# run, and any one failing fails the target. The commands stay on lines of their own, because
+# make -n runs every line that calls make.
+SIGNOFF_FAILED := $(CHECKS_DIR)/signoff.failed
+signoff: final eco-final
+	@mkdir -p $(CHECKS_DIR) && rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/kde_engine.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks || echo "own checks of release 1.0" >> $(SIGNOFF_FAILED)
+	signoff run signoff/kde_engine_frames.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine_frames" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) eco-own-checks || echo "own checks of release 1.1" >> $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "SIGN-OFF FAILED:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "both releases signed off, and every own check passed on both layouts"
 
 # The checks judge the layout as it stands and never start the flow; a missing input fails them
 own-checks:
