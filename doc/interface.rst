@@ -334,9 +334,9 @@ Alignment with the frame buffer
 
 FRAMES (release 1.1) lets software check that the engine and the frame buffer still agree on the
 frame count. Its low half counts the frames that the engine has closed and its high half the accepted
-replays that have ended. The frame buffer keeps the same two counts, so a lost or merged frame shows as
-a lasting difference. The check that software makes is given in the integration notes, section
-Recovery from marker faults.
+replays that have ended. The frame buffer keeps counts of its own at the same points, so a frame that
+the engine lost or merged shows as a lasting difference. The frame buffer's counts and the check that
+software makes are given in the integration notes, section Recovery from marker faults.
 
 The counts move as follows. Cycles are clk_core cycles, and cycle c is the cycle of the transfer or
 beat named.
@@ -354,7 +354,7 @@ beat named.
    * - a beat in cycle c ends an accepted replay, by lkp_last or as its FRAME_PAIRS-th beat
      - unchanged
      - +1 at the edge that ends cycle c + 1
-   * - a discarded pair or beat, a pair or beat inside an open frame or replay
+   * - any other pair or beat: a discarded one, or one that does not end its frame or replay
      - unchanged
      - unchanged
    * - every beat of a dropped replay (counted in DROPPED only)
@@ -370,16 +370,20 @@ beat named.
      - unchanged
      - unchanged
 
-* Both halves wrap from 0xFFFF to 0, about every 1.1 s at the frame period of section Throughput.
+* Both halves wrap from 0xFFFF to 0 after 65,536 counts, about 1.1 s of frames at the frame period of
+  section Throughput.
 * A close or an end whose count would move at or after the edge at which a core reset reaches the logic
   is lost with the reset. Counting starts again with the first frame that closes, and the first
   replay that ends, after the reset. A frame that was open at the reset is not counted.
-* A read takes both halves at one clk_core edge, the edge at which the core executes the request, so
-  they belong together. A read whose edge is also the edge of an increment returns the count before
-  that increment. Software must not depend on this order, because the edge of a read is not visible
-  at the AHB ports, and should take such a read as either count.
+* A read takes both halves at one clk_core edge, the edge at which the core executes the request. It
+  lies between the address phase and the response at the AHB ports, so the two halves always belong
+  together. A read whose edge is also the edge of an increment returns the count before that
+  increment. That edge is not visible at the ports, so software takes a read near an increment as
+  either count.
 * A write to FRAMES answers ERROR and changes nothing, as for every read-only register.
-* scan_en has no effect on the counts in functional operation.
+* Scan shift changes the counts like every other register, and a core reset after test clears them.
+* ID does not change in release 1.1. Software tells the releases apart by a read of 0x018, which is
+  answered OKAY in release 1.1 and ERROR in release 1.0.
 
 Resets
 ------

@@ -126,3 +126,8 @@ eco-picture: $(ECO_LAYOUT)/final/kde_engine.gds
 	  PICTURE_CLOSE=runs/eco_cells.png openroad -gui eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
 	grep '^ECO cells' $(ECO_DIR)/picture.log
+
+# NETLIST DIFFERENCE AGAINST RELEASE 1.0
+.PHONY: eco-diff
+eco-diff: $(ECO_LAYOUT)/final/kde_engine.gds
+	python3 eco/netlist_diff.py $(FINAL_NETLIST) $(ECO_LAYOUT)/final/kde_engine.v | tee $(ECO_DIR)/netlist_diff.txt
