@@ -235,3 +235,243 @@ specification.
      - The frame-rate budget depends on how fast the frame buffer reacts to lkp_open.
      - The interface states the assumed reaction of two cycles.
      - bench run workload
+
+Review of the frame-count ECO (release 1.1)
+-------------------------------------------
+
+Release 1.1 adds the read-only register FRAMES, with which software finds the faults of rows T1 and
+T3. The plan of the ECO was reviewed before the change in the same way, by a reviewer who had no part
+in it and who had the requirements, the plan, the released documents and the RTL (rows E1 to E4).
+The changed interface was then reviewed by one engineer who had no part in the change and who had
+the requirements, the plan and the changed interface. The reviewer worked cases through it by
+reading and ran nothing (rows F1 to F11). Rows B1 and B2 are weaknesses that the testbench's author
+found in the bench's own coverage of the change.
+
+A row is closed when its fix is in and a test or run covers it, and closed in part when the tests
+cover only some of its cases. It is untested when the fix is in but nothing tests it, and open when
+part of the case has no fix, named in the status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 20 8
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+     - status
+   * - E1
+     - high
+     - With FRAME_PAIRS = 16,384, a source frame that loses its last pairs and acc_last takes the
+       first pairs of the next source frame and closes by count, and the rest of that frame is
+       discarded. The frame buffer's count then stays one above FRAMES[15:0] for good, but the plan
+       took a difference of one for the frame in flight, so T3 still looked like a harmless length
+       error.
+     - The frame buffer counts each stored frame at the transfer of its last pair, and a lasting
+       difference on two samples a frame apart, each taken between two FRAMES reads that agree, is a
+       loss (kde_engine integration notes, section Recovery from marker faults, refined by F1 and F2).
+     - bench run markers (the T3 case: FRAMES reads 0x00050005, D = 1 on both samples, the loss is
+       reported); bench run workload (four checks, no loss)
+     - closed
+   * - E2
+     - medium
+     - The read-data and read-error next states of the register slave change. Copying their cones
+       over and sweeping the dead gates removes cells of the released layout, which the frozen
+       placement check counts, and keeping the dead gates leaves cells without a function.
+     - The change only adds logic: the FRAMES read term is ORed into each read-data bit and its hit
+       masks the read error, both ahead of the response registers (kde_engine specification).
+     - sign-off frozen check of the ECO configuration (236 cells added, 0 moved or removed);
+       equivalence of the ECO netlist with the resynthesized patched RTL
+     - closed
+   * - E3
+     - low
+     - Synthesis gates every enabled group of four bits or more. The 32 counter flops tied straight
+       to leaf buffers would be two enabled 16-bit groups without a clock gate, and equivalence
+       proves gates as enables, so no check would see it.
+     - One clock gate for each counter, enabled by its increment or the reset, driven from the
+       nearest leaf that drives clock gates.
+     - the ECO's run record (one clock gate per counter, each driving its 16 flops through one clock
+       buffer); four-state check and scan shift on the ECO netlist
+     - closed
+   * - E4
+     - low
+     - The release testbench probes 0x018 as an unmapped offset (a read, a write and transfer 6 of its
+       pipelined sequence) and expects ERROR, so the errors run fails on the patched RTL, and every
+       check that runs the bench with it.
+     - The testbench patch moves those probes to other unmapped offsets (0x01C, 0x038, 0x418) and adds
+       FRAMES to the reset values and to the write test of read-only registers.
+     - bench run errors on the patched RTL
+     - closed
+   * - F1
+     - high
+     - The frame buffer's count "at the last pair" was undefined for a frame that lost its last
+       pair. A frame buffer that counts only pairs with acc_last counts a T3 merge once, as the
+       engine does, so the fault goes unseen, and it shows a lost acc_last alone, which is harmless,
+       as a difference of one for good. One that counts at acc_first leads by a whole frame.
+     - The integration notes (section Recovery from marker faults) define the count: one for each
+       frame stored for replay, at the transfer of its pair with acc_last or, when acc_last never
+       comes, of the next acc_first. The frame buffer stores frames by its own markers and never
+       applies FRAME_PAIRS, so T3 leaves a difference of exactly one for good.
+     - reference model's FRAMES test of a merged frame (D of 0, 0, then 1 for good); bench run
+       markers (the T3 case). No test of a lost acc_last alone, an acc_first inside a frame or a
+       lost acc_first under this rule (see B2).
+     - closed in part
+   * - F2
+     - high
+     - The plain rule of a difference of one or more resets a healthy system. With FRAME_PAIRS = 1
+       and source frames of 16,384 pairs the engine counts at the first pair and the frame buffer at
+       the last, so D = 0xFFFF for about 16,383 of every 16,950 cycles, and samples a period apart
+       see it both times. Clearing CTRL.enable after an early close holds D at 0xFFFF for the whole
+       reconfiguration.
+     - The integration notes (section Recovery from marker faults) read D as a signed number. 0 is
+       aligned, and so is 0xFFFF while the frame buffer has not yet counted a frame that the engine
+       closed, as when the rest of a source frame closed early is still arriving. Any other value on
+       two bracketed samples at least one source frame and its gap apart is a loss.
+     - no test. The bench's check still applies the plain rule and runs only where FRAME_PAIRS equals
+       the source frame (workload, the T3 case), so it never meets D = 0xFFFF. The reference model
+       has no case with an early close.
+     - untested
+   * - F3
+     - high
+     - The interface pointed to a software check that the integration notes did not have. The notes
+       still treated every length error as a loss, which is the harmless case that the ECO is meant to
+       tell from T3, and row T3 still read "None yet".
+     - The integration notes (section Recovery from marker faults) give the frame buffer's counts,
+       the sampling, the signed reading and the recovery, and keep the error bits for release 1.0
+       only. Rows T1 and T3 name the detection of release 1.1.
+     - bench run markers carries out the check in its T3 case, and bench run workload in every one of
+       its checks, both with the plain rule (see F2)
+     - closed
+   * - F4
+     - medium
+     - The high half had no frame-buffer count and was in no check. A replay that loses its last
+       beats and lkp_last takes the next replay's first beat, and the engine's replay count stays one
+       behind for good. After a drop, a frame buffer that moves on to the next frame misaligns every
+       later replay while both low halves agree.
+     - The frame buffer counts the replays it sent, at their last beat. In an aligned system that
+       count less FRAMES[31:16] equals DROPPED while DROPPED has not saturated, and any other
+       difference is a replay merged or lost (kde_engine integration notes, section Recovery from
+       marker faults). None for a move-on after a drop: the counts cannot see it, and the drop itself
+       shows as ERROR.drop.
+     - bench runs replays (the high half counts none of the dropped replays) and errors (FRAMES after
+       65,540 dropped replays); reference model's test that a dropped replay is not counted. No test
+       compares a replay count of the frame buffer with FRAMES[31:16].
+     - open (move-on after a drop)
+   * - F5
+     - medium
+     - A flush of the frame buffer without a core reset, or an overrun, loses frames that both sides
+       have already counted, so the counts stay equal while the next replays meet old histograms.
+     - The integration notes (section Recovery from marker faults) state that FRAMES sees only losses
+       inside the engine, and allow the flush only together with a core reset.
+     - no test; the fault lies in the frame buffer, and the bench's frame buffer flushes only with a
+       core reset
+     - untested
+   * - F6
+     - medium
+     - Nothing said that the frame buffer's counts restart with the flush. If they do not, an aligned
+       system shows the old count after the recovery of T1, and software resets it in a loop. The
+       frame buffer could also count the closes of the two cycles before the reset takes hold, which
+       the engine loses.
+     - The frame buffer clears both counts with the flush, before the first transfer after the core
+       reset, and counts only frames that it keeps, so the closes lost at the reset are lost on both
+       sides (kde_engine integration notes, section Recovery from marker faults).
+     - bench runs reset_core (FRAMES 0 after each reset, 0x00000001 after the first frame),
+       reset_both (0 after both resets from a random start) and markers (the T3 case after a core
+       reset with the flush); reference model's core reset test (closes pending at the reset are
+       lost). No test places a close in each of the two cycles before the reset takes hold.
+     - closed in part
+   * - F7
+     - low
+     - The interface fixed the order of a read against an increment while the plan left it free, and
+       gave no bound on the edge at which a read executes, so a testbench could not tell which reads
+       must be exact.
+     - A read takes both halves at one clk_core edge between its address phase and its response, and
+       software takes a read near an increment as either count (kde_engine interface, section
+       Alignment with the frame buffer).
+     - the bench's window check on every FRAMES read of every run; bench run enable (a read against
+       each forced close and replay end at delays of 2 to 16 cycles)
+     - closed
+   * - F8
+     - low
+     - The row "a pair or beat inside an open frame or replay: unchanged" also matched the
+       FRAME_PAIRS-th pair, which closes the frame, and an acc_first pair that is also the
+       FRAME_PAIRS-th. The plan counted in the cycle of the pair, the interface at the edge that ends
+       cycle c + 1.
+     - The row now reads "any other pair or beat", and the increment at the edge that ends cycle c + 1
+       is the only timing given (kde_engine interface, section Alignment with the frame buffer).
+     - bench run markers (a frame closed by count must count); reference model's count of closes,
+       with frames of one pair at FRAME_PAIRS = 1
+     - closed
+   * - F9
+     - low
+     - A wrap needs 65,536 closes, about 37 million cycles even with frames of one pair, which the
+       bench cannot reach, so a counter that saturated would pass it. "About every 1.1 s" held only
+       for full frames.
+     - The interface gives the wrap as 65,536 counts and the 1.1 s at the frame period of section
+       Throughput (section Alignment with the frame buffer). No preset or formal property was added.
+     - reference model's wrap test (both halves from 0xFFFF to 0, and D across the wrap). The bench
+       does not reach the wrap.
+     - open (bench)
+   * - F10
+     - low
+     - "scan_en has no effect on the counts in functional operation" said nothing, since scan_en is
+       low in operation. The 32 new scan flops change the chains, and the counts are undefined after
+       scan until a core reset.
+     - Scan shift changes the counts like every other register, and a core reset after test clears
+       them (kde_engine interface, section Alignment with the frame buffer). The integration notes
+       (section Scan) say that the new flops join the nearest core chains, and their chain table of
+       release 1.1 is still to be filled in.
+     - scan shift simulation through every chain of the ECO netlist (8 chains, 13,897 flops);
+       four-state check on the ECO netlist
+     - open (chain table)
+   * - F11
+     - low
+     - ID is unchanged, so software can tell release 1.1 from release 1.0 only by the answer to a
+       read of 0x018.
+     - The interface states that probe: OKAY in release 1.1, ERROR in release 1.0 (section Alignment
+       with the frame buffer, and the Register map).
+     - bench run errors (FRAMES reads OKAY on the patched RTL); the patched bench fails every run on
+       the release 1.0 RTL, where 0x018 answers ERROR
+     - closed
+   * - B1
+     - low
+     - Which count a read returns at an increment cannot be seen from the ports, so the bench accepts
+       either, and an increment one cycle late would mostly pass.
+     - None: the order at the ports is free by the interface. The bench bounds the window of each
+       read but cannot place the increment within it.
+     - bench run enable (reads at delays of 2 to 16 cycles: 2 to 6 return the new count, 7 to 16 the
+       old)
+     - open
+   * - B2
+     - low
+     - The bench's frame-buffer count takes a source frame's last pair as the frame's end. That is
+       right for the workload and the T3 case but not for a missing or doubled acc_last, so the
+       alignment check does not run in the rest of the markers case.
+     - None in release 1.1: the bench counts from the ends of the source frames that it builds
+       itself. A count that follows the rule of F1 (the next acc_first ends a frame whose acc_last
+       never came) would let the check run on every marker fault.
+     - bench runs markers (the T3 case only) and workload
+     - open
+
+The reviewer found these cases sound:
+
+* A close by acc_last, and a close by count when FRAME_PAIRS equals the source frame, count once at
+  the edge that ends cycle c + 1. A frame of one pair counts once, and acc_ready falls for a cycle
+  after it, so no increment is lost.
+* Pairs discarded after an early or counted close, and a short source frame that ends in acc_last,
+  do not count and keep alignment. An acc_first inside an open frame is counted right by the
+  engine's own rules.
+* T3 under the frame-buffer rule of F1 gives D = 1 at the next acc_first, 0 until the next source
+  frame ends, then 1 for good.
+* A replay ended by lkp_last or by count counts once. An early end shows only as a passing -1.
+* CTRL.enable cleared in mid-frame, or in the cycle of an acc_first, lets the open frame and the
+  granted replays count and then stops the counts. T4 shows in STATUS, not in FRAMES.
+* A core reset alone, in mid-frame or mid-replay, clears FRAMES, leaves the open frame uncounted and
+  loses a close that would count at or after the reset edge. Without a flush the difference is large
+  and shows.
+* A fabric reset alone, also during a read, keeps the counts. Both resets together give 0, a read
+  during the core reset answers ERROR, and a read during the sweep returns 0.
+* Both halves of a read come from one edge. A write answers ERROR, as 0x018 did in release 1.0. The
+  modulo difference is safe across the wrap because the real difference stays small.
+* A replay that never comes stops both counts where they agree. It is a stall, shown in STATUS.

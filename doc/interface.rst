@@ -334,9 +334,10 @@ Alignment with the frame buffer
 
 FRAMES (release 1.1) lets software check that the engine and the frame buffer still agree on the
 frame count. Its low half counts the frames that the engine has closed and its high half the accepted
-replays that have ended. The frame buffer keeps counts of its own at the same points, so a frame that
-the engine lost or merged shows as a lasting difference. The frame buffer's counts and the check that
-software makes are given in the integration notes, section Recovery from marker faults.
+replays that have ended. The frame buffer keeps counts of its own, so a frame that the engine lost or
+merged shows as a lasting difference. The frame buffer's counting rule, the few cases in which the
+engine counts a frame before the frame buffer does, and the check that software makes are given in the
+integration notes, section Recovery from marker faults.
 
 The counts move as follows. Cycles are clk_core cycles, and cycle c is the cycle of the transfer or
 beat named.
@@ -407,7 +408,8 @@ can still be answered ERROR. Software retries it, or waits that long. A request 
 A core reset alone discards the rest of the frame that was accumulating and any replay in progress,
 but the frame buffer still holds its frames. The system must therefore flush the frame buffer and
 restart both streams at a frame boundary together with a core reset, or later replays meet the wrong
-histograms.
+histograms. A flush of the frame buffer without a core reset misaligns them in the same way, so the
+frame buffer is flushed only together with a core reset.
 
 Fabric reset
 ~~~~~~~~~~~~
