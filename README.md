@@ -11,6 +11,8 @@ lookup-copy SRAMs.
 
 ![Routed layout of release 1.0](runs/layout.png)
 
+Release 1.1 adds 236 cells to that layout by an ECO; `runs/eco_cells.png` shows them.
+
 The RTL is frozen at SMOOTH_WIDTH 8, a lookup latency of 5 and an outline of 170.262 x 204.314 um
 (kde_engine specification, section RTL freeze). The folder `doc/` holds the kde_engine
 specification, the kde_engine interface (ports, registers and frame protocol), the design review
@@ -19,55 +21,62 @@ and the integration notes for the chip team. The runs that decided something are
 
 ## Targets and results
 
-All figures come from the release layout, rebuilt from a clean clone at commit ecb39c1 by
-`make signoff SIGNOFF_OPTIONS=--record` (whole sign-off run, verdict SIGNOFF PASS, figures in
-`runs/signoff.csv`, record in `runs/release_1_0.rst`), and from the project's own checks on the same
-layout (`make own-checks`, all pass).
+Release 1.0 figures come from its release layout, rebuilt from a clean clone at commit ecb39c1 by
+`make signoff SIGNOFF_OPTIONS=--record` (record in `runs/release_1_0.rst`). Release 1.1 figures come
+from the frame-count ECO applied to that layout, built at commit 7607561 (sign-off command's groups
+and the own checks on the ECO layout, record in `runs/eco_frames.rst`). Both use the same own checks
+(`make own-checks`, `make eco-own-checks`).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | ecb39c1, release_1_0.rst |
-| clock | 1.0 GHz at SS | setup slack +31.9 ps (SS), +189.7 (TT), +249.6 (FF) | ecb39c1 |
-| hold | at least 0 | +25.9 ps (SS), +13.6 (TT), +7.5 (FF) in func; +22.8 (SS) in shift | ecb39c1 |
-| shift mode | 100 MHz | setup slack +5,984.8 ps (SS) | ecb39c1 |
-| frame rate | frame_cycles - 16384 - 4096/W <= 200 | 16,949 - 16,384 - 512 = 53 | ecb39c1, bench workload |
-| lookup latency | <= 11, identical for every pixel | 5 on every beat | ecb39c1, bench workload |
-| cells | about 50,000 | 48,699 synthesized (SMOOTH_WIDTH 8), 56,779 placed | ecb39c1; width choice in first_synthesis.rst |
-| outline | height 1.2 x width, 53 % at the start | 170.262 x 204.314 um (34,787 um2), 52.88 % at the start, 59.5 % final | ecb39c1, make check-outline |
-| routing layers | M1 to M7, M8/M9 power only | signals on M2 to M7, 0 router violations | ecb39c1 |
-| insertion delay | <= 350 ps at SS | 305.8 ps at SS (184.8 at FF), spread 70.1 ps over flops and SRAM pins | ecb39c1, make insertion-delay |
-| clock-path slew | 80 ps clk_core, 160 ps clk_fab (specification, section Clock tree) | 68.2 / 34.3 ps at SS, both modes | ecb39c1, make clock-slew |
-| SLVT share | <= 35 % of cells | 10.6 % | ecb39c1, make check-slvt |
-| static IR drop | <= 3 % per rail, 3 mW per SRAM | 2.25 % (15.8 mV) | ecb39c1 |
-| stage balance | within 150 ps of the slowest | 861.1 / 862.1 / 858.4 ps, spread 3.7 ps (runs/stage_balance.txt) | ecb39c1, make stage-balance |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | ecb39c1 |
-| coverage | 90 % of lines and branches | 99.6 % lines, 99.5 % branches | ecb39c1 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | ecb39c1 |
-| scan | 8 chains, no chain ending on a synchronizer | 1,961 or 1,962 flops per core chain, 134 on clk_fab; shift simulation passes | ecb39c1, make scan-shift |
-| power | (no limit) | 75.7 mW at the workload, 58.3 mW of it in the SRAMs | ecb39c1 |
+| target | limit | release 1.0 (ecb39c1) | release 1.1 (7607561) | check |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | not yet run whole | sign-off command |
+| clock | 1.0 GHz at SS | setup +31.9 ps (SS), +189.7 (TT), +249.6 (FF) | +31.9 ps (SS), +189.4 (TT), +249.4 (FF) | slack |
+| hold | at least 0 | +25.9 ps (SS), +13.6 (TT), +7.5 (FF) in func; +22.8 (SS) in shift | +26.0 (SS), +13.6 (TT), +7.4 (FF) in func; +22.7 (SS) in shift | slack |
+| shift mode | 100 MHz | setup +5,984.8 ps (SS) | +5,955.7 ps (SS) | slack |
+| frame rate | frame_cycles - 16384 - 4096/W <= 200 | 16,949 - 16,384 - 512 = 53 | 53 (bench on the patched RTL) | bench workload |
+| lookup latency | <= 11, identical for every pixel | 5 on every beat | 5 on every beat | bench workload |
+| cells | about 50,000 | 48,699 synthesized, 56,779 placed | 57,015 placed (236 added by the ECO) | goals, eco-diff |
+| ECO size | cells added <= 2 x estimate (552), none moved or removed | - | 236 added, 0 moved, 0 removed, 0 resized | frozen |
+| outline | height 1.2 x width, 53 % at the start | 170.262 x 204.314 um, 52.88 % at the start, 59.52 % final | same outline, 59.61 % final | make check-outline |
+| routing layers | M1 to M7, M8/M9 power only | signals on M2 to M7, 0 router violations | same, 0 router violations | routing |
+| insertion delay | <= 350 ps at SS | 305.8 ps at SS (184.8 at FF) | 309.6 ps at SS (184.9 at FF) | make insertion-delay |
+| clock-path slew | 80 ps clk_core, 160 ps clk_fab | 68.2 / 34.3 ps at SS | 68.2 / 34.3 ps at SS | make clock-slew |
+| SLVT share | <= 35 % of cells | 10.6 % | 10.6 % | make check-slvt |
+| static IR drop | <= 3 % per rail, 3 mW per SRAM | 2.25 % (15.8 mV) | 2.25 % (15.7 mV) | ir |
+| stage balance | within 150 ps of the slowest | 861.1 / 862.1 / 858.4 ps, spread 3.7 ps | 861.1 / 862.1 / 859.5 ps, spread 2.6 ps | make stage-balance |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | 0 violations, LVS pass | drc, lvs |
+| coverage | 90 % of lines and branches | 99.6 % lines, 99.5 % branches | 99.6 % lines, 99.5 % branches (patched RTL) | coverage |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | mutants |
+| scan | 8 chains, no chain ending on a synchronizer | 13,865 flops, shift simulation passes | 13,897 flops, shift simulation passes | make scan-shift |
+| power | (no limit) | 75.7 mW at the workload, 58.3 mW in the SRAMs | 75.7 mW, 58.3 mW in the SRAMs | power |
 
 The SRAM views are the kit's fakeram models, with a typical-only Liberty and no GDS, so every figure
 that rests on the SRAMs (their timing, power and the IR drop they add) is an estimate.
 
 ## Known limitations
 
-- The review of the changed frame protocol left three rows open (`doc/design_review.rst`, rows T1,
-  T3 and T4): a core reset alone, or a source frame that loses its last pairs and its last marker,
-  leaves the engine and the frame buffer a frame apart. The interface specification requires the
-  system to flush the frame buffer with a core reset; a frame number on both streams would make
-  the block robust and is not built.
+- The review of the changed frame protocol left rows T1, T3 and T4 open (`doc/design_review.rst`). A
+  core reset alone, or a source frame that loses its last pairs and its last marker, leaves the
+  engine and the frame buffer a frame apart. Release 1.1 makes both visible to software through
+  FRAMES (integration notes, section Recovery from marker faults), but the engine still does not
+  recover by itself, and recovery is a core reset with the frame-buffer flush. A frame number on
+  both streams is not built.
+- The review of the ECO leaves open a frame buffer that moves on after a dropped replay (row F4),
+  and the bench never reaches a wrap of FRAMES, which only the reference model tests (row F9).
 - SMOOTH_WIDTH 16 is not built; the width is frozen at 8.
-- 2,628 hold buffers (4.6 % of the cells) remain: 1,618 on short functional paths (many in the
-  smoothing engine's line shift registers, whose stages span several clock leaves), 722 on scan
-  links at leaf-group boundaries, and 286 at SRAM inputs. `runs/scan_restitch.rst` traces them.
+- About 2,630 hold buffers (4.6 % of the cells) remain: 1,618 on short functional paths, about 720
+  on scan links at leaf-group boundaries, and 286 at SRAM inputs. `runs/scan_restitch.rst` traces
+  them.
 - The hand-off timing models leave out the bounds and false hold paths between the two clocks,
   since the model writer drops exceptions with `-to`. The integration notes give the arcs that
   differ from the block's own sign-off.
 - The lookup stream's pins are on the west edge, where the aligner abuts. The chip floorplan must
   bring the frame buffer's wires through or past the aligner (integration notes, section Outline
   and pins).
-- The block's static IR drop (2.25 %, an estimate) uses three quarters of the 3 % per rail, which
-  leaves the chip's grid the rest when the limit is shared between the levels.
+- The block's static IR drop (2.25 %, an estimate) uses three quarters of the 3 % per rail.
+- The flow's equivalence checker proves the placed netlist of release 1.0 but did not decide the
+  routed ECO netlist (`tools/README.rst`); the sign-off command's equivalence check against the
+  resynthesized patched RTL stands for release 1.1.
 
 ## Building and testing
 
@@ -75,16 +84,23 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's tests, the flow through placement, the sign-off command's lock,
-design, bench, mutant and coverage checks with its placement check and goals on that placed layout
-(so the outline goal on die_area_um2 is measured there, and the whole run measures it again on the
-final layout), the equivalence of the placed netlist with the RTL, the early sign-off check on the
-placed layout, and the floorplan and scan checks.
+It runs the reference model's tests on the frozen and on the patched sources, the flow through
+placement, the sign-off command's lock, design, bench, mutant and coverage checks on both
+configurations (release 1.0 with its placement check and goals on that placed layout, release 1.1 on
+the patched copy), the equivalence of the placed netlist with the RTL, the early sign-off check on
+the placed layout, and the floorplan and scan checks.
 
-`make signoff` rebuilds the block from a clean checkout to GDS, runs the whole sign-off and then the
-project's own checks (`make own-checks`). `make bench` runs the testbench alone, and
-`make own-checks-fail` shows each own check failing on a damaged copy. `make hold-buffers` and
-`make exception-count` write the tables of the run records.
+`make signoff` rebuilds release 1.0 from a clean checkout to GDS, applies the frame-count ECO to its
+routed database, and runs the whole sign-off and the project's own checks on both layouts
+(`signoff/kde_engine.toml` and `make own-checks`, `signoff/kde_engine_frames.toml` and
+`make eco-own-checks`); it fails if any of the four fails. `make bench` runs the testbench alone, and
+`make own-checks-fail` and `make eco-own-checks-fail` show each own check failing on a damaged copy.
+
+The ECO's sources are patches in `eco/`: `make eco-sources` applies them to a copy of the frozen
+RTL, model and testbench in `build/eco/src/`, `make eco-synth` and `make eco-units` synthesize the
+copy, `make eco-layout` runs the ECO stage on the routed database of release 1.0, and
+`make eco-final` writes its netlist, DEF and GDS. `make eco-diff` and `make eco-picture` write the
+netlist difference and the pictures of the run record.
 
 Required tools:
 
@@ -97,8 +113,9 @@ Required tools:
 
 ## Hand-off views
 
-`make handoff` writes the views into `build/flow/handoff/` from the routed database, reads each
-back and writes `manifest.txt`. `make handoff-fails` shows that check failing on a damaged copy.
+`make eco-handoff` writes the views of release 1.1 into `build/eco/layout/handoff/` from the ECO
+database, and `make handoff` those of release 1.0 into `build/flow/handoff/`. Each reads every view
+back and writes `manifest.txt`, and `make handoff-fails` shows that check failing on a damaged copy.
 
 | view | corner, mode |
 |---|---|
@@ -110,20 +127,20 @@ back and writes `manifest.txt`. `make handoff-fails` shows that check failing on
 | kde_engine.func.sdc, kde_engine.shift.sdc | one per mode, written by the timer |
 
 The stage-balance table (`runs/stage_balance.txt`, `make stage-balance-table`) and the clone list
-(`runs/clone_list.rst`) go with them. `doc/integration.rst` gives the pin map, clocks, resets,
-streams, scan, power and the limits of the models.
+(`runs/clone_list.rst`) go with the views of release 1.0. `doc/integration.rst` gives the pin map,
+clocks, resets, streams, scan, power and the limits of the models, with the figures of release 1.1
+where they differ.
 
-## Release 1.0
+## Releases
 
 Release 1.0 is the layout of commit ecb39c1. From a clean clone with an empty build folder,
 `make signoff SIGNOFF_OPTIONS=--record` rebuilt it to GDS and gave SIGNOFF PASS with every own check
 passing. `signoff run signoff/kde_engine.toml --release` then gave SIGNOFF PASS (29 passed, the
 recorded figures compared) on that layout at commit 54a4362, which adds only documents and run
-records to ecb39c1 (`runs/release_1_0.rst`). The tag v1.0 stands three commits later. They add that
-record, this note and a section of the integration notes, and mend the damage script of two own-check failure tests (a script that
-neither the layout nor the sign-off run reads). It contains the RTL, the testbench and reference model, the constraints of both modes, the layout flow to GDS with its hold ECO, the build and check of the
-hand-off views (`make handoff`), the integration notes, the stage-balance table and the clone list.
-Neither tb/pending nor signoff/pending holds an open item. Not run for the release: SMOOTH_WIDTH 16,
-a chip-level timing run with the models, and any check of the SRAMs beyond their fakeram views.
+records to ecb39c1 (`runs/release_1_0.rst`). Its documents stand at commit 08622a8.
+
+Release 1.1 adds the FRAMES register (kde_engine interface, section Alignment with the frame buffer)
+by a functional ECO on the routed database of release 1.0. It is not signed off yet: its whole
+sign-off run from a clean clone is still to come, and this note will name its commit.
 
 `build/` is a link to a folder outside the checkout, kept out of version control.
