@@ -90,3 +90,21 @@ are in the files named in the last column.
      - 0
      - cell area 10,193 um2, 56,779 cells, 2,628 hold buffers
      - release_1_0.rst
+   * - frame-count ECO on release 1.0, gate on the nearest leaf, commit 22a4ebf, 10:57
+     - routed ECO, flow reports only
+     - 0 (+27.4, flow)
+     - 0
+     - +10.1 (FF, flow)
+     - not read
+     - 0
+     - 238 cells added, insertion 385.1 then 371.8 ps (missed)
+     - eco_frames.rst
+   * - frame-count ECO, gate on the nearest gate leaf, commits 2c9b883 to 7607561, 11:40
+     - GDS, sign-off groups logic, layout, timing, decks pass (goals not judged by --only)
+     - 0 (+31.9)
+     - 0
+     - +7.4 (FF)
+     - not read
+     - 0
+     - cell area 10,221 um2, 57,015 cells, 236 added, 0 moved or removed
+     - eco_frames.rst
