@@ -46,7 +46,7 @@ OWN_FAILURE_TESTS := $(addsuffix -fails,$(OWN_CHECKS))
 # run, and any one failing fails the target. The commands stay on lines of their own, because
 # make -n runs every line that calls make.
 SIGNOFF_FAILED := $(CHECKS_DIR)/signoff.failed
-signoff: final eco-final
+signoff: final eco-final eco-synth
 	@mkdir -p $(CHECKS_DIR) && rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/kde_engine.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks || echo "own checks of release 1.0" >> $(SIGNOFF_FAILED)
