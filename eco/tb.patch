@@ -1,7 +1,8 @@
-diff -ruN a/tb/README.rst b/tb/README.rst
+diff --git a/tb/README.rst b/tb/README.rst
+index 344a865..47c5edb 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -11,7 +11,8 @@
+@@ -11,7 +11,8 @@ with the gate bit waits until lkp_open has risen again since the previous replay
  beats of a replay then follow one a cycle. Every flag beat is compared in order with the case's
  expected beats (flags, codes, segments, tag, first and last), and no flag beat may appear for a
  dropped or discarded beat. THRESHOLD and SEG_PIXELS are read over AHB while a grant is valid and
@@ -11,7 +12,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Clocks and resets
  -----------------
-@@ -47,6 +48,26 @@
+@@ -47,6 +48,33 @@ event is 32 cycles old and no bit whose event has not happened. STATUS[3:1] must
  cycles before the read and until its answer. STATUS.idle must be clear while CTRL.enable is set, a
  frame is open or a frame waits for its replay.
  
@@ -28,17 +29,24 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +  response. A read across an increment may return the old or the new count, never the halves of two
 +  edges. FRAMES is read after each grant with the frame registers, nearly back to back in the
 +  stalls, replays, markers and enable runs, and around each reset.
-+* The testbench also counts as the frame buffer does: a source frame counts at the transfer of its
-+  last pair, also when the engine discards that pair. The alignment check of the integration notes
-+  (section Recovery from marker faults) is a task. It samples this count B between two FRAMES reads
-+  that agree, takes D = (B - FRAMES[15:0]) mod 2^16, samples again at least a frame period later
-+  (16,949 clk_core cycles, or the period of lkp_open when that is longer), and reports a loss of
-+  alignment when both samples give a D of 1 or more. Each check prints an ``ALIGNMENT`` line.
++* The testbench also keeps the two counts of the frame buffer. The frame count moves at the
++  transfer of every pair with acc_last, and at the transfer of an acc_first that follows pairs
++  without acc_last, because the frame buffer ends the frame that lost its acc_last there. It moves
++  also when the engine discards the pair. The replay count moves at the last beat of every replay
++  sent, dropped replays included, which is the beat with lkp_last or the beat before the next
++  lkp_first.
++* The alignment check of the integration notes (section Recovery from marker faults) is a task. It
++  samples both counts (B and R) between two pairs of FRAMES and DROPPED reads that agree, and takes
++  D = (B - FRAMES[15:0]) mod 2^16 and E = (R - FRAMES[31:16] - DROPPED) mod 2^16 as signed
++  numbers. It samples again at least a frame period later (16,949 clk_core cycles, or the period of
++  lkp_open when that is longer). A D or E of 0 or -1 (0xFFFF, the engine one frame ahead) is
++  aligned. Any other D on both samples, or any other E on both samples while DROPPED is below
++  0xFFFF, is a loss of alignment. Each check prints an ``ALIGNMENT`` line with both samples.
 +
  Runs
  ----
  
-@@ -59,7 +80,9 @@
+@@ -59,7 +87,9 @@ Runs
       - The sustained workload (four frames of 16,384 pairs, both streams offered continuously). It
         prints the figures frame_cycles (the period of lkp_open in the last two frames),
         lookup_latency, smooth_width (ID[7:0]) and acc_stall_cycles (cycles with acc_valid high and
@@ -49,7 +57,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``+test=uniform``
       - Uniformly random bins, the bank-conflict case. Prints uniform_pixels_per_cycle and
         uniform_stall_cycles. Then the eviction case: words evicted and read again while their
-@@ -72,41 +95,63 @@
+@@ -72,41 +102,66 @@ Runs
         to 7 and exact powers of two are coded.
     * - ``+test=stalls +seed=1``, ``+seed=2``
       - The short case with random gaps on acc_valid, inside replays and before each replay. ID,
@@ -67,15 +75,18 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 -     - Missing, early and extra markers on both streams, with STATUS and ERROR read in the background.
 -       ERROR is cleared at the end.
 +     - Missing, early and extra markers on both streams, with STATUS, ERROR and FRAMES read in the
-+       background. ERROR is cleared at the end. Then the merged frame of row T3 of the design
++       background. Source frame 1 has 300 pairs and no acc_last, so the engine closes it by count at
++       its 256th pair and the frame buffer counts it only at the next acc_first. The source is held
++       at pair 540 for an alignment check, whose samples must both give D = -1 and which must not
++       report a loss. ERROR is cleared at the end. Then the merged frame of row T3 of the design
 +       review, after a core reset with the frame buffer flushed, because the missing first marker
 +       has already left the engine one source frame behind. The short case is played with the last
 +       56 pairs of frame 1 removed, acc_last among them. The engine merges frames 1 and 2, so it
 +       closes five frames while the frame buffer stores six and replays five. FRAMES must read
 +       0x00050005, the last SEG_PIXELS and THRESHOLD must be those of source frame 5, and the
-+       alignment check, started once the source has sent its last pair, must end at D = 1 and
-+       report the loss. Flag and code values are not compared here, because the cases hold no
-+       results for a merged frame.
++       alignment check, started once the source has sent its last pair, must end at D = 1 with E
++       aligned and report the loss. Flag and code values are not compared here, because the cases
++       hold no results for a merged frame.
     * - ``+test=errors``
 -     - Reset values of every register, read after the refused writes to unmapped offsets (every
 -       breakpoint offset is also written 0x400, 0x800 or 0xC00 higher), BP slot 7 and read-only
@@ -129,10 +140,11 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Running
  -------
-diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
+diff --git a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
+index 7f91a4c..9996af1 100644
 --- a/tb/kde_engine_tb.sv
 +++ b/tb/kde_engine_tb.sv
-@@ -10,6 +10,7 @@
+@@ -10,6 +10,7 @@ module kde_engine_tb;
    localparam real FAB_PHASE_NS = 0.37;        // keeps every clk_fab edge off the clk_core edges
    localparam int MAX_LATENCY = 11;
    localparam real STALL_LIMIT_NS = 40000.0;   // time without any transfer, beat, flag or bus response
@@ -140,7 +152,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
  
    // STORAGE
    localparam int PAIR_SLOTS = 131072;
-@@ -19,6 +20,7 @@
+@@ -19,6 +20,7 @@ module kde_engine_tb;
    localparam int BEAT_SLOTS = 256;
    localparam int AHB_SLOTS = 1024;
    localparam int INJECT_SLOTS = 1024;
@@ -148,7 +160,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
  
    // REGISTER MAP
    localparam logic [11:0] REG_ID = 12'h000;
-@@ -27,6 +29,7 @@
+@@ -27,6 +29,7 @@ module kde_engine_tb;
    localparam logic [11:0] REG_ERROR = 12'h00C;
    localparam logic [11:0] REG_FRAME_PAIRS = 12'h010;
    localparam logic [11:0] REG_DROPPED = 12'h014;
@@ -156,17 +168,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
    localparam logic [11:0] REG_GAIN = 12'h020;
    localparam logic [11:0] REG_FRACTION = 12'h040;
    localparam logic [11:0] REG_SEG_PIXELS = 12'h080;
-@@ -242,6 +245,9 @@
-     acc_total = 0;
-     while (acc_total < PAIR_SLOTS && acc_mem[acc_total][163:160] == 4'h0)
-       acc_total++;
-+    // Bit 152 marks the last pair of a source frame, at which the frame buffer counts the frame
-+    for (int i = 0; i < acc_total; i++)
-+      acc_mem[i][152] = acc_mem[i][151];
-     lkp_total = 0;
-     while (lkp_total < PAIR_SLOTS && lkp_mem[lkp_total][179:176] == 4'h0)
-       lkp_total++;
-@@ -264,6 +270,12 @@
+@@ -264,6 +267,12 @@ module kde_engine_tb;
        if (config_mem[i][43:32] == REG_FRAME_PAIRS)
          case_frame_pairs = int'(config_mem[i][14:0]);
  
@@ -179,7 +181,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      gated_total = 0;
      for (int i = 0; i < lkp_total; i++)
        if (lkp_mem[i][168] && gated_total < REPLAY_SLOTS) begin
-@@ -277,9 +289,27 @@
+@@ -277,9 +286,27 @@ module kde_engine_tb;
          expect_replays++;
        end
      expect_begin[expect_replays] = expect_total;
@@ -210,7 +212,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
  
    // Value that the case's configuration writes last to an address
    function automatic logic [31:0] config_value(logic [11:0] addr);
-@@ -327,6 +357,8 @@
+@@ -327,6 +354,8 @@ module kde_engine_tb;
    logic acc_presented = 1'b0;
    int acc_gap_percent = 0;
    int acc_gap_left = 0;
@@ -219,15 +221,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
  
    // lookup source, acting as the frame buffer
    logic fb_run = 1'b0;
-@@ -363,6 +395,7 @@
-   longint open_edge [REPLAY_SLOTS];
-   longint close_edge [REPLAY_SLOTS];
-   longint acc_stalls = 0;                 // source waiting inside a frame
-+  logic acc_frame_end = 1'b0;             // the pair on the port is the last of its source frame
-   longint acc_open_waits = 0;             // source waiting for a frame to open
- 
-   // lookup tracker
-@@ -370,6 +403,7 @@
+@@ -370,6 +399,7 @@ module kde_engine_tb;
    logic replay_accepted = 1'b0;
    int replay_count = 0;
    longint replay_begin_edge = -100;
@@ -235,7 +229,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
    longint accept_edge = -100;
    int replays_accepted = 0;
    int replays_ended = 0;
-@@ -387,6 +421,18 @@
+@@ -387,6 +417,21 @@ module kde_engine_tb;
    int seg_pixel_checks = 0;
    logic frame_reader_on = 1'b1;
  
@@ -243,6 +237,9 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
 +  int frames_counted = 0;                 // frames closed since the core reset
 +  int replays_counted = 0;                // accepted replays ended since the core reset
 +  int buffer_frames = 0;                  // source frames that the frame buffer stored
++  logic buffer_open = 1'b0;               // a pair since the last acc_last
++  int buffer_replays = 0;                 // replays that the frame buffer sent
++  logic lkp_replay_end = 1'b0;            // the beat on the port is the last of its replay
 +  logic [31:0] frames_history [FRAMES_HISTORY];  // FRAMES after each clk_core edge
 +  int frames_reads = 0;
 +  int frames_moving = 0;                  // reads whose window held more than one count
@@ -254,7 +251,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
    // flag checker
    longint beat_edge [BEAT_SLOTS];
    logic [15:0] beat_tag [BEAT_SLOTS];
-@@ -405,6 +451,8 @@
+@@ -405,6 +450,8 @@ module kde_engine_tb;
      lkp_index = 0;
      lkp_stop = lkp_total;
      acc_gap_left = 0;
@@ -263,7 +260,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      fb_gap_left = 0;
      inject_armed = 1'b0;
      force_index = -1;
-@@ -424,6 +472,10 @@
+@@ -424,6 +471,10 @@ module kde_engine_tb;
      threshold_checks = 0;
      seg_pixel_checks = 0;
      status_checks = 0;
@@ -274,17 +271,19 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
    endtask
  
    // Drops what the core held when its reset took effect
-@@ -437,6 +489,9 @@
+@@ -437,6 +488,11 @@ module kde_engine_tb;
      open_prev = 1'b0;
      grant_used = 1'b0;
      open_edges = 0;
 +    frames_counted = 0;
 +    replays_counted = 0;
 +    buffer_frames = 0;
++    buffer_open = 1'b0;
++    buffer_replays = 0;
    endfunction
  
    always @(negedge rst_core_n) begin
-@@ -448,6 +503,10 @@
+@@ -448,6 +504,10 @@ module kde_engine_tb;
      phase_id++;
    end
  
@@ -295,7 +294,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
    // CORE SIDE MONITOR AND SOURCES
    always @(posedge clk_core) begin
      core_edge = core_edge + 1;
-@@ -459,6 +518,8 @@
+@@ -459,6 +519,8 @@ module kde_engine_tb;
        core_checks_on = 1'b1;
      if (core_low_edges == CORE_RESET_ACTED)
        core_flush();
@@ -304,16 +303,21 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
  
      if (random_mode) begin
        drive_random_streams();
-@@ -506,6 +567,8 @@
-     if (!(acc_valid && acc_ready) || core_low_edges != 0)
-       return;
+@@ -508,6 +570,13 @@ module kde_engine_tb;
      progress_time = $realtime;
-+    if (acc_frame_end)
-+      buffer_frames++;
      first = acc_first;
      last = acc_last;
++
++    // A frame whose acc_last never came ends at the next acc_first
++    if (first && buffer_open)
++      buffer_frames++;
++    if (last)
++      buffer_frames++;
++    buffer_open = !last;
      if (!acc_open) begin
-@@ -538,6 +601,7 @@
+       if (!first) begin
+         expect_error |= ERR_ACC_DISCARD;
+@@ -538,6 +607,7 @@ module kde_engine_tb;
        if (frames_closed < REPLAY_SLOTS)
          close_edge[frames_closed] = core_edge;
        frames_closed++;
@@ -321,7 +325,16 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      end
    endfunction
  
-@@ -600,8 +664,11 @@
+@@ -565,6 +635,8 @@ module kde_engine_tb;
+     if (!lkp_valid || core_low_edges != 0)
+       return;
+     progress_time = $realtime;
++    if (lkp_replay_end)
++      buffer_replays++;
+     if (!replay_active) begin
+       if (!lkp_first) begin
+         expect_error |= ERR_LKP_DISCARD;
+@@ -600,8 +672,11 @@ module kde_engine_tb;
          phase_error |= ERR_LKP_LENGTH;
        end
        replay_active = 1'b0;
@@ -334,7 +347,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      end
    endfunction
  
-@@ -632,8 +699,9 @@
+@@ -632,8 +707,9 @@ module kde_engine_tb;
          fail($sformatf("flag beat %0d (tag %h) beyond the %0d expected", expect_index, flg_tag, expect_total));
        end else begin
          expected = expect_mem[expect_index];
@@ -346,7 +359,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
            fail($sformatf("flag beat %0d: flag %b code %h seg %h tag %h first %b last %b, expected flag %b code %h seg %h tag %h first %b last %b",
                           expect_index, flg_flag, flg_code, flg_seg, flg_tag, flg_first, flg_last,
                           expected[1:0], expected[17:2], expected[23:18], expected[39:24],
-@@ -659,7 +727,10 @@
+@@ -659,7 +735,10 @@ module kde_engine_tb;
      end
      if (!acc_run)
        acc_presented = 1'b0;
@@ -358,15 +371,51 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
        if (acc_gap_left > 0) begin
          acc_gap_left--;
        end else begin
-@@ -678,6 +749,7 @@
-     acc_seg <= pair[149:144];
-     acc_first <= pair[150];
-     acc_last <= pair[151];
-+    acc_frame_end <= pair[152];
+@@ -683,8 +762,10 @@ module kde_engine_tb;
+   function automatic void drive_lookup();
+     logic drive;
+     logic [179:0] beat;
++    logic replay_end;
+     drive = 1'b0;
+     beat = '0;
++    replay_end = 1'b0;
+     if (!lkp_open) begin
+       grant_used = 1'b0;
+       open_edges = 0;
+@@ -699,6 +780,7 @@ module kde_engine_tb;
+         beat[151] = 1'b1;
+         beat[167:152] = 16'hF000 | 16'(flood_left & 16'h0FFF);
+         drive = 1'b1;
++        replay_end = 1'b1;
+         flood_left--;
+       end else if (inject_armed && lkp_index == inject_before) begin
+         if (inject_edge >= 0 && core_edge >= inject_edge) begin
+@@ -706,6 +788,7 @@ module kde_engine_tb;
+             inject_begin_edge = core_edge;
+           beat = inject_mem[inject_index];
+           drive = 1'b1;
++          replay_end = beat[151];
+           inject_index++;
+           if (inject_index == inject_total)
+             inject_armed = 1'b0;
+@@ -718,6 +801,8 @@ module kde_engine_tb;
+           if (!beat[168] || (open_edges > fb_wait && !grant_used)
+               || (lkp_index == force_index && force_edge >= 0 && core_edge >= force_edge)) begin
+             drive = 1'b1;
++            // The frame buffer knows where its replay ends, also when lkp_last is missing
++            replay_end = beat[151] || lkp_index + 1 >= lkp_total || lkp_mem[(lkp_index + 1) % PAIR_SLOTS][150];
+             if (beat[168]) begin
+               grant_used = 1'b1;
+               open_edges = 0;
+@@ -744,6 +829,7 @@ module kde_engine_tb;
+     lkp_first <= beat[150];
+     lkp_last <= beat[151];
+     lkp_tag <= beat[167:152];
++    lkp_replay_end <= drive && replay_end;
    endfunction
  
-   function automatic void drive_lookup();
-@@ -777,6 +849,7 @@
+   function automatic void drive_random_streams();
+@@ -777,6 +863,7 @@ module kde_engine_tb;
    int ahb_res_status [AHB_SLOTS];
    logic [31:0] ahb_res_rdata [AHB_SLOTS];
    real ahb_res_address_time [AHB_SLOTS];  // when the slave sampled the address phase
@@ -374,7 +423,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
    int ahb_pushed = 0;
    int ahb_next = 0;
    int ahb_done = 0;
-@@ -949,6 +1022,7 @@
+@@ -949,6 +1036,7 @@ module kde_engine_tb;
            ahb_hwdata <= ahb_req_write[address_id % AHB_SLOTS] ? ahb_req_wdata[address_id % AHB_SLOTS]
                                                                  : random_word();
            ahb_res_address_time[address_id % AHB_SLOTS] = $realtime;
@@ -382,7 +431,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
            ahb_sampled++;
          end
          ahb_data_phase <= address_valid && ahb_req_select[address_id % AHB_SLOTS];
-@@ -1140,6 +1214,7 @@
+@@ -1140,6 +1228,7 @@ module kde_engine_tb;
      expect_read(REG_ERROR, 32'h0, what);
      expect_read(REG_FRAME_PAIRS, 32'h4000, what);
      expect_read(REG_DROPPED, 32'h0, what);
@@ -390,7 +439,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      for (int d = 0; d < 3; d++)
        expect_read(REG_GAIN + 12'(4 * d), 32'h400, what);
      expect_read(REG_FRACTION, 32'h0, what);
-@@ -1155,7 +1230,7 @@
+@@ -1155,7 +1244,7 @@ module kde_engine_tb;
    // frame has not closed, because either may change after that.
  
    task automatic read_frame_registers(int frame, int phase);
@@ -399,7 +448,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      int status;
      logic [31:0] value;
      logic [31:0] expected;
-@@ -1168,7 +1243,8 @@
+@@ -1168,7 +1257,8 @@ module kde_engine_tb;
        ids[s] = ahb_push(1'b0, REG_THRESHOLD + 12'(4 * s), '0, WORD, NONSEQ);
      for (int s = 0; s < 8; s++)
        ids[8 + s] = ahb_push(1'b0, REG_SEG_PIXELS + 12'(4 * s), '0, WORD, NONSEQ);
@@ -409,7 +458,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
        while (ahb_done <= ids[i])
          @(negedge clk_fab);
        status = ahb_res_status[ids[i] % AHB_SLOTS];
-@@ -1176,7 +1252,12 @@
+@@ -1176,7 +1266,12 @@ module kde_engine_tb;
        if (phase != phase_id || status == ABORTED)
          continue;
        if (status != OKAY) begin
@@ -423,7 +472,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
          continue;
        end
        if (i < 8) begin
-@@ -1212,6 +1293,137 @@
+@@ -1212,6 +1307,171 @@ module kde_engine_tb;
      end
    endtask
  
@@ -498,35 +547,59 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
 +  endtask
 +
 +  // ALIGNMENT CHECK
-+  // The software check of the integration notes. B, the frame buffer's count of source frames, is
-+  // sampled between two FRAMES reads that agree, and D = (B - FRAMES[15:0]) mod 2^16. D of one or
-+  // more on two samples at least a frame period apart is a loss of alignment.
-+  task automatic alignment_sample(output int difference, output longint sample_edge);
++  // The software check of the integration notes. The frame buffer's counts B and R are sampled
++  // between two reads of FRAMES and DROPPED that agree, and D = (B - FRAMES[15:0]) mod 2^16 and
++  // E = (R - FRAMES[31:16] - DROPPED) mod 2^16 are read as signed numbers. 0 and -1 are aligned.
++  // Any other D, or any other E while DROPPED is below 0xFFFF, on two samples at least a frame
++  // period apart is a loss of alignment.
++  typedef struct {
++    int frame_difference;                 // D
++    int replay_difference;                // E
++    logic replay_judged;                  // DROPPED not saturated
++    longint sample_edge;
++  } alignment_t;
++
++  function automatic logic misaligned(int difference);
++    return difference != 0 && difference != -1;
++  endfunction
++
++  task automatic alignment_sample(output alignment_t sample);
 +    int status;
-+    logic [31:0] first_read;
-+    logic [31:0] second_read;
++    logic [31:0] frames_first;
++    logic [31:0] dropped_first;
++    logic [31:0] frames_second;
++    logic [31:0] dropped_second;
 +    int buffered;
-+    logic [15:0] gap;
-+    difference = -1;
-+    sample_edge = core_edge;
-+    read_reg(REG_FRAMES, status, first_read);
++    int replayed;
++    sample.frame_difference = 0;
++    sample.replay_difference = 0;
++    sample.replay_judged = 1'b0;
++    sample.sample_edge = core_edge;
++    read_reg(REG_FRAMES, status, frames_first);
++    if (status == OKAY)
++      read_reg(REG_DROPPED, status, dropped_first);
 +    for (int attempt = 0; attempt < 8 && status == OKAY; attempt++) begin
 +      buffered = buffer_frames;
-+      sample_edge = core_edge;
-+      read_reg(REG_FRAMES, status, second_read);
++      replayed = buffer_replays;
++      sample.sample_edge = core_edge;
++      read_reg(REG_FRAMES, status, frames_second);
++      if (status == OKAY)
++        read_reg(REG_DROPPED, status, dropped_second);
 +      if (status != OKAY)
 +        break;
-+      if (second_read === first_read) begin
-+        gap = 16'(buffered) - first_read[15:0];
-+        difference = int'(gap);
++      if (frames_second === frames_first && dropped_second === dropped_first) begin
++        sample.frame_difference = int'(signed'(16'(buffered) - frames_first[15:0]));
++        sample.replay_difference = int'(signed'(16'(replayed) - frames_first[31:16] - dropped_first[15:0]));
++        sample.replay_judged = dropped_first[15:0] != 16'hFFFF;
 +        return;
 +      end
-+      first_read = second_read;
++      frames_first = frames_second;
++      dropped_first = dropped_second;
 +    end
 +    if (status != OKAY)
-+      fail($sformatf("FRAMES read of the alignment check answered %s", status_name(status)));
++      fail($sformatf("FRAMES or DROPPED read of the alignment check answered %s", status_name(status)));
 +    else
-+      fail("alignment check: eight FRAMES reads in a row disagreed");
++      fail("alignment check: eight pairs of FRAMES and DROPPED reads in a row disagreed");
 +  endtask
 +
 +  // At least a frame period at full rate, or the period of lkp_open when the bench runs slower
@@ -539,29 +612,39 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
 +    return spacing;
 +  endfunction
 +
-+  task automatic alignment_check(string what, output logic loss, output int last_difference);
-+    int first_difference;
-+    longint first_edge;
-+    longint second_edge;
++  function automatic string alignment_text(alignment_t sample);
++    string text;
++    text = $sformatf("D = %0d, E = %0d", sample.frame_difference, sample.replay_difference);
++    if (!sample.replay_judged)
++      text = {text, " (not judged)"};
++    return $sformatf("%s at edge %0d", text, sample.sample_edge);
++  endfunction
++
++  task automatic alignment_check(string what, output logic loss, output alignment_t last);
++    alignment_t first;
 +    int spacing;
++    logic frame_loss;
++    logic replay_loss;
 +    string verdict;
-+    alignment_sample(first_difference, first_edge);
++    alignment_sample(first);
 +    spacing = alignment_spacing();
-+    while (core_edge < first_edge + longint'(spacing))
++    while (core_edge < first.sample_edge + longint'(spacing))
 +      @(negedge clk_core);
-+    alignment_sample(last_difference, second_edge);
-+    loss = first_difference >= 1 && last_difference >= 1;
++    alignment_sample(last);
++    frame_loss = misaligned(first.frame_difference) && misaligned(last.frame_difference);
++    replay_loss = first.replay_judged && last.replay_judged
++                  && misaligned(first.replay_difference) && misaligned(last.replay_difference);
++    loss = frame_loss || replay_loss;
 +    verdict = "aligned";
 +    if (loss)
 +      verdict = "loss of alignment";
-+    $display("ALIGNMENT %s: D = %0d at edge %0d, D = %0d at edge %0d: %s", what, first_difference,
-+             first_edge, last_difference, second_edge, verdict);
++    $display("ALIGNMENT %s: %s; %s: %s", what, alignment_text(first), alignment_text(last), verdict);
 +  endtask
 +
    // ERROR is read while the streams run. Each bit must be set once its event is 32 cycles old,
    // and no bit may be set before its event.
    task automatic error_watch(int phase);
-@@ -1282,11 +1494,15 @@
+@@ -1282,11 +1542,15 @@ module kde_engine_tb;
    // CASE PHASES
    task automatic start_case(string name);
      load_case(name);
@@ -580,7 +663,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      acc_run = 1'b1;
      fb_run = 1'b1;
      if (frame_reader_on)
-@@ -1333,20 +1549,24 @@
+@@ -1333,20 +1597,24 @@ module kde_engine_tb;
      expect_write(REG_CTRL, 32'h0, OKAY, {case_name, " disable"});
      wait_idle({case_name, " end"});
      expect_read(REG_STATUS, 32'h1, {case_name, " idle STATUS"});
@@ -608,7 +691,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      phase_id++;
    endtask
  
-@@ -1414,12 +1634,33 @@
+@@ -1414,12 +1682,33 @@ module kde_engine_tb;
  
    // RUNS
    int smooth_width = 0;
@@ -619,10 +702,10 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
 +  // The check is repeated back to back until the last frame has been granted
 +  task automatic alignment_watch();
 +    logic loss;
-+    int difference;
++    alignment_t last;
 +    while (grants < frame_total) begin
 +      wait_core(random_below(2000));
-+      alignment_check("workload", loss, difference);
++      alignment_check("workload", loss, last);
 +      alignment_checks++;
 +      if (loss)
 +        alignment_losses++;
@@ -642,7 +725,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      step = "workload frame 2";
      while (grants < 3)
        @(negedge clk_core);
-@@ -1433,7 +1674,13 @@
+@@ -1433,7 +1722,13 @@ module kde_engine_tb;
                       status_name(status), rdata));
      step = "workload streaming";
      wait_streams_done();
@@ -656,7 +739,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      if (grants >= 4)
        $display("FIGURE frame_cycles %0d", rise_edge[grants - 1] - rise_edge[grants - 2]);
      else
-@@ -1465,6 +1712,7 @@
+@@ -1465,6 +1760,7 @@ module kde_engine_tb;
        id_watch(phase_id);
        status_watch(phase_id);
        error_watch(phase_id);
@@ -664,7 +747,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      join_none
      step = "short with stalls";
      wait_streams_done();
-@@ -1524,6 +1772,7 @@
+@@ -1524,6 +1820,7 @@ module kde_engine_tb;
      close2 = replay_close(gated_beat[2]);
      fork
        error_watch(phase_id);
@@ -672,17 +755,46 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      join_none
      step = "replay grant 1";
      while (grants < 2)
-@@ -1570,11 +1819,75 @@
+@@ -1567,14 +1864,103 @@ module kde_engine_tb;
+ 
+   task automatic run_markers();
+     start_case("markers");
++    acc_hold_index = EARLY_HOLD;
++    acc_release_edge = -1;
      fork
        error_watch(phase_id);
        status_watch(phase_id);
 +      frames_watch(phase_id);
      join_none
++    early_close_check();
      wait_streams_done();
      close_case(1'b1);
      expect_write(REG_ERROR, 32'h1F, OKAY, "ERROR clear");
      expect_read(REG_ERROR, 32'h0, "ERROR after clear");
 +    run_merged_frame();
++  endtask
++
++  // Source frame 1 of the markers case has 300 pairs (256 to 555) and no acc_last. The engine
++  // closes it by count at pair 511, and the frame buffer counts it only at the acc_first of pair
++  // 556. The source is held at pair 540 for a whole alignment check, so that both samples fall
++  // while the engine is one frame ahead.
++  localparam int EARLY_HOLD = 540;
++
++  task automatic early_close_check();
++    logic loss;
++    alignment_t last;
++    step = "markers early close";
++    while (!(acc_index == EARLY_HOLD && frames_counted >= 2))
++      @(negedge clk_core);
++    wait_core(4);
++    if (buffer_frames != frames_counted - 1)
++      fail($sformatf("early close: the frame buffer counted %0d frames and the engine %0d, timing not reached",
++                     buffer_frames, frames_counted));
++    alignment_check("early close", loss, last);
++    if (loss || last.frame_difference != -1)
++      fail($sformatf("early close: the alignment check ends with %s and a loss %b", alignment_text(last), loss));
++    acc_hold_index = -1;
++    step = "markers streaming";
 +  endtask
 +
 +  // Source frame 1 of the short case loses its last pairs and acc_last. The engine merges it with
@@ -694,10 +806,10 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
 +  localparam int LOST_PAIRS = 56;
 +  logic merged_busy = 1'b0;
 +  logic merged_loss = 1'b0;
-+  int merged_difference = 0;
++  alignment_t merged_last;
 +
 +  task automatic merged_check();
-+    alignment_check("merged frame", merged_loss, merged_difference);
++    alignment_check("merged frame", merged_loss, merged_last);
 +    merged_busy = 1'b0;
 +  endtask
 +
@@ -712,7 +824,6 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
 +    load_case("short");
 +    case_name = "merged";
 +    cut = 2 * case_frame_pairs - LOST_PAIRS;
-+    acc_mem[cut - 1][152] = 1'b1;
 +    for (int i = cut; i < acc_total - LOST_PAIRS; i++)
 +      acc_mem[i] = acc_mem[i + LOST_PAIRS];
 +    acc_total -= LOST_PAIRS;
@@ -736,8 +847,8 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
 +      @(negedge clk_core);
 +    $display("merged frame: the frame buffer stored %0d frames, the engine closed %0d", buffer_frames,
 +             frames_counted);
-+    if (!merged_loss || merged_difference != 1)
-+      fail($sformatf("merged frame: the alignment check ends with D = %0d and a loss %b", merged_difference,
++    if (!merged_loss || merged_last.frame_difference != 1 || misaligned(merged_last.replay_difference))
++      fail($sformatf("merged frame: the alignment check ends with %s and a loss %b", alignment_text(merged_last),
 +                     merged_loss));
 +    if (buffer_frames != frame_total || frames_counted != frame_total - 1)
 +      fail("merged frame: the case did not merge exactly one frame");
@@ -748,7 +859,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
    endtask
  
    task automatic run_hot();
-@@ -1585,9 +1898,9 @@
+@@ -1585,9 +1971,9 @@ module kde_engine_tb;
  
    task automatic run_errors();
      int width;
@@ -760,7 +871,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
  
      step = "errors reset values";
      wait_idle("errors start");
-@@ -1596,8 +1909,8 @@
+@@ -1596,8 +1982,8 @@ module kde_engine_tb;
      check_reset_values("reset value");
  
      step = "errors unmapped";
@@ -771,7 +882,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      foreach (unmapped[i]) begin
        expect_access(1'b0, unmapped[i], '0, WORD, ERROR, "unmapped read");
        expect_access(1'b1, unmapped[i], 32'hFFFF_FFFF, WORD, ERROR, "unmapped write");
-@@ -1614,13 +1927,14 @@
+@@ -1614,13 +2000,14 @@ module kde_engine_tb;
      expect_read(REG_BP + 12'h020, 32'h340, "BP next group after slot 7 write");
  
      step = "errors read-only";
@@ -788,7 +899,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      expect_read(REG_SEG_PIXELS, 32'h0, "SEG_PIXELS after write");
      expect_read(REG_THRESHOLD + 12'h01C, 32'h0, "THRESHOLD after write");
  
-@@ -1696,7 +2010,7 @@
+@@ -1696,7 +2083,7 @@ module kde_engine_tb;
      ids[3] = ahb_push(1'b0, REG_FRACTION + 12'h008, '0, WORD, SEQ);
      ids[4] = ahb_push(1'b0, REG_FRACTION + 12'h00C, '0, WORD, SEQ);
      ids[5] = ahb_push(1'b0, REG_FRACTION, '0, WORD, IDLE);
@@ -797,7 +908,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      ids[7] = ahb_push(1'b0, REG_FRACTION + 12'h004, '0, WORD, NONSEQ);
      for (int i = 0; i < 8; i++) begin
        ahb_wait(ids[i], status, rdata);
-@@ -1755,6 +2069,7 @@
+@@ -1755,6 +2142,7 @@ module kde_engine_tb;
      acc_run = 1'b0;
      fb_run = 1'b0;
      expect_read(REG_ERROR, {27'h0, ERR_ACC_DISCARD | ERR_LKP_DISCARD}, "ERROR after discards");
@@ -805,7 +916,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      expect_write(REG_ERROR, 32'h08, OKAY, "clear acc_discard");
      expect_read(REG_ERROR, {27'h0, ERR_LKP_DISCARD}, "ERROR after clearing acc_discard");
      expect_write(REG_ERROR, 32'h00, OKAY, "ERROR write of zero");
-@@ -1780,6 +2095,10 @@
+@@ -1780,6 +2168,10 @@ module kde_engine_tb;
      wait_replays(1);
      wait_idle("errors drain");
      expect_read(REG_STATUS, 32'h1, "STATUS after the drain");
@@ -816,7 +927,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      expect_read(REG_THRESHOLD, {26'h0, frame_mem[0][5:0]}, "THRESHOLD[0] of frame 0");
      expect_read(REG_SEG_PIXELS + 12'h004, {16'h0, frame_mem[0][64 +: 16]}, "SEG_PIXELS[1] of frame 0");
      fb_run = 1'b0;
-@@ -1794,6 +2113,7 @@
+@@ -1794,6 +2186,7 @@ module kde_engine_tb;
      wait_core(40);
      fb_run = 1'b0;
      expect_read(REG_DROPPED, 32'hFFFF, "DROPPED after 65,540 dropped replays");
@@ -824,7 +935,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      expect_read(REG_ERROR, {27'h0, ERR_DROP}, "ERROR after dropped replays");
      expect_write(REG_ERROR, 32'h1F, OKAY, "ERROR clear");
      expect_read(REG_ERROR, 32'h0, "ERROR after clear");
-@@ -1852,7 +2172,73 @@
+@@ -1852,7 +2245,73 @@ module kde_engine_tb;
      frame_reader_on = 1'b1;
  
      // One-pair frames after a third configuration
@@ -899,7 +1010,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
    endtask
  
    task automatic run_reset_core();
-@@ -1872,14 +2258,18 @@
+@@ -1872,14 +2331,18 @@ module kde_engine_tb;
        @(negedge clk_core);
      wait_core(40);
      expect_read(REG_DROPPED, 32'h1, "DROPPED before core reset");
@@ -921,7 +1032,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      if (!replay_active)
        fail("the core reset did not find a replay in progress");
      fork
-@@ -1908,6 +2298,7 @@
+@@ -1908,6 +2371,7 @@ module kde_engine_tb;
      step = "reset_core second reset";
      while (frames_closed < 1)
        @(negedge clk_core);
@@ -929,7 +1040,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      wait_core(20 + random_below(100));
      if (grants != 0)
        fail("frame 0 granted within 20 cycles of its closing pair, the reset missed the smoothing");
-@@ -1917,6 +2308,7 @@
+@@ -1917,6 +2381,7 @@ module kde_engine_tb;
      phase_reset();
      step = "reset_core after the second reset";
      wait_idle("after the second core reset");
@@ -937,7 +1048,7 @@ diff -ruN a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
      apply_config();
      acc_run = 1'b1;
      fb_run = 1'b1;
-@@ -1963,14 +2355,17 @@
+@@ -1963,14 +2428,17 @@ module kde_engine_tb;
      while (grants < 1)
        @(negedge clk_core);
      fab_reset_check("fabric reset in a read", 0);
