@@ -328,10 +328,10 @@ part of the case has no fix, named in the status.
        aligned, and so is 0xFFFF while the frame buffer has not yet counted a frame that the engine
        closed, as when the rest of a source frame closed early is still arriving. Any other value on
        two bracketed samples at least one source frame and its gap apart is a loss.
-     - no test. The bench's check still applies the plain rule and runs only where FRAME_PAIRS equals
-       the source frame (workload, the T3 case), so it never meets D = 0xFFFF. The reference model
-       has no case with an early close.
-     - untested
+     - bench run markers: a source frame closed early by count holds D at 0xFFFF on both samples and
+       the check reports no loss; a copy of the bench that takes only 0 as aligned fails there. The
+       reference model has no case with an early close.
+     - closed
    * - F3
      - high
      - The interface pointed to a software check that the integration notes did not have. The notes
@@ -340,8 +340,8 @@ part of the case has no fix, named in the status.
      - The integration notes (section Recovery from marker faults) give the frame buffer's counts,
        the sampling, the signed reading and the recovery, and keep the error bits for release 1.0
        only. Rows T1 and T3 name the detection of release 1.1.
-     - bench run markers carries out the check in its T3 case, and bench run workload in every one of
-       its checks, both with the plain rule (see F2)
+     - bench run markers carries out the check in its T3 case, after an early close and after an
+       early acc_last, and bench run workload in every one of its checks, all with the signed reading
      - closed
    * - F4
      - medium
@@ -355,8 +355,10 @@ part of the case has no fix, named in the status.
        marker faults). None for a move-on after a drop: the counts cannot see it, and the drop itself
        shows as ERROR.drop.
      - bench runs replays (the high half counts none of the dropped replays) and errors (FRAMES after
-       65,540 dropped replays); reference model's test that a dropped replay is not counted. No test
-       compares a replay count of the frame buffer with FRAMES[31:16].
+       65,540 dropped replays); reference model's test that a dropped replay is not counted. Every
+       sample of the bench's check also computes E = R - FRAMES[31:16] - DROPPED, which stays 0 in
+       the workload, the T3 case and the early closes. No run loses an lkp_last or lkp_first across
+       a check.
      - open (move-on after a drop)
    * - F5
      - medium
@@ -420,11 +422,10 @@ part of the case has no fix, named in the status.
        scan until a core reset.
      - Scan shift changes the counts like every other register, and a core reset after test clears
        them (kde_engine interface, section Alignment with the frame buffer). The integration notes
-       (section Scan) say that the new flops join the nearest core chains, and their chain table of
-       release 1.1 is still to be filled in.
+       (section Scan) give the chain of release 1.1 that takes the 32 new flops and its length.
      - scan shift simulation through every chain of the ECO netlist (8 chains, 13,897 flops);
        four-state check on the ECO netlist
-     - open (chain table)
+     - closed
    * - F11
      - low
      - ID is unchanged, so software can tell release 1.1 from release 1.0 only by the answer to a
@@ -445,14 +446,13 @@ part of the case has no fix, named in the status.
      - open
    * - B2
      - low
-     - The bench's frame-buffer count takes a source frame's last pair as the frame's end. That is
-       right for the workload and the T3 case but not for a missing or doubled acc_last, so the
-       alignment check does not run in the rest of the markers case.
-     - None in release 1.1: the bench counts from the ends of the source frames that it builds
-       itself. A count that follows the rule of F1 (the next acc_first ends a frame whose acc_last
-       never came) would let the check run on every marker fault.
-     - bench runs markers (the T3 case only) and workload
-     - open
+     - The bench's frame-buffer count first took a source frame's last pair as the frame's end,
+       which is right for the workload and the T3 case but not for a missing or doubled acc_last.
+     - The bench now counts by the rule of the integration notes (one at each acc_last, and at an
+       acc_first while a frame is open). The alignment check runs at three points of the markers
+       case (the early close, the early acc_last and the T3 case), not after every marker fault.
+     - bench runs markers and workload
+     - closed in part
 
 The reviewer found these cases sound:
 
