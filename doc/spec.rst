@@ -410,3 +410,8 @@ The RTL is frozen at the commit that adds this section. The frozen figures are:
 
 From here on a change of the RTL needs a reason from a report, a review or a failing test, written
 in the runs records, and the outline stays as given.
+
+Release 1.1 changes the RTL once, by the frame-count ECO. Its reason is review row T3, which release
+1.0 left open, and its record is the run record of the ECO in ``runs/``. The change is a patch on the
+frozen sources, and release 1.0 is still built from them unchanged. The outline, SMOOTH_WIDTH and L
+stay as given.
