@@ -19,3 +19,23 @@ kde_engine,setup_slack_ns,0.031882
 kde_engine,synth_cells,48699
 kde_engine,timed_endpoints,77773
 kde_engine,wire_length_um,440420
+kde_engine_frames,bench_acc_stall_cycles,524
+kde_engine_frames,bench_frame_cycles,16949
+kde_engine_frames,bench_lookup_latency,5
+kde_engine_frames,bench_smooth_width,8
+kde_engine_frames,bench_uniform_pixels_per_cycle,1.868
+kde_engine_frames,bench_uniform_stall_cycles,577
+kde_engine_frames,cell_area_um2,10221.1
+kde_engine_frames,core_area_um2,31593.9
+kde_engine_frames,die_area_um2,34786.9
+kde_engine_frames,excepted_endpoints,686
+kde_engine_frames,exceptions,8
+kde_engine_frames,frame_overhead_cycles,53
+kde_engine_frames,hold_slack_ns,0.007448
+kde_engine_frames,max_delays_ns,11
+kde_engine_frames,period_ns,1
+kde_engine_frames,power_mw,75.7366
+kde_engine_frames,setup_slack_ns,0.031883
+kde_engine_frames,synth_cells,48259
+kde_engine_frames,timed_endpoints,77939
+kde_engine_frames,wire_length_um,443493
