@@ -108,3 +108,12 @@ are in the files named in the last column.
      - 0
      - cell area 10,221 um2, 57,015 cells, 236 added, 0 moved or removed
      - eco_frames.rst
+   * - W = 8, release build of release 1.1 (ECO on release 1.0), commit c876c9c, 12:53
+     - GDS, SIGNOFF PASS for both configurations; release run SIGNOFF PASS at 658d093
+     - 0 (+31.9)
+     - 0
+     - +7.4 (FF)
+     - not read
+     - 0
+     - cell area 10,221 um2, 57,015 cells, 236 added, 0 moved or removed
+     - eco_frames.rst

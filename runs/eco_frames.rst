@@ -7,8 +7,9 @@ as they are. The RTL, model and testbench changes are patches in ``eco/``, which
 eco-sources`` applies to a copy. The ECO stage (``eco/frames_eco.tcl``, ``make eco-layout``) reads
 the released database and chain record, adds the cells of the new unit from the patched RTL's
 netlist by unit, and routes only the nets it touched. The flow's finish stage then writes the
-netlist, DEF and GDS (``make eco-final``). The run below is the working build of commit 7607561;
-the figures of the release build are in the section Release build.
+netlist, DEF and GDS (``make eco-final``). The sections up to Failed or unchecked describe the
+working build of commit 7607561. The release build of commit c876c9c made the same ECO layout (equal
+final DEF and netlist) and is in the section Release 1.1.
 
 Size estimate
 -------------
@@ -217,3 +218,60 @@ Failed or unchecked
 - The bench never reaches a wrap of FRAMES (65,536 frames); the reference model's test covers it.
 - The inputs' wires are not balanced: frame_closed runs 82.6 um from the frame sequencer. Its path
   has ample slack at 1 GHz, so nothing was done.
+
+Release 1.1
+-----------
+
+Build: a clean clone of commit c876c9c with an empty build folder, then
+``make signoff SIGNOFF_OPTIONS=--record THREADS=8``, 12:03 to 12:53. The flow rebuilt release 1.0
+(synthesis 9.7 s, clock tree 91.3 s, routing 85.9 s, hold ECO 21.7 s, finish 26.7 s) and the ECO stage
+and its finish ran on it (31.6 s and 35.8 s). Both sign-off runs passed and recorded their
+figures in runs/signoff.csv (commit 658d093, records only), and every own check passed on both
+layouts::
+
+    SIGNOFF PASS kde_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    OWN CHECKS PASS
+    SIGNOFF PASS kde_engine_frames: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    OWN CHECKS PASS
+    both releases signed off, and every own check passed on both layouts
+
+Release 1.0 came out bit for bit: its final DEF has the sha256 of the release 1.0 record (1462b3f6...),
+and its netlist e1afd7e1.... The ECO layout's DEF (70b5484d...) and netlist (97ada04f...) equal those
+of the working build.
+
+In the same clone, at commit 658d093, ``signoff run signoff/kde_engine_frames.toml --release`` then
+passed with the recorded figures compared::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 114 s
+    PASS  equiv        6 of 6 items passed, 279 s
+    PASS  slack        45 of 45 items passed, 279 s
+    PASS  frozen       5 of 5 items passed, 298 s
+    PASS  coverage     3 of 3 items passed, 310 s
+    PASS  lvs          7 of 7 items passed, 447 s
+    PASS  rtl          6 of 6 items passed, 478 s
+    PASS  routing      5 of 5 items passed, 577 s
+    PASS  mutants      2 of 2 items passed, 839 s
+    PASS  gatesim      24 of 24 items passed, 849 s
+    PASS  drc          3 of 3 items passed, 853 s
+    PASS  power        4 of 4 items passed, 944 s
+    PASS  ir           2 of 2 items passed, 1055 s
+    PASS  clocks       16 of 16 items passed, 1100 s
+    PASS  sdc          21 of 21 items passed, 1101 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS kde_engine_frames: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+(the other passing checks are left out above). Its figures: setup +31.9 ps (SS), +189.4 (TT),
++249.4 (FF); hold +26.0 (SS), +13.6 (TT), +7.4 (FF) in func and +22.7 (SS) in shift; shift setup
++5,955.7 ps; power 75.74 mW (58.33 in the SRAMs); IR drop 2.25 % (15.7 mV); 57,015 placed cells,
+10,221 um2; coverage 99.6 % of lines and 99.5 % of branches and mutants 30 of 30 and 20 of 20 on the
+patched RTL; cells added 236, removed, moved and resized 0, nets rerouted 313. The resynthesized
+patched RTL, which serves only as the equivalence reference, has 48,259 cells against 48,699 in the
+synthesis of release 1.0.
+
+Also in that clone: ``make eco-handoff`` built the eleven views of release 1.1 from the ECO database
+and read each back, ``make eco-handoff-fails`` showed that check failing on a damaged LEF and SPEF,
+and ``make handoff`` built those of release 1.0. The abstracts of both releases have equal pins and
+size and differ only in their obstructions. In the working build, ``make eco-own-checks-fail``
+showed every own check failing on its damaged copy of the ECO layout.

@@ -23,13 +23,13 @@ and the integration notes for the chip team. The runs that decided something are
 
 Release 1.0 figures come from its release layout, rebuilt from a clean clone at commit ecb39c1 by
 `make signoff SIGNOFF_OPTIONS=--record` (record in `runs/release_1_0.rst`). Release 1.1 figures come
-from the frame-count ECO applied to that layout, built at commit 7607561 (sign-off command's groups
-and the own checks on the ECO layout, record in `runs/eco_frames.rst`). Both use the same own checks
-(`make own-checks`, `make eco-own-checks`).
+from the frame-count ECO applied to that layout, rebuilt with it from a clean clone at commit
+c876c9c by the same command, and from its release run at commit 658d093 (record in
+`runs/eco_frames.rst`). Both use the same own checks (`make own-checks`, `make eco-own-checks`).
 
-| target | limit | release 1.0 (ecb39c1) | release 1.1 (7607561) | check |
+| target | limit | release 1.0 (ecb39c1) | release 1.1 (c876c9c) | check |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | not yet run whole | sign-off command |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release run 29 | SIGNOFF PASS, 29 checks passed; release run 30 | sign-off command |
 | clock | 1.0 GHz at SS | setup +31.9 ps (SS), +189.7 (TT), +249.6 (FF) | +31.9 ps (SS), +189.4 (TT), +249.4 (FF) | slack |
 | hold | at least 0 | +25.9 ps (SS), +13.6 (TT), +7.5 (FF) in func; +22.8 (SS) in shift | +26.0 (SS), +13.6 (TT), +7.4 (FF) in func; +22.7 (SS) in shift | slack |
 | shift mode | 100 MHz | setup +5,984.8 ps (SS) | +5,955.7 ps (SS) | slack |
@@ -48,7 +48,7 @@ and the own checks on the ECO layout, record in `runs/eco_frames.rst`). Both use
 | coverage | 90 % of lines and branches | 99.6 % lines, 99.5 % branches | 99.6 % lines, 99.5 % branches (patched RTL) | coverage |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | mutants |
 | scan | 8 chains, no chain ending on a synchronizer | 13,865 flops, shift simulation passes | 13,897 flops, shift simulation passes | make scan-shift |
-| power | (no limit) | 75.7 mW at the workload, 58.3 mW in the SRAMs | 75.7 mW, 58.3 mW in the SRAMs | power |
+| power | (no limit) | 75.73 mW at the workload, 58.33 mW in the SRAMs | 75.74 mW, 58.33 mW in the SRAMs | power |
 
 The SRAM views are the kit's fakeram models, with a typical-only Liberty and no GDS, so every figure
 that rests on the SRAMs (their timing, power and the IR drop they add) is an estimate.
@@ -139,8 +139,15 @@ passing. `signoff run signoff/kde_engine.toml --release` then gave SIGNOFF PASS 
 recorded figures compared) on that layout at commit 54a4362, which adds only documents and run
 records to ecb39c1 (`runs/release_1_0.rst`). Its documents stand at commit 08622a8.
 
-Release 1.1 adds the FRAMES register (kde_engine interface, section Alignment with the frame buffer)
-by a functional ECO on the routed database of release 1.0. It is not signed off yet: its whole
-sign-off run from a clean clone is still to come, and this note will name its commit.
+Release 1.1 is the layout of commit c876c9c. It adds the FRAMES register (kde_engine interface,
+section Alignment with the frame buffer) by a functional ECO on the routed database of release 1.0,
+with 236 cells added and none moved, removed or resized. From a clean clone with an empty build
+folder, `make signoff SIGNOFF_OPTIONS=--record` rebuilt release 1.0 bit for bit, applied the ECO,
+and gave SIGNOFF PASS for both configurations (28 and 29 passed) with every own check passing on both
+layouts. `signoff run signoff/kde_engine_frames.toml --release` then gave SIGNOFF PASS (30 passed,
+22 recorded figures compared) at commit 658d093, which adds only the recorded figures. The views of
+release 1.1 come from `make eco-handoff`. Not run for this release: a bench run that reaches a wrap
+of FRAMES, a test of a frame buffer that moves on after a dropped replay, and any check of the SRAMs
+beyond their fakeram views.
 
 `build/` is a link to a folder outside the checkout, kept out of version control.
