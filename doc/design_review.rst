@@ -184,7 +184,7 @@ specification.
        section Recovery from marker faults). The engine still does not recover by itself, the streams
        still carry no frame number, and recovery is still a core reset with the flush.
      - open; bench run reset_core follows the stated procedure; release 1.1: the reference model's
-       FRAMES test of a core reset alone
+       FRAMES test of a core reset alone, and bench run reset_core, where FRAMES restarts from 0
    * - T2
      - medium-high
      - After a false lkp_last, lkp_open could rise during the rest of the buffer's replay, and a buffer
@@ -203,7 +203,8 @@ specification.
        from marker faults). The engine still does not recover by itself, the streams still carry no
        frame number, and recovery is still the core reset with the flush of T1.
      - open; bench run markers covers the faults that keep alignment; release 1.1: the reference
-       model's FRAMES test of a merged frame
+       model's FRAMES test of a merged frame, and the T3 case of bench run markers, where the
+       software check reports the loss
    * - T4
      - medium
      - If the aligner stops inside a frame after enable is cleared, the engine never becomes idle and
