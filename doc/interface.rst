@@ -168,7 +168,7 @@ Flags
 ~~~~~
 
 Every beat of an accepted replay gives one beat on the flag stream exactly L = 5 register stages after
-the input register, that is, a beat on the lkp_ ports in cycle c gives flg_valid in cycle c + 6.
+the input register, that is, a beat on the ``lkp_`` ports in cycle c gives flg_valid in cycle c + 6.
 flg_first marks the replay's first beat and flg_last the beat that ended it (by marker or by count).
 flg_tag is the beat's tag. Dropped and discarded beats give nothing. The latency is the same for every
 pixel and is fixed at RTL freeze. The defect-merge block aligns flags to tags by count.

@@ -181,7 +181,7 @@ carry about 360 to 500 ps at SS before placement.
      - wire to the copy, which samples the address (218 ps clock to data at SS)
    * - R4 flag
      - 5
-     - 16-way byte select, level compare with the segment's threshold; the flg_ ports come straight
+     - 16-way byte select, level compare with the segment's threshold; the ``flg_`` ports come straight
        from these flops
 
 R0 to R1, R1 to R2 and R2 to R3 are the balanced stages. R3 to the copy and the copy to R4 are the
