@@ -235,9 +235,10 @@ layouts::
     OWN CHECKS PASS
     both releases signed off, and every own check passed on both layouts
 
-Release 1.0 came out bit for bit: its final DEF has the sha256 of the release 1.0 record (1462b3f6...),
-and its netlist e1afd7e1.... The ECO layout's DEF (70b5484d...) and netlist (97ada04f...) equal those
-of the working build.
+Release 1.0 came out bit for bit: its final DEF (sha256 1462b3f6...) and netlist (e1afd7e1...) equal
+those of the release 1.0 build. Its GDS differs in bytes from that build's but not in content: KLayout's
+layout comparison found every cell and shape equal. The ECO layout's DEF (70b5484d...) and netlist
+(97ada04f...) equal those of the working build.
 
 In the same clone, at commit 658d093, ``signoff run signoff/kde_engine_frames.toml --release`` then
 passed with the recorded figures compared::
