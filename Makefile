@@ -9,7 +9,15 @@ include tb/tb.mk
 include flow/flow.mk
 include flow/route.mk
 include signoff.mk
+# HAND-OFF VIEWS
+# make handoff builds the views of the latest release, 1.1, from the ECO layout (eco/eco.mk calls the
+# view targets again on that layout). RELEASE=1.0 builds those of release 1.0 from the flow's layout.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
 include flow/handoff.mk
+else ifdef HANDOFF_SUBMAKE
+include flow/handoff.mk
+endif
 include doc/doc.mk
 include eco/eco.mk
 

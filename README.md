@@ -113,9 +113,10 @@ Required tools:
 
 ## Hand-off views
 
-`make eco-handoff` writes the views of release 1.1 into `build/eco/layout/handoff/` from the ECO
-database, and `make handoff` those of release 1.0 into `build/flow/handoff/`. Each reads every view
-back and writes `manifest.txt`, and `make handoff-fails` shows that check failing on a damaged copy.
+`make handoff` writes the views of release 1.1 into `build/eco/layout/handoff/` from the ECO
+database, and `make handoff RELEASE=1.0` those of release 1.0 into `build/flow/handoff/`. Each reads
+every view back and writes `manifest.txt`, and `make handoff-fails` (with the same choice of release)
+shows that check failing on a damaged copy.
 
 | view | corner, mode |
 |---|---|
@@ -146,7 +147,7 @@ folder, `make signoff SIGNOFF_OPTIONS=--record` rebuilt release 1.0 bit for bit,
 and gave SIGNOFF PASS for both configurations (28 and 29 passed) with every own check passing on both
 layouts. `signoff run signoff/kde_engine_frames.toml --release` then gave SIGNOFF PASS (30 passed,
 22 recorded figures compared) at commit 658d093, which adds only the recorded figures. The views of
-release 1.1 come from `make eco-handoff`. Not run for this release: a bench run that reaches a wrap
+release 1.1 come from `make handoff`. Not run for this release: a bench run that reaches a wrap
 of FRAMES, a test of a frame buffer that moves on after a dropped replay, and any check of the SRAMs
 beyond their fakeram views.
 
