@@ -273,6 +273,7 @@ synthesis of release 1.0.
 
 Also in that clone: ``make eco-handoff`` built the eleven views of release 1.1 from the ECO database
 and read each back, ``make eco-handoff-fails`` showed that check failing on a damaged LEF and SPEF,
-and ``make handoff`` built those of release 1.0. The abstracts of both releases have equal pins and
+and ``make handoff`` built those of release 1.0. (From commit 53a2b13 on, ``make handoff`` builds the
+views of release 1.1 and takes ``RELEASE=1.0`` for those of release 1.0.) The abstracts of both releases have equal pins and
 size and differ only in their obstructions. In the working build, ``make eco-own-checks-fail``
 showed every own check failing on its damaged copy of the ECO layout.
