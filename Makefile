@@ -20,6 +20,7 @@ include flow/handoff.mk
 endif
 include doc/doc.mk
 include eco/eco.mk
+include lp/lp.mk
 
 # SIGN-OFF GROUPS RUN BY CI
 # The outline goal is measured on the placed layout of the same run
