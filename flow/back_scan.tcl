@@ -41,7 +41,7 @@ proc scan_out_entry {index} {
   set net [[[ord::get_db_block] findBTerm "scan_out\[$index\]"] getNet]
   while {1} {
     set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
       error "scan_out\[$index\] is not driven through buffers"
     }
     set input [[$driver getInst] findITerm A]
@@ -70,7 +70,9 @@ proc remove_idle_drivers {nets} {
     if {$driver ne "NULL"} {
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      if {![string match BUF* $master] && ![string match TIE* $master]} continue
+      if {![string match BUF* $master] && ![string match HB* $master] && ![string match TIE* $master]} continue
+      # a chain's port buffer waits for its chain, which may be wired later
+      if {[string match scan_in_buffer_* [$inst getName]]} continue
       set input [$inst findITerm A]
       if {$input ne "NULL" && [$input getNet] ne "NULL"} {
         lappend nets [$input getNet]

@@ -1,6 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_back.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+# A later release's settings, read over these where its build names them
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}
 set out_dir $::env(FLOW_OUT)
 set report_dir $out_dir/reports
 file mkdir $report_dir
