@@ -67,6 +67,7 @@ def main():
     parser.add_argument("--chains", help="scan chain record, to count links between clock nets")
     parser.add_argument("--def", dest="layout", help="layout DEF, to measure each scan port's distance to its chain end")
     parser.add_argument("--prefix", default="hold", help="name prefix of the hold repair's buffers")
+    parser.add_argument("--max", type=int, help="fail above this many hold buffers")
     args = parser.parse_args()
 
     instances, ports = read_netlist(args.netlist)
@@ -121,6 +122,11 @@ def main():
     for cause, (count, area) in causes.items():
         print(f"{cause:<12} {count:>8} {area:>10.1f}")
     print("masters " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())))
+    if args.max is not None:
+        if holds > args.max:
+            print(f"FAIL hold buffers: {holds}, over the goal of {args.max}")
+            sys.exit(1)
+        print(f"hold buffers {holds}, within the goal of {args.max}")
 
     # SCAN LINKS BETWEEN CLOCK NETS
     if args.chains:

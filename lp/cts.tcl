@@ -1,0 +1,238 @@
+source flow/back_session.tcl
+source flow/back_scan.tcl
+open_stage $out_dir/stitched.odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set_wire_rc -clock -layer $clock_wire_layer
+
+# SRAM CLOCK GATES
+# Each macro's clock pin is driven by its own gate alone. The gates leave the clock net for the
+# build, so that the tree builder neither puts them on a tree of their own nor balances them, and
+# join the register tree afterwards.
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_gate_master} continue
+  set gate_pin [$inst findITerm CLK]
+  set gate_net [[$inst findITerm GCLK] getNet]
+  set macro_pins {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend macro_pins $iterm
+    }
+  }
+  if {[llength $macro_pins] != 1 || ![[[[lindex $macro_pins 0] getInst] getMaster] isBlock]} {
+    error "[$inst getName] must drive one macro clock pin alone"
+  }
+  $gate_net setSigType CLOCK
+  lappend sram_gates [list $inst [lindex $macro_pins 0]]
+  $inst setDoNotTouch 0
+  $gate_pin disconnect
+}
+if {[llength $sram_gates] != 10} {
+  error "expected 10 SRAM clock gates, found [llength $sram_gates]"
+}
+
+# TREE
+set start [clock seconds]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none \
+  -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster \
+  -sink_clustering_max_diameter $clock_cluster_diameter -clone_clock_gates
+report_cts -out_file $report_dir/cts_tree.txt
+
+# SRAM GATES ON THE REGISTER TREE
+# Each gate stands at its macro's pin, fed from the net two levels above the flops nearest to it.
+# The macro's clock then falls about one buffer delay ahead of the flops.
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  expr {[$master isBlock] || [string match SDFH* [$master getName]] || [string match DFF* [$master getName]]}
+}
+proc is_clock_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc clock_nets_of {root} {
+  set nets {}
+  set queue [list [[ord::get_db_block] findNet $root]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [is_register_clock $iterm] || [is_clock_gate [$iterm getInst]]} continue
+      set next [output_net [$iterm getInst]]
+      if {$next ne "NULL"} {
+        lappend queue $next
+      }
+    }
+  }
+  return $nets
+}
+set core_clock_nets [clock_nets_of clk_core]
+set leaf_buffers {}
+foreach net $core_clock_nets {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [is_register_clock $iterm] || [is_clock_gate [$iterm getInst]]} continue
+    foreach load [[output_net [$iterm getInst]] getITerms] {
+      if {[$load isInputSignal] && [is_register_clock $load]} {
+        lassign [$iterm getAvgXY] -> x y
+        lappend leaf_buffers [list $x $y [$iterm getInst]]
+        break
+      }
+    }
+  }
+}
+if {![llength $leaf_buffers]} {
+  error "the clk_core tree has no leaf buffers"
+}
+# Each gate stands just outside its macro's halo, at the pin. Its clock comes from the lowest net on
+# the way up from the nearest leaf that puts the macro's clock sram_clock_lead ps ahead of that
+# leaf's flops, as timed with the gate in place. The net two levels above the flops, as in release
+# 1.0, comes out too late here, because the gate and its long input wire are slower than a buffer.
+set_mode func
+set_propagated_clock [all_clocks]
+proc late_arrival {iterm} {
+  set name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+  with_output_to_variable text { report_arrival -scene ss_func -digits 1 [get_pins $name] }
+  if {![regexp {\(clk_core \^\) r (\S+):(\S+)} $text -> early late]} {
+    error "no clk_core arrival at $name"
+  }
+  return $late
+}
+set halo [expr {int(($macro_halo + 0.5) * $dbu)}]
+foreach entry $sram_gates {
+  lassign $entry gate pin
+  set inst [$pin getInst]
+  set pin_box [$pin getBBox]
+  set macro_box [$inst getBBox]
+  if {[$pin_box xCenter] > [$macro_box xCenter]} {
+    set x [expr {[$macro_box xMax] + $halo}]
+  } else {
+    set x [expr {[$macro_box xMin] - $halo - [[$gate getMaster] getWidth]}]
+  }
+  $gate setLocation $x [$pin_box yMin]
+  $gate setPlacementStatus PLACED
+
+  set best ""
+  foreach leaf $leaf_buffers {
+    lassign $leaf x y buffer
+    set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $buffer]
+    }
+  }
+  set leaf [lindex $best 1]
+  estimate_parasitics -placement
+  set target [expr {[late_arrival [$leaf findITerm Y]] - $sram_clock_lead}]
+  set tap [input_net $leaf]
+  while 1 {
+    [$gate findITerm CLK] connect $tap
+    estimate_parasitics -placement
+    set arrival [late_arrival $pin]
+    set parent [driver_of $tap]
+    if {$arrival <= $target || $parent eq "NULL" || [is_clock_gate $parent]} break
+    [$gate findITerm CLK] disconnect
+    set tap [input_net $parent]
+  }
+  $gate setDoNotTouch 1
+  puts [format "%s/clk: gate %s on %s, %.1f ps at the macro for a target of %.1f ps" [$inst getName] [$gate getName] \
+    [$tap getName] $arrival $target]
+}
+detailed_placement
+
+# SCAN CHAINS BY CLOCK LEAF
+# The stitch before the tree ordered the chains by place alone, so that most links joined flops of
+# different leaves and hold repair padded their skew. The chains are wired again by leaf group,
+# between the same ports.
+set flops [scan_flops]
+proc port_place {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]
+}
+set core_ports {}
+for {set index 0} {$index < $core_chains} {incr index} {
+  lappend core_ports [list $index {*}[port_place "scan_in\[$index\]"]]
+}
+set columns [concat [leaf_columns [dict get $flops clk_core] $core_chains] [leaf_columns [dict get $flops clk_fab] 1]]
+set ports [concat [lsort -real -index 1 $core_ports] [list [list $core_chains {*}[port_place "scan_in\[$core_chains\]"]]]]
+set chains {}
+set lengths {}
+foreach column $columns port $ports {
+  lassign $port index x y
+  set order [leaf_chain $column $x $y]
+  set changes 0
+  foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+    incr changes [expr {[lindex $from 3] ne [lindex $to 3]}]
+  }
+  set insts [keep_sync_inside [lmap flop $order { lindex $flop 2 }]]
+  connect_chain $index $insts
+  set clock [expr {$index < $core_chains ? "clk_core" : "clk_fab"}]
+  lappend chains [list $index $clock $insts]
+  lappend lengths [format "chain %d %s: %d flops in %d leaf groups, %d links between clock nets, %.0f um between flops" \
+    $index $clock [llength $insts] [llength $column] $changes [chain_length $insts]]
+}
+write_chain_record $out_dir/scan_chains.json [lsort -integer -index 0 $chains]
+puts [join $lengths \n]
+
+# TRUNK RULE
+# Nets that drive only tree buffers form the trunk: double width and spacing, on M6 and M7
+create_ndr -name $trunk_rule -width {M2:M7 *2} -spacing {M2:M7 *2}
+set trunk_nets 0
+foreach net $core_clock_nets {
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ([is_register_clock $iterm] || [is_clock_gate [$iterm getInst]])} {
+      set leaf 1
+    }
+  }
+  if {!$leaf} {
+    assign_ndr -ndr $trunk_rule -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "trunk nets under $trunk_rule: $trunk_nets"
+set cts_seconds [expr {[clock seconds] - $start}]
+
+# TIMING WITH THE TREE
+set ::clock_tree_built 1
+load_constraints
+estimate_parasitics -placement
+stage_report cts_built [concat [list "tree_seconds $cts_seconds"] $lengths]
+
+# REPAIR AT BOTH CORNERS
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# SAVE
+save_stage cts
+
+# REPORTS
+estimate_parasitics -placement
+stage_report cts

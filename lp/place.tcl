@@ -1,0 +1,49 @@
+source flow/settings.tcl
+source flow/checks.tcl
+source lp/settings.tcl
+set out_dir $::env(FLOW_OUT)
+set_thread_count $::env(THREADS)
+
+# READ
+foreach lib $lib_files {
+  read_liberty $lib
+}
+read_db $out_dir/floorplan.odb
+read_constraints $::env(SDC_FUNC)
+check_endpoints
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+# The scan ports stand where release 1.1 has them, so they are not placed again here
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -copy_registers off
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+global_connect
+check_supplies
+
+# SAVE
+write_db $out_dir/placed.odb
+write_def $out_dir/placed.def
+write_verilog -remove_cells $tap_cell $out_dir/placed.v
+
+# REPORTS
+estimate_parasitics -placement
+source flow/reports.tcl
+
+# NETLIST FOR THE EQUIVALENCE CHECK
+# The scan outputs are tied low until the chains are stitched, and the reference lacks them
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog -remove_cells $tap_cell $out_dir/placed_noscan.v
