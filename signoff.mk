@@ -41,19 +41,23 @@ OWN_FAILURE_TESTS := $(addsuffix -fails,$(OWN_CHECKS))
 .PHONY: signoff own-checks own-checks-fail $(OWN_CHECKS) $(OWN_FAILURE_TESTS)
 
 # SIGN-OFF
-# Release 1.0 is rebuilt as far as its inputs changed and the frame-count ECO is applied to it. Each
-# layout is then judged by the sign-off command and by the project's own checks. All four always
-# run, and any one failing fails the target. The commands stay on lines of their own, because
-# make -n runs every line that calls make.
+# Releases 1.0 and 1.1 are rebuilt as far as their inputs changed, and their final netlists and DEFs
+# must equal the released ones. Release 1.2 is built in its own folder. Each layout is then judged
+# by the sign-off command and by the project's own checks. Every step always runs, and any one
+# failing fails the target. The commands stay on lines of their own, because make -n runs every
+# line that calls make.
 SIGNOFF_FAILED := $(CHECKS_DIR)/signoff.failed
-signoff: final eco-final eco-synth
+signoff: final eco-final eco-synth lp-final
 	@mkdir -p $(CHECKS_DIR) && rm -f $(SIGNOFF_FAILED)
+	sha256sum -c runs/release_checksums.sha256 || echo "release 1.0 or 1.1 differs from its release" >> $(SIGNOFF_FAILED)
 	signoff run signoff/kde_engine.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks || echo "own checks of release 1.0" >> $(SIGNOFF_FAILED)
 	signoff run signoff/kde_engine_frames.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine_frames" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) eco-own-checks || echo "own checks of release 1.1" >> $(SIGNOFF_FAILED)
+	signoff run signoff/kde_engine_lp.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine_lp" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) lp-own-checks || echo "own checks of release 1.2" >> $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "SIGN-OFF FAILED:"; cat $(SIGNOFF_FAILED); exit 1; fi
-	@echo "both releases signed off, and every own check passed on both layouts"
+	@echo "releases 1.0, 1.1 and 1.2 signed off, 1.0 and 1.1 as released, and every own check passed on all three layouts"
 
 # The checks judge the layout as it stands and never start the flow; a missing input fails them
 own-checks:

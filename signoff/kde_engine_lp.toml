@@ -27,6 +27,12 @@ reason = "release 1.2 is a drop-in replacement for release 1.1: the same ports, 
 from_ns = 22409
 to_ns = 73254
 
+# Release 1.1 gave 78.611 mW over this window, from this configuration with its layout's files
+# (-D synth_v, layout_def and layout_gds set to release 1.1's)
+[[goal]]
+figure = "power_mw"
+max = 67.611
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kde_engine.func.sdc"]
