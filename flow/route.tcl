@@ -22,7 +22,10 @@ stage_report global_route [list "global_route_seconds $global_seconds" \
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+# A later release may leave hold to the ECO stage, which repairs it on extracted wires
+if {![info exists route_hold_repair] || $route_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
