@@ -99,7 +99,7 @@ eco-own-checks-fail:
 # HAND-OFF VIEWS OF RELEASE 1.1
 # The release's view targets, pointed at the ECO layout. The ECO's database and GDS are taken as
 # they stand, so that this call never starts the release flow in the ECO's folder; make eco-final
-# builds them first. Unless RELEASE=1.0 is given, make handoff and handoff-fails come here.
+# builds them first. With RELEASE=1.1, make handoff and handoff-fails come here.
 .PHONY: eco-handoff eco-handoff-fails
 eco-handoff: $(ECO_LAYOUT)/final/kde_engine.gds
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff FLOW_DIR=$(ECO_LAYOUT) HANDOFF_SUBMAKE=1 \
@@ -109,7 +109,7 @@ eco-handoff-fails: eco-handoff
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff-fails FLOW_DIR=$(ECO_LAYOUT) HANDOFF_SUBMAKE=1 \
 	  -o $(ECO_LAYOUT)/eco.odb -o $(ECO_LAYOUT)/final/kde_engine.gds
 
-ifndef HANDOFF_DIR
+ifeq ($(RELEASE)-$(HANDOFF_DIR),1.1-)
 .PHONY: handoff handoff-fails
 handoff: eco-handoff
 handoff-fails: eco-handoff-fails

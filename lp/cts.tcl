@@ -106,10 +106,13 @@ foreach net $core_clock_nets {
 if {![llength $leaf_buffers]} {
   error "the clk_core tree has no leaf buffers"
 }
-# Each gate stands just outside its macro's halo, at the pin. Its clock comes from the lowest net on
-# the way up from the nearest leaf that puts the macro's clock sram_clock_lead ps ahead of that
-# leaf's flops, as timed with the gate in place. The net two levels above the flops, as in release
-# 1.0, comes out too late here, because the gate and its long input wire are slower than a buffer.
+# Each gate hangs on the lowest net on the way up from the macro's nearest leaf that puts the
+# macro's clock sram_clock_lead ps ahead of that leaf's flops, as timed with the gate in place. The
+# net two levels above the flops, as in release 1.0, comes out too late in this deeper tree. The gate
+# stands at that net's sink nearest the macro, so that its large input adds little wire to the tree.
+# Where that sink is more than sram_gate_reach from the macro's pin, a clock buffer at the pin
+# drives it from the gate, so that the pin's slew stays within the limit. Where no net is early
+# enough, the earliest is taken.
 set_mode func
 set_propagated_clock [all_clocks]
 proc late_arrival {iterm} {
@@ -120,20 +123,57 @@ proc late_arrival {iterm} {
   }
   return $late
 }
-set halo [expr {int(($macro_halo + 0.5) * $dbu)}]
+proc nearest_sink {gate net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $gate} continue
+    lassign [$iterm getAvgXY] -> sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [$iterm getInst]]
+    }
+  }
+  return $best
+}
+
+# $gate's output reaches $pin directly, or through a buffer at the pin
+proc drive_macro {gate pin repeat} {
+  set block [ord::get_db_block]
+  set gated [[$gate findITerm GCLK] getNet]
+  set suffix [regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _]
+  set buffer [$block findInst "clkbuf_sram_$suffix"]
+  if {$repeat && $buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_repeater] "clkbuf_sram_$suffix"]
+    set net [odb::dbNet_create $block "clknet_sram_$suffix"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $gated
+    $pin disconnect
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set halo [expr {int(($::macro_halo + 0.5) * $dbu)}]
+    set pin_box [$pin getBBox]
+    set macro_box [[$pin getInst] getBBox]
+    if {[$pin_box xCenter] > [$macro_box xCenter]} {
+      set x [expr {[$macro_box xMax] + $halo}]
+    } else {
+      set x [expr {[$macro_box xMin] - $halo - [[$buffer getMaster] getWidth]}]
+    }
+    $buffer setLocation $x [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+  } elseif {!$repeat && $buffer ne "NULL"} {
+    set net [$pin getNet]
+    $pin disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $pin connect $gated
+  }
+}
+
 foreach entry $sram_gates {
   lassign $entry gate pin
   set inst [$pin getInst]
   set pin_box [$pin getBBox]
-  set macro_box [$inst getBBox]
-  if {[$pin_box xCenter] > [$macro_box xCenter]} {
-    set x [expr {[$macro_box xMax] + $halo}]
-  } else {
-    set x [expr {[$macro_box xMin] - $halo - [[$gate getMaster] getWidth]}]
-  }
-  $gate setLocation $x [$pin_box yMin]
-  $gate setPlacementStatus PLACED
-
   set best ""
   foreach leaf $leaf_buffers {
     lassign $leaf x y buffer
@@ -146,18 +186,34 @@ foreach entry $sram_gates {
   estimate_parasitics -placement
   set target [expr {[late_arrival [$leaf findITerm Y]] - $sram_clock_lead}]
   set tap [input_net $leaf]
+  set chosen ""
   while 1 {
+    lassign [nearest_sink $gate $tap [$pin_box xCenter] [$pin_box yCenter]] distance sink
+    set repeat [expr {$distance > $sram_gate_reach * $dbu}]
+    lassign [$sink getLocation] sink_x sink_y
+    $gate setLocation $sink_x $sink_y
+    $gate setPlacementStatus PLACED
+    drive_macro $gate $pin $repeat
     [$gate findITerm CLK] connect $tap
     estimate_parasitics -placement
     set arrival [late_arrival $pin]
-    set parent [driver_of $tap]
-    if {$arrival <= $target || $parent eq "NULL" || [is_clock_gate $parent]} break
+    if {$chosen eq "" || $arrival < [lindex $chosen 1]} {
+      set chosen [list $tap $arrival $sink_x $sink_y [expr {$distance / $dbu}] $repeat]
+    }
     [$gate findITerm CLK] disconnect
+    if {$arrival <= $target} break
+    set parent [driver_of $tap]
+    if {$parent eq "NULL" || [is_clock_gate $parent]} break
     set tap [input_net $parent]
   }
+  lassign $chosen tap arrival sink_x sink_y distance repeat
+  $gate setLocation $sink_x $sink_y
+  $gate setPlacementStatus PLACED
+  drive_macro $gate $pin $repeat
+  [$gate findITerm CLK] connect $tap
   $gate setDoNotTouch 1
-  puts [format "%s/clk: gate %s on %s, %.1f ps at the macro for a target of %.1f ps" [$inst getName] [$gate getName] \
-    [$tap getName] $arrival $target]
+  puts [format "%s/clk: gate %s on %s, %.1f um from the pin%s, %.1f ps at the macro for a target of %.1f ps" \
+    [$inst getName] [$gate getName] [$tap getName] $distance [expr {$repeat ? " through a buffer" : ""}] $arrival $target]
 }
 detailed_placement
 
@@ -203,6 +259,8 @@ set trunk_nets 0
 foreach net $core_clock_nets {
   set leaf 0
   foreach iterm [$net getITerms] {
+    # the SRAM gates hang on trunk nets, which keep their rule
+    if {[[[$iterm getInst] getMaster] getName] eq $sram_gate_master} continue
     if {[$iterm isInputSignal] && ([is_register_clock $iterm] || [is_clock_gate [$iterm getInst]])} {
       set leaf 1
     }

@@ -120,7 +120,7 @@ $(LP_FLOW)/final/kde_engine.gds: $(LP_STAMPS)/final.hash
 LP_HOLD_BUFFER_GOAL := 2000
 LP_CHECKS_DIR := $(LP_DIR)/checks
 LP_KIT_CELLS := $(LP_CHECKS_DIR)/cells/kit_cells.v
-LP_CHECK_VARS = FLOW_DIR=$(LP_FLOW) FINAL_DEF=$(LP_FLOW)/final/kde_engine.def FINAL_DB=$(LP_FLOW)/eco.odb \
+LP_CHECK_VARS = FINAL_DEF=$(LP_FLOW)/final/kde_engine.def FINAL_DB=$(LP_FLOW)/eco.odb \
                 FINAL_NETLIST=$(LP_FLOW)/final/kde_engine.v SCAN_CHAINS=$(LP_FLOW)/scan_chains.json \
                 CHECKS_DIR=$(LP_CHECKS_DIR) CHECK_RTL='$(LP_RTL)' \
                 CHECK_MODELS='$(wildcard tb/macros/*.v) tb/cells/asap7_cells.v $(LP_KIT_CELLS)' \
@@ -166,3 +166,21 @@ lp-check-floorplan: $(LP_FLOW)/placed.def
 	    $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 lp-ci: signoff-function-lp lp-place lp-equivalence lp-early lp-check-floorplan
+
+# HAND-OFF VIEWS OF RELEASE 1.2
+# The release's view targets, pointed at release 1.2's layout as it stands; make lp-final builds it
+# first. Unless RELEASE names an earlier release, make handoff and handoff-fails come here.
+.PHONY: lp-handoff lp-handoff-fails
+lp-handoff: $(LP_FLOW)/final/kde_engine.gds
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff FLOW_DIR=$(LP_FLOW) HANDOFF_SUBMAKE=1 \
+	  -o $(LP_FLOW)/eco.odb -o $(LP_FLOW)/final/kde_engine.gds
+
+lp-handoff-fails: lp-handoff
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff-fails FLOW_DIR=$(LP_FLOW) HANDOFF_SUBMAKE=1 \
+	  -o $(LP_FLOW)/eco.odb -o $(LP_FLOW)/final/kde_engine.gds
+
+ifeq ($(RELEASE)-$(HANDOFF_DIR),1.2-)
+.PHONY: handoff handoff-fails
+handoff: lp-handoff
+handoff-fails: lp-handoff-fails
+endif

@@ -21,17 +21,18 @@ reason = "release 1.2 is a drop-in replacement for release 1.1: the same ports, 
 
 # POWER OVER THE STEADY STATE
 # Whole frames of the workload run in which one frame accumulates while the one before it is
-# replayed: from the grant that opens the replay of frame 0 to the grant of frame 3, three frame
-# periods. The goal is release 1.1's figure over the same window less 11.0 mW.
+# replayed: from the grant that opens the replay of frame 0 to that of frame 2, two frame periods.
+# After the last frame closes, no frame accumulates, so the window ends before it. The goal is
+# release 1.1's figure over the same window less 11.0 mW.
 [power]
 from_ns = 22409
-to_ns = 73254
+to_ns = 56305
 
-# Release 1.1 gave 78.611 mW over this window, from this configuration with its layout's files
+# Release 1.1 gave 78.693 mW over this window, from this configuration with its layout's files
 # (-D synth_v, layout_def and layout_gds set to release 1.1's)
 [[goal]]
 figure = "power_mw"
-max = 67.611
+max = 67.693
 
 [[mode]]
 name = "func"
