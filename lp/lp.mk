@@ -184,3 +184,20 @@ ifeq ($(RELEASE)-$(HANDOFF_DIR),1.2-)
 handoff: lp-handoff
 handoff-fails: lp-handoff-fails
 endif
+
+# HOLD CORRELATION
+# The flow's own hold slack on every endpoint of a final layout (from placement or extracted wires)
+# against sign-off's on the same endpoints, from a sign-off run's fast functional timing table
+HOLD_DB ?= $(ECO_LAYOUT)/eco.odb
+HOLD_PARASITICS ?= placement
+HOLD_SIGNOFF_TSV ?= build/signoff/kde_engine_frames/timing/func/FF/sta.tsv
+HOLD_DIR ?= $(LP_DIR)/hold
+
+.PHONY: hold-correlation
+hold-correlation:
+	@mkdir -p $(HOLD_DIR)
+	FLOW_OUT=$(HOLD_DIR) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) DATABASE=$(HOLD_DB) PARASITICS=$(HOLD_PARASITICS) \
+	  TABLE=$(HOLD_DIR)/flow_$(HOLD_PARASITICS).tsv $(PNR) scripts/hold_endpoints.tcl > $(HOLD_DIR)/flow_$(HOLD_PARASITICS).log 2>&1 \
+	  || { tail -20 $(HOLD_DIR)/flow_$(HOLD_PARASITICS).log; exit 1; }
+	python3 scripts/hold_correlation.py --flow $(HOLD_DIR)/flow_$(HOLD_PARASITICS).tsv --signoff $(HOLD_SIGNOFF_TSV) \
+	  | tee $(HOLD_DIR)/correlation_$(HOLD_PARASITICS).txt; exit $${PIPESTATUS[0]}

@@ -44,7 +44,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flow", required=True, help="table of scripts/hold_endpoints.tcl")
     parser.add_argument("--signoff", required=True, help="sign-off's sta.tsv of the fast functional corner")
-    parser.add_argument("--margins", default="0,2,4,6,8,10", help="flow hold margins to tabulate, ps")
+    parser.add_argument("--margins", default="0,4,6,8,10,15,20", help="flow hold margins to tabulate, ps")
     args = parser.parse_args()
 
     flow = read_flow(args.flow)
@@ -52,27 +52,27 @@ def main():
     common = sorted(set(flow) & set(signoff))
     if len(common) < 0.9 * len(signoff):
         sys.exit(f"only {len(common)} of {len(signoff)} sign-off endpoints are in the flow's table")
-    differences = [flow[end] - signoff[end] for end in common]
-    differences.sort()
+    # A positive difference is an endpoint that the flow finds better than sign-off does. Were the
+    # flow to repair hold only up to a margin m, every endpoint whose difference exceeds m would end
+    # below zero at sign-off.
+    differences = sorted(flow[end] - signoff[end] for end in common)
     print(f"endpoints: flow {len(flow)}, sign-off {len(signoff)}, both {len(common)}")
-    print("flow minus sign-off hold slack (ps): "
+    print("flow minus sign-off hold slack (ps), positive where the flow is optimistic: "
           f"min {differences[0]:.1f}, 1% {differences[len(differences) // 100]:.1f}, "
           f"median {statistics.median(differences):.1f}, 99% {differences[-1 - len(differences) // 100]:.1f}, "
           f"max {differences[-1]:.1f}")
-
-    # Endpoints near the edge decide the margin: those that sign-off passes by less than 20 ps
     near = [end for end in common if signoff[end] < 20.0]
     near_differences = sorted(flow[end] - signoff[end] for end in near)
     if near_differences:
         print(f"endpoints with sign-off hold slack under 20 ps: {len(near)}, flow minus sign-off "
               f"min {near_differences[0]:.1f}, median {statistics.median(near_differences):.1f}, "
               f"max {near_differences[-1]:.1f}")
-
-    print(f"{'margin_ps':>9} {'flow_below':>10} {'signoff_below_0':>15}")
+    print("endpoints on which the flow is optimistic by more than the margin")
+    print(f"{'margin_ps':>9} {'all':>8} {'signoff_under_20ps':>18}")
     for margin in (float(value) for value in args.margins.split(",")):
-        flagged = [end for end in common if flow[end] < margin]
-        failing = [end for end in common if flow[end] >= margin and signoff[end] < 0.0]
-        print(f"{margin:>9.1f} {len(flagged):>10} {len(failing):>15}")
+        over = sum(1 for value in differences if value > margin)
+        over_near = sum(1 for value in near_differences if value > margin)
+        print(f"{margin:>9.1f} {over:>8} {over_near:>18}")
 
 
 if __name__ == "__main__":
