@@ -476,3 +476,118 @@ The reviewer found these cases sound:
 * Both halves of a read come from one edge. A write answers ERROR, as 0x018 did in release 1.0. The
   modulo difference is safe across the wrap because the real difference stays small.
 * A replay that never comes stops both counts where they agree. It is a stall, shown in STATUS.
+
+Review of the power recovery (release 1.2)
+------------------------------------------
+
+Release 1.2 gates the clock of each SRAM by its ce_in term and builds the whole layout again with the
+function, pins and outline of release 1.1. The plan of the change was reviewed before design work by
+one reviewer who had no part in it and who had the requirements, the plan, the earlier review and
+the released design (rows P1 to P3). The changed design (the RTL patch, the flow of release 1.2, its
+settings and sign-off configuration) was then reviewed by one engineer who had no part in the change
+and who had the requirements, the plan and the changed design. The reviewer worked cases by reading,
+ran the bench on both releases' RTL and read the hold correlation tables, and ran no flow (rows L1 to
+L5). The status words are those of the frame-count ECO's table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 20 8
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+     - status
+   * - P1
+     - high
+     - A single-drive clock gate at the macro's 25 fF clock pin gives about 290 ps of slew and 100 ps
+       more delay at SS. That breaks the 80 ps clock-path limit and the macro's 227 ps limit, moves
+       the latest SRAM clock pin past 350 ps and turns the hold at the SRAM inputs negative.
+     - The ten SRAM gates are ICGx8DC_ASAP7_75t_L behind kde_sram_icg, allowed by release 1.2's flow
+       for those instances alone (dont-touch). The gate stands at the sink of its clock net nearest
+       the macro, and where that is over 30 um from the pin a clock buffer at the pin drives the pin
+       from the gate (two of the ten).
+     - own clock-slew check (73.2 ps at SS, 62.6 ps at FF, limit 80) and insertion-delay check
+       (317.6 ps at SS); setup at SS and hold at FF in the sign-off run of kde_engine_lp
+     - closed
+   * - P2
+     - medium
+     - Over the whole workload run the fill and drain make the gates look better than in continuous
+       use, and the goal would be met without any other work.
+     - Power is taken over a window of whole frames in steady state, release 1.1 is measured over
+       the same window, and the goal is 11.0 mW below it. The hold-buffer goal checks the hold work
+       on its own.
+     - power check of kde_engine_lp; before-and-after table of the power recovery's run record
+     - closed
+   * - P3
+     - medium
+     - Release 1.0's clock-tree stage hangs every macro clock pin on a new buffer of the ungated tree,
+       which would bypass the new gates.
+     - Release 1.2 has a clock-tree stage of its own (lp/cts.tcl) that takes the gates' clock pins
+       off the net for the build and hangs them back on the tree, and leaves each macro pin on its
+       gate. Releases 1.0 and 1.1 keep their stage.
+     - make signoff checks releases 1.0 and 1.1 against their recorded checksums; equivalence of the
+       placed netlist of release 1.2 with its RTL, and the sign-off equiv and rtl checks
+     - closed
+   * - L1
+     - medium
+     - The first flow of release 1.2 lowered the hold margin from 10 to 8 ps, reading the
+       correlation the wrong way round. On release 1.1's layout the flow's estimate from placement
+       is up to 19.5 ps more optimistic than sign-off on the endpoints that sign-off passes by under
+       20 ps, and 26 of them exceed 8 ps.
+     - The margin stays at 10 ps. The correlation script now counts the endpoints near the edge on
+       which the flow is optimistic by more than each margin (7 at 10 ps from placement, none above
+       6 ps on extracted wires), and the ECO stage on extracted wires repairs what is left.
+     - make hold-correlation on release 1.1; hold at FF in the sign-off run of kde_engine_lp
+     - closed
+   * - L2
+     - medium
+     - The SRAM gates alone save about 13.7 mW over the window, more than the 11.0 mW goal, so the
+       power goal no longer checks the clock-tree, hold and sizing work.
+     - None in the goal, which is the one that the plan sets. The hold work has a goal of its own,
+       and the run record gives each lever's estimate and measured figure.
+     - the power recovery's run record (power by group on both windows)
+     - open
+   * - L3
+     - low
+     - The trunk rule (double width and spacing) is given to nets that drive only tree buffers. A
+       net that also drives an SRAM gate counted as a leaf and lost the rule.
+     - The trunk test leaves the SRAM gates out. 26 trunk nets carry the rule.
+     - clock-tree stage log; clock-slew check; sign-off routing check
+     - closed
+   * - L4
+     - low
+     - The first window (grants 0 to 3) ended with about 960 cycles in which no frame accumulates,
+       because the workload run has no fifth frame. That credits the gates with about 0.15 mW that
+       they would not save in continuous use.
+     - The window runs from the grant of frame 0 to that of frame 2 (22,409 to 56,305 ns), in which
+       one frame accumulates while the one before it is replayed. Release 1.1 was measured again on
+       it.
+     - power check of kde_engine_lp on the window
+     - closed
+   * - L5
+     - low
+     - Release 1.2's settings could not reach the ECO stage's hold margin or setup tolerance, which
+       the ECO stage's own settings set after the settings hook.
+     - The ECO stage's settings read release 1.2's settings after their own. The ECO stage's margin
+       stays at 10 ps, 3.6 ps over the largest difference seen on extracted wires.
+     - make signoff (release 1.0 and 1.1 checksums unchanged); flow log of the ECO stage
+     - closed
+
+The reviewer found these cases sound:
+
+* Every cycle type of the count bank (read-modify-write, turnaround read and zero write, sweep,
+  smoothing read) and of the lookup copy (read, and a write that takes the port over a read) clocks
+  the macro in the same cycles as before, so the latency stays 5 and the frame period 16,949.
+* A gated macro holds its last output where the behavioural model gave X. No reader samples it
+  outside the cycle after a read, and the bench passes with idle read data randomized.
+* The gate's latch closes on the rising edge of its own clock, which comes early. The enable paths
+  and the SRAM input setup had at least 354 ps of slack in release 1.1, and the read paths 640 ps.
+* SE opens every gate in scan shift, an unknown enable at power-up leaves the memory uncorrupted in
+  the model, and the reset sweep holds the gates open.
+* The flow edits of release 1.2 cannot change releases 1.0 and 1.1.
+
+Not checked by the reviewer: the final gate placement's slew, insertion and lead (measured since by
+the own checks), equivalence with the gate proved as an enable (run since), the skew cost of L3
+after routing, four-state runs, and the SLVT share with the SLVT hold cells freed (9.2 %).

@@ -386,6 +386,16 @@ beat named.
 * ID does not change in release 1.1. Software tells the releases apart by a read of 0x018, which is
   answered OKAY in release 1.1 and ERROR in release 1.0.
 
+SRAM clocks
+-----------
+
+The ten SRAMs run on clk_core. Up to release 1.1 every SRAM sees every clk_core edge. From release 1.2
+each SRAM's clock is gated, and it sees only the edges of the cycles in which it is read or written.
+In scan shift (scan_en high) every SRAM sees every edge. Nothing changes at the ports: every access
+falls in the same cycle as before, so the lookup latency, the frame period and every register read
+stay as they are. Between accesses an SRAM keeps its last read data, and no part of the engine uses
+that data outside the cycle after the access.
+
 Resets
 ------
 

@@ -323,6 +323,15 @@ Every register group with an enable is clock gated. Configuration groups, the up
 smoothing engine and the histogram use instantiated gates (ICGx1_ASAP7_75t_L behind kde_icg, with SE
 tied to scan_en). The lane stages are written with load enables, and synthesis infers their gates.
 
+From release 1.2 the clock pin of each SRAM is gated as well. Each count bank and lookup copy drives
+its macro's clock through a gate of its own (kde_sram_icg), enabled by the term that drives the
+macro's ce_in and opened by scan_en. The macro's clock then runs only in the cycles in which it is
+read or written, and every access falls in the same cycle as before. The gate drives the macro's
+25 fF clock pin, so it is the kit's large gate cell (ICGx8DC_ASAP7_75t_L), the one place where a
+gate larger than ICGx1 is used. The reason is the power report of release 1.1 (run record of the
+power recovery): the fakeram views charge 2.69 mW a macro for the clock whatever ce_in does, and
+the banks of the closed set are idle in about 99 % of the cycles of a frame.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -332,6 +341,13 @@ tree uses LVT buffers and clock gates, a trunk on M6/M7 under a double-width rul
 and clock gates as the leaf drivers of their groups. The SRAM clock pins hang one level above the flops
 (about 40 ps early), which gives the 50 ps of hold that the SRAM inputs need at every corner as setup
 margin and lengthens the SRAM read paths by 40 ps.
+
+In release 1.2 the SRAM gate takes the place of the buffer at the macro's pin. Its clock comes from
+the lowest tree net above the macro's nearest leaf that puts the macro's clock at least 40 ps ahead of
+that leaf's flops at SS, timed with the gate in place, and the gate stands at that net's sink nearest
+the macro. Where that sink is more than 30 um from the pin, a clock buffer at the pin drives it from
+the gate, which keeps the pin's slew within the limit. The gate's enable must settle before the
+gate's own early clock edge, which is about the gate's delay and the 40 ps lead ahead of a flop's.
 
 Both modes limit the slew on clock paths with set_max_transition -clock_path. The kit characterizes
 the clock pins of its flops and clock gates for input transitions of 5, 10, 20, 40, 80, 160 and
@@ -415,3 +431,9 @@ Release 1.1 changes the RTL once, by the frame-count ECO. Its reason is review r
 1.0 left open, and its record is the run record of the ECO in ``runs/``. The change is a patch on the
 frozen sources, and release 1.0 is still built from them unchanged. The outline, SMOOTH_WIDTH and L
 stay as given.
+
+Release 1.2 changes the RTL once more, by the SRAM clock gates (section Clocks and resets). Its reason
+is the power report of release 1.1 in the run record of the power recovery in ``runs/``. The change
+is a patch in ``lp/`` on release 1.1's patched sources, and releases 1.0 and 1.1 are still built from
+theirs unchanged. The layout of release 1.2 is built anew from synthesis with release 1.1's outline,
+pins, macro placement and power grid. The outline, SMOOTH_WIDTH and L stay as given.

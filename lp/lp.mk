@@ -208,3 +208,17 @@ hold-correlation:
 lp-picture: $(LP_FLOW)/final/kde_engine.gds
 	QT_QPA_PLATFORM=offscreen FLOW_OUT=$(LP_FLOW) PICTURE_RESOLUTION=0.2 PICTURE_OUT=runs/lp_layout.png \
 	  openroad -exit flow/back_picture.tcl > $(LP_DIR)/picture.log 2>&1 || { tail -20 $(LP_DIR)/picture.log; exit 1; }
+
+# ABSTRACT AGAINST RELEASE 1.1
+# Release 1.2 drops in for release 1.1 only with the same size and pins; a copy of release 1.2's
+# abstract with one pin moved must fail the comparison
+.PHONY: lp-abstract-compare lp-abstract-compare-fails
+lp-abstract-compare:
+	python3 scripts/compare_abstracts.py $(ECO_LAYOUT)/handoff/kde_engine.lef $(LP_FLOW)/handoff/kde_engine.lef
+
+lp-abstract-compare-fails:
+	@mkdir -p $(LP_CHECKS_DIR)/fail
+	awk '/^ *PIN scan_in\[0\]/ { moved = 1 } moved && $$1 == "RECT" { $$2 = $$2 + 1; $$4 = $$4 + 1; moved = 0 } { print }' \
+	  $(LP_FLOW)/handoff/kde_engine.lef > $(LP_CHECKS_DIR)/fail/abstract.lef
+	$(call expect_failure,$@,$(LP_CHECKS_DIR)/fail/abstract.log,FAIL pin scan_in\[0\] differs,python3 scripts/compare_abstracts.py \
+	  $(ECO_LAYOUT)/handoff/kde_engine.lef $(LP_CHECKS_DIR)/fail/abstract.lef)
