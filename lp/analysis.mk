@@ -21,8 +21,8 @@ power-groups:
 
 # ACTIVITY AT THE WORKLOAD
 # The probe is bound into the bench from outside, so the bench and the design stay as they are.
-# The window is the power check's steady state: the lkp_open grants of frames 0 and 3.
-ACTIVITY_WINDOW ?= +window_from_ns=22409 +window_to_ns=73254
+# The window is the power check's steady state: the lkp_open grants of frames 0 and 2.
+ACTIVITY_WINDOW ?= +window_from_ns=22409 +window_to_ns=56305
 ACTIVITY_RUN := +test=workload +period_ns=1
 ACTIVITY_MODELS := $(wildcard tb/macros/*.v) tb/cells/asap7_cells.v
 ACTIVITY_PROBE := scripts/activity_probe.sv

@@ -124,7 +124,7 @@ LP_CHECK_VARS = FINAL_DEF=$(LP_FLOW)/final/kde_engine.def FINAL_DB=$(LP_FLOW)/ec
                 FINAL_NETLIST=$(LP_FLOW)/final/kde_engine.v SCAN_CHAINS=$(LP_FLOW)/scan_chains.json \
                 CHECKS_DIR=$(LP_CHECKS_DIR) CHECK_RTL='$(LP_RTL)' \
                 CHECK_MODELS='$(wildcard tb/macros/*.v) tb/cells/asap7_cells.v $(LP_KIT_CELLS)' \
-                OWN_CHECKS='$(OWN_CHECKS) hold-buffer-limit'
+                OWN_CHECKS='$(OWN_CHECKS) hold-buffer-limit sram-gating'
 
 .PHONY: lp-own-checks lp-own-checks-fail hold-buffer-limit hold-buffer-limit-fails
 lp-own-checks:
@@ -165,7 +165,7 @@ lp-check-floorplan: $(LP_FLOW)/placed.def
 	  --lef $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram_256x128.lef \
 	    $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-lp-ci: signoff-function-lp lp-place lp-equivalence lp-early lp-check-floorplan
+lp-ci: signoff-function-lp sram-gating lp-place lp-equivalence lp-early lp-check-floorplan
 
 # HAND-OFF VIEWS OF RELEASE 1.2
 # The release's view targets, pointed at release 1.2's layout as it stands; make lp-final builds it
@@ -222,3 +222,40 @@ lp-abstract-compare-fails:
 	  $(LP_FLOW)/handoff/kde_engine.lef > $(LP_CHECKS_DIR)/fail/abstract.lef
 	$(call expect_failure,$@,$(LP_CHECKS_DIR)/fail/abstract.log,FAIL pin scan_in\[0\] differs,python3 scripts/compare_abstracts.py \
 	  $(ECO_LAYOUT)/handoff/kde_engine.lef $(LP_CHECKS_DIR)/fail/abstract.lef)
+
+# SRAM CLOCK GATING AT THE WORKLOAD
+# Every SRAM of release 1.2 must see a clock edge only in a cycle with ce_in high. The failure tests
+# run the same check on release 1.1's RTL, whose SRAMs are clocked in every cycle, and on release
+# 1.2's RTL with the count banks' gates held open, as a mutant of the sign-off draw does to one.
+LP_GATING_DIR := $(LP_DIR)/gating
+LP_GATING_MODELS := $(LP_CHECKS_DIR)/cells/icg_models.v
+
+$(LP_GATING_MODELS): scripts/cell_models.py
+	@mkdir -p $(dir $@)
+	python3 scripts/cell_models.py --out $@ --skip ICGx1_ASAP7_75t_L --skip DFFASRHQNx1_ASAP7_75t_L $(CHECK_CELL_LIBS)
+
+# $(1) folder, $(2) RTL files, $(3) more options of the check
+define gating_check
+	@mkdir -p $(1)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) sram-activity SRAM_ACTIVITY_DIR=$(1) \
+	  ACTIVITY_RTL='$(LP_GATING_MODELS) $(2)' > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+	python3 scripts/activity_shares.py $(1)/workload.log --gated $(3)
+endef
+
+.PHONY: sram-gating sram-gating-fails
+sram-gating: lp-sources $(LP_GATING_MODELS)
+	$(call gating_check,$(LP_GATING_DIR)/release_1_2,$(LP_RTL))
+
+sram-gating-fails: lp-sources $(LP_GATING_MODELS)
+	@mkdir -p $(LP_GATING_DIR)/open/rtl
+	$(call expect_failure,$@,$(LP_GATING_DIR)/release_1_1_check.log,SRAM GATING FAIL,$(MAKE) --no-print-directory \
+	  -f $(TOP_MAKEFILE) sram-gating-run GATING_DIR=$(LP_GATING_DIR)/release_1_1 GATING_RTL='$(ECO_RTL)')
+	cp $(LP_RTL) $(LP_GATING_DIR)/open/rtl/
+	sed -i 's/    .enable  (ram_ce),/    .enable  (1'"'"'b1),/' $(LP_GATING_DIR)/open/rtl/kde_count_bank.sv
+	$(call expect_failure,$@,$(LP_GATING_DIR)/open_check.log,SRAM GATING FAIL,$(MAKE) --no-print-directory \
+	  -f $(TOP_MAKEFILE) sram-gating-run GATING_DIR=$(LP_GATING_DIR)/open \
+	  GATING_RTL='$(addprefix $(LP_GATING_DIR)/open/rtl/,$(notdir $(LP_RTL)))')
+
+.PHONY: sram-gating-run
+sram-gating-run: $(LP_GATING_MODELS)
+	$(call gating_check,$(GATING_DIR),$(GATING_RTL))

@@ -63,6 +63,8 @@ def main():
     parser.add_argument("--title", default="")
     parser.add_argument("--list", help="file for the table of every clock gate")
     parser.add_argument("--largest", type=int, default=25, help="clock gates listed by driven registers")
+    parser.add_argument("--gated", action="store_true",
+                        help="fail unless every macro sees a clock edge only with ce_in high")
     args = parser.parse_args()
 
     counts, window = read_log(args.log, args.top)
@@ -80,6 +82,14 @@ def main():
         cycles, enabled, window_cycles, window_enabled, unknown = counts[name]
         print(f"{name:<36}{cycles:>8}{enabled:>8}{100 * share(enabled, cycles):>7.1f}%{window_cycles:>9}"
               f"{window_enabled:>8}{100 * share(window_enabled, window_cycles):>7.1f}%{unknown:>9}")
+    if args.gated:
+        open_edges = {name: counts[name][0] - counts[name][1] for name in macros}
+        faults = [name for name in macros if open_edges[name] or counts[name][4]]
+        for name in faults:
+            print(f"FAIL {name}: {open_edges[name]} clock edges with ce_in low, {counts[name][4]} with ce_in unknown")
+        if faults:
+            fail(f"SRAM GATING FAIL: {len(faults)} of 10 macros are clocked with ce_in low")
+        print("SRAM GATING PASS: every macro is clocked only with ce_in high")
     gates = {name: values for name, values in counts.items() if name not in macros}
     if not args.netlist:
         if gates:
