@@ -117,3 +117,39 @@ are in the files named in the last column.
      - 0
      - cell area 10,221 um2, 57,015 cells, 236 added, 0 moved or removed
      - eco_frames.rst
+   * - release 1.2, SRAM gates two levels above the flops, 14:22
+     - GDS, whole sign-off: 29 passed, record failed (no row yet)
+     - 0 (+27.3)
+     - 0
+     - +8.4 (FF)
+     - not read
+     - 0
+     - cell area 10,316 um2, 58,374 cells, 4,133 hold buffers; 64.67 mW on the first window
+     - power_recovery.rst
+   * - release 1.2, gates timed in place, kit hold cells freed, 8 ps margin, 14:44
+     - GDS, whole sign-off: 29 passed, record failed
+     - 0 (+28.4)
+     - 0
+     - +6.0 (FF)
+     - not read
+     - 0
+     - cell area 10,022 um2, 55,769 cells, 1,804 hold buffers; 63.65 mW on the first window
+     - power_recovery.rst
+   * - release 1.2, gates at the tap's sink, 10 ps margin, flow only, 15:01
+     - GDS, flow reports; clock-slew check failed at 109.4 ps before the buffer at far pins
+     - 0 (+23.6, flow)
+     - 0
+     - +10.1 (FF, flow)
+     - not read
+     - 0
+     - 2,254 hold buffers
+     - power_recovery.rst
+   * - release 1.2, hold left to the ECO stage, commit 6a3e266, 15:10
+     - GDS, whole sign-off: 29 passed, record failed (no row yet)
+     - 0 (+28.4)
+     - 0
+     - +8.5 (FF)
+     - not read
+     - 0
+     - cell area 10,018 um2, 55,656 cells, 1,732 hold buffers; 63.84 mW on the window
+     - power_recovery.rst
