@@ -11,7 +11,9 @@ lookup-copy SRAMs.
 
 ![Routed layout of release 1.0](runs/layout.png)
 
-Release 1.1 adds 236 cells to that layout by an ECO; `runs/eco_cells.png` shows them.
+Release 1.1 adds 236 cells to that layout by an ECO; `runs/eco_cells.png` shows them. Release 1.2
+gates the clock of each SRAM and is laid out anew with the same outline and pins
+(`runs/lp_layout.png`).
 
 The RTL is frozen at SMOOTH_WIDTH 8, a lookup latency of 5 and an outline of 170.262 x 204.314 um
 (kde_engine specification, section RTL freeze). The folder `doc/` holds the kde_engine
@@ -26,32 +28,40 @@ Release 1.0 figures come from its release layout, rebuilt from a clean clone at 
 from the frame-count ECO applied to that layout, rebuilt with it from a clean clone at commit
 c876c9c by the same command, and from its release run at commit 658d093 (record in
 `runs/eco_frames.rst`). Both use the same own checks (`make own-checks`, `make eco-own-checks`).
+Release 1.2 figures come from its whole sign-off run on the layout of commit 6a3e266 and from
+`make lp-own-checks` (record in `runs/power_recovery.rst`).
 
-| target | limit | release 1.0 (ecb39c1) | release 1.1 (c876c9c) | check |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release run 29 | SIGNOFF PASS, 29 checks passed; release run 30 | sign-off command |
-| clock | 1.0 GHz at SS | setup +31.9 ps (SS), +189.7 (TT), +249.6 (FF) | +31.9 ps (SS), +189.4 (TT), +249.4 (FF) | slack |
-| hold | at least 0 | +25.9 ps (SS), +13.6 (TT), +7.5 (FF) in func; +22.8 (SS) in shift | +26.0 (SS), +13.6 (TT), +7.4 (FF) in func; +22.7 (SS) in shift | slack |
-| shift mode | 100 MHz | setup +5,984.8 ps (SS) | +5,955.7 ps (SS) | slack |
-| frame rate | frame_cycles - 16384 - 4096/W <= 200 | 16,949 - 16,384 - 512 = 53 | 53 (bench on the patched RTL) | bench workload |
-| lookup latency | <= 11, identical for every pixel | 5 on every beat | 5 on every beat | bench workload |
-| cells | about 50,000 | 48,699 synthesized, 56,779 placed | 57,015 placed (236 added by the ECO) | goals, eco-diff |
-| ECO size | cells added <= 2 x estimate (552), none moved or removed | - | 236 added, 0 moved, 0 removed, 0 resized | frozen |
-| outline | height 1.2 x width, 53 % at the start | 170.262 x 204.314 um, 52.88 % at the start, 59.52 % final | same outline, 59.61 % final | make check-outline |
-| routing layers | M1 to M7, M8/M9 power only | signals on M2 to M7, 0 router violations | same, 0 router violations | routing |
-| insertion delay | <= 350 ps at SS | 305.8 ps at SS (184.8 at FF) | 309.6 ps at SS (184.9 at FF) | make insertion-delay |
-| clock-path slew | 80 ps clk_core, 160 ps clk_fab | 68.2 / 34.3 ps at SS | 68.2 / 34.3 ps at SS | make clock-slew |
-| SLVT share | <= 35 % of cells | 10.6 % | 10.6 % | make check-slvt |
-| static IR drop | <= 3 % per rail, 3 mW per SRAM | 2.25 % (15.8 mV) | 2.25 % (15.7 mV) | ir |
-| stage balance | within 150 ps of the slowest | 861.1 / 862.1 / 858.4 ps, spread 3.7 ps | 861.1 / 862.1 / 859.5 ps, spread 2.6 ps | make stage-balance |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | 0 violations, LVS pass | drc, lvs |
-| coverage | 90 % of lines and branches | 99.6 % lines, 99.5 % branches | 99.6 % lines, 99.5 % branches (patched RTL) | coverage |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | mutants |
-| scan | 8 chains, no chain ending on a synchronizer | 13,865 flops, shift simulation passes | 13,897 flops, shift simulation passes | make scan-shift |
-| power | (no limit) | 75.73 mW at the workload, 58.33 mW in the SRAMs | 75.74 mW, 58.33 mW in the SRAMs | power |
+| target | limit | release 1.0 (ecb39c1) | release 1.1 (c876c9c) | release 1.2 (6a3e266) | check |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release run 29 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF FAIL, 29 passed, only `record` failed (no row before the release build) | sign-off command |
+| clock | 1.0 GHz at SS | setup +31.9 ps (SS), +189.7 (TT), +249.6 (FF) | +31.9 ps (SS), +189.4 (TT), +249.4 (FF) | +28.4 ps (SS), +185.2 (TT), +248.3 (FF) | slack |
+| hold | at least 0 | +25.9 ps (SS), +13.6 (TT), +7.5 (FF) in func; +22.8 (SS) in shift | +26.0 (SS), +13.6 (TT), +7.4 (FF) in func; +22.7 (SS) in shift | +26.4 (SS), +15.3 (TT), +8.5 (FF) in func; +26.4 (SS), +8.5 (FF) in shift | slack |
+| shift mode | 100 MHz | setup +5,984.8 ps (SS) | +5,955.7 ps (SS) | +6,039.7 ps (SS) | slack |
+| frame rate | frame_cycles - 16384 - 4096/W <= 200 | 16,949 - 16,384 - 512 = 53 | 53 (bench on the patched RTL) | 53 (bench on the release 1.2 RTL) | bench workload |
+| lookup latency | <= 11, identical for every pixel | 5 on every beat | 5 on every beat | 5 on every beat | bench workload |
+| cells | about 50,000 | 48,699 synthesized, 56,779 placed | 57,015 placed (236 added by the ECO) | 48,691 synthesized, 55,656 placed | goals, eco-diff |
+| ECO size | cells added <= 2 x estimate (552), none moved or removed | - | 236 added, 0 moved, 0 removed, 0 resized | - | frozen |
+| outline | height 1.2 x width, 53 % at the start | 170.262 x 204.314 um, 52.88 % at the start, 59.52 % final | same outline, 59.61 % final | same outline and pins as release 1.1, 58.97 % final | make check-outline |
+| routing layers | M1 to M7, M8/M9 power only | signals on M2 to M7, 0 router violations | same, 0 router violations | same, 0 router violations | routing |
+| insertion delay | <= 350 ps at SS | 305.8 ps at SS (184.8 at FF) | 309.6 ps at SS (184.9 at FF) | 317.6 ps at SS (196.0 at FF) | make insertion-delay |
+| clock-path slew | 80 ps clk_core, 160 ps clk_fab | 68.2 / 34.3 ps at SS | 68.2 / 34.3 ps at SS | 73.2 / 33.5 ps at SS | make clock-slew |
+| SLVT share | <= 35 % of cells | 10.6 % | 10.6 % | 9.2 % | make check-slvt |
+| static IR drop | <= 3 % per rail, 3 mW per SRAM | 2.25 % (15.8 mV) | 2.25 % (15.7 mV) | 2.31 % (16.2 mV) | ir |
+| stage balance | within 150 ps of the slowest | 861.1 / 862.1 / 858.4 ps, spread 3.7 ps | 861.1 / 862.1 / 859.5 ps, spread 2.6 ps | 873.3 / 874.9 / 842.5 ps, spread 32.4 ps | make stage-balance |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | drc, lvs |
+| coverage | 90 % of lines and branches | 99.6 % lines, 99.5 % branches | 99.6 % lines, 99.5 % branches (patched RTL) | 99.6 % lines, 99.5 % branches (release 1.2 RTL) | coverage |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | 29 of 30, 20 of 20 (one gate-enable mutant survives, see below) | mutants |
+| scan | 8 chains, no chain ending on a synchronizer | 13,865 flops, shift simulation passes | 13,897 flops, shift simulation passes | 13,897 flops, shift simulation passes | make scan-shift |
+| power, steady state | 11.0 mW below release 1.1 on the window (67.693 mW) | - | 78.69 mW on the window (estimate) | 63.84 mW on the window (estimate), 14.85 mW less, goal met by 3.85 mW | power, goals |
+| hold buffers | at most 2,000 (release 1.2) | 2,628 | 2,631 | 1,732 | make hold-buffer-limit |
+| SRAM clock gating | every SRAM clocked only with ce_in high | - | - | passes at the workload | make sram-gating |
+| power | (no limit) | 75.73 mW at the workload, 58.33 mW in the SRAMs (estimates) | 75.74 mW, 58.33 mW in the SRAMs (estimates) | 57.71 mW at the workload, 41.47 mW in the SRAMs (estimates) | power |
 
 The SRAM views are the kit's fakeram models, with a typical-only Liberty and no GDS, so every figure
-that rests on the SRAMs (their timing, power and the IR drop they add) is an estimate.
+that rests on the SRAMs (their timing, power and the IR drop they add) is an estimate. The SRAM power
+includes the 3 mW that the specification adds for each SRAM. The saving of release 1.2 rests on the
+views' clock energy, which they charge at every clock edge whatever ce_in does; a real macro's energy
+in a cycle without an access is not known from them, so the saving is an estimate too.
 
 ## Known limitations
 
@@ -64,9 +74,16 @@ that rests on the SRAMs (their timing, power and the IR drop they add) is an est
 - The review of the ECO leaves open a frame buffer that moves on after a dropped replay (row F4),
   and the bench never reaches a wrap of FRAMES, which only the reference model tests (row F9).
 - SMOOTH_WIDTH 16 is not built; the width is frozen at 8.
-- About 2,630 hold buffers (4.6 % of the cells) remain: 1,618 on short functional paths, about 720
-  on scan links at leaf-group boundaries, and 286 at SRAM inputs. `runs/scan_restitch.rst` traces
-  them.
+- Releases 1.0 and 1.1 keep about 2,630 hold buffers (4.6 % of the cells): 1,618 on short
+  functional paths, about 720 on scan links at leaf-group boundaries, and 286 at SRAM inputs
+  (`runs/scan_restitch.rst`). Release 1.2 has 1,732 (`runs/power_recovery.rst`).
+- One mutant of release 1.2's sign-off draw survives: an SRAM gate's enable stuck at 1, which costs
+  power and changes no output. The testbench was locked for the power recovery, so `make sram-gating`
+  catches that fault in its place.
+- Release 1.2's power goal is met by the SRAM gates alone, so it does not check the clock-tree, hold
+  and sizing work (review row L2). No tree setting, sizing or threshold-voltage recovery was tried.
+- Release 1.2's SRAM clocks lead the flop mean by 37 to 103 ps rather than about 40 ps, and its
+  stage spread is 32.4 ps (2.6 ps in release 1.1), both within their limits.
 - The hand-off timing models leave out the bounds and false hold paths between the two clocks,
   since the model writer drops exceptions with `-to`. The integration notes give the arcs that
   differ from the block's own sign-off.
@@ -88,19 +105,32 @@ It runs the reference model's tests on the frozen and on the patched sources, th
 placement, the sign-off command's lock, design, bench, mutant and coverage checks on both
 configurations (release 1.0 with its placement check and goals on that placed layout, release 1.1 on
 the patched copy), the equivalence of the placed netlist with the RTL, the early sign-off check on
-the placed layout, and the floorplan and scan checks.
+the placed layout, and the floorplan and scan checks. For release 1.2 it adds the sign-off command's
+lock, design, bench, mutant and coverage checks on its RTL, the SRAM gating check, its flow through
+placement, the equivalence of that placed netlist, the early sign-off check and the floorplan and
+scan checks on it.
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS, applies the frame-count ECO to its
-routed database, and runs the whole sign-off and the project's own checks on both layouts
-(`signoff/kde_engine.toml` and `make own-checks`, `signoff/kde_engine_frames.toml` and
-`make eco-own-checks`); it fails if any of the four fails. `make bench` runs the testbench alone, and
-`make own-checks-fail` and `make eco-own-checks-fail` show each own check failing on a damaged copy.
+routed database, checks both against the recorded checksums of their final netlist and DEF
+(`runs/release_checksums.sha256`), builds release 1.2 in its own folder, and runs the whole sign-off
+and the project's own checks on all three layouts (`signoff/kde_engine.toml` and `make own-checks`,
+`signoff/kde_engine_frames.toml` and `make eco-own-checks`, `signoff/kde_engine_lp.toml` and
+`make lp-own-checks`); it fails if any step fails. `make bench` runs the testbench alone, and
+`make own-checks-fail`, `make eco-own-checks-fail` and `make lp-own-checks-fail` show each own check
+failing on a damaged copy.
 
 The ECO's sources are patches in `eco/`: `make eco-sources` applies them to a copy of the frozen
 RTL, model and testbench in `build/eco/src/`, `make eco-synth` and `make eco-units` synthesize the
 copy, `make eco-layout` runs the ECO stage on the routed database of release 1.0, and
 `make eco-final` writes its netlist, DEF and GDS. `make eco-diff` and `make eco-picture` write the
 netlist difference and the pictures of the run record.
+
+Release 1.2's RTL change is a patch in `lp/`, applied by `make lp-sources` to a copy of the ECO's
+patched sources in `build/lp/src/`. `make lp-final` runs its whole flow in `build/lp/flow/` with the
+stages and settings of `lp/`, and release 1.1's outline and pins (`lp/release_1_1_floorplan.tcl`,
+generated by `make lp-floorplan-copy`). `make power-groups`, `make sram-activity`,
+`make gate-activity`, `make hold-buffers` and `make hold-correlation` write the tables of the power
+recovery's run record.
 
 Required tools:
 
@@ -113,8 +143,10 @@ Required tools:
 
 ## Hand-off views
 
-`make handoff` writes the views of release 1.1 into `build/eco/layout/handoff/` from the ECO
-database, and `make handoff RELEASE=1.0` those of release 1.0 into `build/flow/handoff/`. Each reads
+`make handoff` writes the views of release 1.2 into `build/lp/flow/handoff/` from its database,
+`make handoff RELEASE=1.1` those of release 1.1 into `build/eco/layout/handoff/` from the ECO
+database, and `make handoff RELEASE=1.0` those of release 1.0 into `build/flow/handoff/`.
+`make lp-abstract-compare` shows release 1.2's abstract equal to release 1.1's in size and pins. Each reads
 every view back and writes `manifest.txt`, and `make handoff-fails` (with the same choice of release)
 shows that check failing on a damaged copy.
 
@@ -129,8 +161,8 @@ shows that check failing on a damaged copy.
 
 The stage-balance table (`runs/stage_balance.txt`, `make stage-balance-table`) and the clone list
 (`runs/clone_list.rst`) go with the views of release 1.0. `doc/integration.rst` gives the pin map,
-clocks, resets, streams, scan, power and the limits of the models, with the figures of release 1.1
-where they differ.
+clocks, resets, streams, scan, power and the limits of the models, with the figures of releases 1.1
+and 1.2 where they differ.
 
 ## Releases
 
