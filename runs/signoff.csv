@@ -39,3 +39,23 @@ kde_engine_frames,setup_slack_ns,0.031883
 kde_engine_frames,synth_cells,48259
 kde_engine_frames,timed_endpoints,77939
 kde_engine_frames,wire_length_um,443493
+kde_engine_lp,bench_acc_stall_cycles,524
+kde_engine_lp,bench_frame_cycles,16949
+kde_engine_lp,bench_lookup_latency,5
+kde_engine_lp,bench_smooth_width,8
+kde_engine_lp,bench_uniform_pixels_per_cycle,1.868
+kde_engine_lp,bench_uniform_stall_cycles,577
+kde_engine_lp,cell_area_um2,10017.8
+kde_engine_lp,core_area_um2,31593.9
+kde_engine_lp,die_area_um2,34786.9
+kde_engine_lp,excepted_endpoints,688
+kde_engine_lp,exceptions,8
+kde_engine_lp,frame_overhead_cycles,53
+kde_engine_lp,hold_slack_ns,0.008501
+kde_engine_lp,max_delays_ns,11
+kde_engine_lp,period_ns,1
+kde_engine_lp,power_mw,63.8411
+kde_engine_lp,setup_slack_ns,0.028369
+kde_engine_lp,synth_cells,48691
+kde_engine_lp,timed_endpoints,77801
+kde_engine_lp,wire_length_um,426416
