@@ -8,9 +8,9 @@ goal asks for 11.0 mW. The hold buffers fell from 2,631 to 1,732 (goal at most 2
 figure, and every saving that rests on one, is an estimate, because the fakeram views give the
 SRAMs' power and a real macro's energy in an idle cycle is not known from them.
 
-The release layout is that of commit 6a3e266, run 3 below. Its whole sign-off run passed every
-check but ``record`` (29 passed), which needs the row that ``make signoff SIGNOFF_OPTIONS=--record``
-writes; the release build from a clean clone is recorded at the end.
+The release layout is that of commit 6a3e266. From a clean clone of that commit with an empty build
+folder, ``make signoff SIGNOFF_OPTIONS=--record THREADS=8`` gave SIGNOFF PASS for all three
+configurations with every own check passing (section Release build).
 
 Window
 ------
@@ -271,6 +271,46 @@ The abstract of release 1.2 equals release 1.1's in size, pin names, layers and 
 
 .. image:: lp_layout.png
    :width: 60 %
+
+Release build
+-------------
+
+A clean clone of commit 6a3e266 with an empty build folder
+ran ``make signoff SIGNOFF_OPTIONS=--record THREADS=8`` from 15:38 to 16:44. It rebuilt releases 1.0
+and 1.1 to their recorded checksums, built release 1.2, and ran the three sign-offs and the three
+sets of own checks::
+
+    build/flow/final/kde_engine.def: OK
+    build/flow/final/kde_engine.v: OK
+    build/eco/layout/final/kde_engine.def: OK
+    build/eco/layout/final/kde_engine.v: OK
+    SIGNOFF PASS kde_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    OWN CHECKS PASS
+    SIGNOFF PASS kde_engine_frames: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    OWN CHECKS PASS
+            note: survivor 17 (all): ../../rel12_build/lp/src/rtl/kde_sram_icg.sv:12: g_set[1].g_bank[2].u_bank.u_clock_gate.enable stuck at 1 ...
+    SIGNOFF PASS kde_engine_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    hold buffers 1732, within the goal of 2000
+    SRAM GATING PASS: every macro is clocked only with ce_in high
+    OWN CHECKS PASS
+    releases 1.0, 1.1 and 1.2 signed off, 1.0 and 1.1 as released, and every own check passed on all three layouts
+
+Release 1.2's final DEF and netlist (sha256 a91ed8e8... and 02f489fe...) equal those of run 3 in the
+working build. The recorded figures were committed in 9cda10b, which adds only them to the documents
+that followed 6a3e266. In the same clone at 9cda10b, ``signoff run signoff/kde_engine_lp.toml
+--release`` then passed with the recorded figures compared::
+
+    PASS  mutants      2 of 2 items passed, 751 s
+            note: survivor 17 (all): ...kde_sram_icg.sv:12: g_set[1].g_bank[2].u_bank.u_clock_gate.enable stuck at 1 ...
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS kde_engine_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make handoff`` wrote and read back the eleven views of release 1.2, and ``make handoff-fails``
+failed on the damaged LEF and SPEF as it should. ``make lp-abstract-compare`` found the abstract equal
+to release 1.1's::
+
+    size 170.262 x 204.314 and 170.262 x 204.314 um, pins 477 and 477
+    ABSTRACTS EQUAL in size, pin names, layers and shapes
 
 Failed, open or unchecked
 -------------------------

@@ -28,12 +28,13 @@ Release 1.0 figures come from its release layout, rebuilt from a clean clone at 
 from the frame-count ECO applied to that layout, rebuilt with it from a clean clone at commit
 c876c9c by the same command, and from its release run at commit 658d093 (record in
 `runs/eco_frames.rst`). Both use the same own checks (`make own-checks`, `make eco-own-checks`).
-Release 1.2 figures come from its whole sign-off run on the layout of commit 6a3e266 and from
-`make lp-own-checks` (record in `runs/power_recovery.rst`).
+Release 1.2 figures come from its layout, built from a clean clone at commit 6a3e266 by the same
+command, its whole sign-off run, its release run at commit 9cda10b and `make lp-own-checks` (record in
+`runs/power_recovery.rst`).
 
 | target | limit | release 1.0 (ecb39c1) | release 1.1 (c876c9c) | release 1.2 (6a3e266) | check |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release run 29 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF FAIL, 29 passed, only `record` failed (no row before the release build) | sign-off command |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release run 29 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF PASS, 29 checks passed; release run 30 | sign-off command |
 | clock | 1.0 GHz at SS | setup +31.9 ps (SS), +189.7 (TT), +249.6 (FF) | +31.9 ps (SS), +189.4 (TT), +249.4 (FF) | +28.4 ps (SS), +185.2 (TT), +248.3 (FF) | slack |
 | hold | at least 0 | +25.9 ps (SS), +13.6 (TT), +7.5 (FF) in func; +22.8 (SS) in shift | +26.0 (SS), +13.6 (TT), +7.4 (FF) in func; +22.7 (SS) in shift | +26.4 (SS), +15.3 (TT), +8.5 (FF) in func; +26.4 (SS), +8.5 (FF) in shift | slack |
 | shift mode | 100 MHz | setup +5,984.8 ps (SS) | +5,955.7 ps (SS) | +6,039.7 ps (SS) | slack |
@@ -182,5 +183,18 @@ layouts. `signoff run signoff/kde_engine_frames.toml --release` then gave SIGNOF
 release 1.1 come from `make handoff`. Not run for this release: a bench run that reaches a wrap
 of FRAMES, a test of a frame buffer that moves on after a dropped replay, and any check of the SRAMs
 beyond their fakeram views.
+
+Release 1.2 is the layout of commit 6a3e266. It gates the clock of each SRAM by its ce_in term
+(kde_engine specification, section Clocks and resets) and is laid out anew from synthesis with the
+function, outline, pins, macro placement and power grid of release 1.1, whose abstract it equals in
+size and pins. From a clean clone with an empty build folder, `make signoff SIGNOFF_OPTIONS=--record`
+rebuilt releases 1.0 and 1.1 to their recorded checksums, built release 1.2, and gave SIGNOFF PASS
+for all three configurations (28, 29 and 29 passed) with every own check passing on all three
+layouts. `signoff run signoff/kde_engine_lp.toml --release` then gave SIGNOFF PASS (30 passed, 22
+recorded figures compared) at commit 9cda10b, which adds only the recorded figures to the documents
+that followed 6a3e266 (`runs/power_recovery.rst`). The views of release 1.2 come from `make handoff`. Not run for this
+release: any check of the SRAMs beyond their fakeram views, so the power saving is an estimate, and a
+bench test of a gate enable held open, which the locked testbench lacks and `make sram-gating`
+stands in for.
 
 `build/` is a link to a folder outside the checkout, kept out of version control.
