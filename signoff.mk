@@ -41,15 +41,15 @@ OWN_FAILURE_TESTS := $(addsuffix -fails,$(OWN_CHECKS))
 .PHONY: signoff own-checks own-checks-fail $(OWN_CHECKS) $(OWN_FAILURE_TESTS)
 
 # SIGN-OFF
-# Releases 1.0 and 1.1 are rebuilt as far as their inputs changed, and their final netlists and DEFs
-# must equal the released ones. Release 1.2 is built in its own folder. Each layout is then judged
+# Releases 1.0, 1.1 and 1.2 are rebuilt as far as their inputs changed, and their final netlists and
+# DEFs must equal the released ones. Each layout is then judged
 # by the sign-off command and by the project's own checks. Every step always runs, and any one
 # failing fails the target. The commands stay on lines of their own, because make -n runs every
 # line that calls make.
 SIGNOFF_FAILED := $(CHECKS_DIR)/signoff.failed
 signoff: final eco-final eco-synth lp-final
 	@mkdir -p $(CHECKS_DIR) && rm -f $(SIGNOFF_FAILED)
-	sha256sum -c runs/release_checksums.sha256 || echo "release 1.0 or 1.1 differs from its release" >> $(SIGNOFF_FAILED)
+	sha256sum -c runs/release_checksums.sha256 || echo "release 1.0, 1.1 or 1.2 differs from its release" >> $(SIGNOFF_FAILED)
 	signoff run signoff/kde_engine.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks || echo "own checks of release 1.0" >> $(SIGNOFF_FAILED)
 	signoff run signoff/kde_engine_frames.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine_frames" >> $(SIGNOFF_FAILED)

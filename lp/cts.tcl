@@ -40,8 +40,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -appl
 report_cts -out_file $report_dir/cts_tree.txt
 
 # SRAM GATES ON THE REGISTER TREE
-# Each gate stands at its macro's pin, fed from the net two levels above the flops nearest to it.
-# The macro's clock then falls about one buffer delay ahead of the flops.
+# Each gate is fed from a net of the register tree above the leaf buffer nearest to its macro: the
+# lowest one that clocks the macro at least sram_clock_lead ahead of that leaf's flops (see below).
 proc is_register_clock {iterm} {
   set master [[$iterm getInst] getMaster]
   expr {[$master isBlock] || [string match SDFH* [$master getName]] || [string match DFF* [$master getName]]}
