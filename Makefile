@@ -23,6 +23,7 @@ include doc/doc.mk
 include eco/eco.mk
 include lp/lp.mk
 include lp/analysis.mk
+include fast/fast.mk
 
 # SIGN-OFF GROUPS RUN BY CI
 # The outline goal is measured on the placed layout of the same run

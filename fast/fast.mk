@@ -1,0 +1,135 @@
+# 1.1 GHZ SPEED GRADE (RELEASE 1.3)
+# Release 1.3 is release 1.2's patched sources, with the patches in fast/ applied after eco/ and lp/,
+# laid out from synthesis at a clk_core period of 0.909 ns in a build folder of its own. It starts
+# from release 1.2's floorplan, pins and power grid.
+FAST_DIR ?= build/fast
+FAST_SRC := $(FAST_DIR)/src
+FAST_PATCHES := $(sort $(wildcard fast/*.patch))
+FAST_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("fast/design.json"))["files"]))')
+FAST_SDC_FUNC := constraints/kde_engine_fast.func.sdc
+FAST_SDC_FILES := $(FAST_SDC_FUNC) constraints/kde_engine.shared.sdc $(SDC_SHIFT)
+
+.PHONY: fast-sources
+fast-sources: $(FAST_SRC)/applied
+
+# The copy is made afresh whenever release 1.2's sources or a patch of release 1.3 change in content
+$(FAST_DIR)/stamps/sources.hash: $(LP_SRC)/applied FORCE
+	$(call stamp,$(FAST_PATCHES) $(LP_DIR)/stamps/sources.hash $(LP_PATCHES),)
+
+$(FAST_SRC)/applied: $(FAST_DIR)/stamps/sources.hash
+	rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC)
+	cd $(LP_SRC) && cp -r --parents rtl tb model tests $(abspath $(FAST_SRC))/
+	for patch in $(FAST_PATCHES); do \
+	  patch -d $(FAST_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
+# FLOW OF RELEASE 1.3
+# Release 1.2's stage scripts at the new period, with the settings in fast/
+FAST_FLOW := $(FAST_DIR)/flow
+FAST_STAMPS := $(FAST_DIR)/stamps
+FAST_ENV := FLOW_OUT=$(FAST_FLOW) SDC_FUNC=$(FAST_SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) FLOW_SETTINGS=fast/settings.tcl
+FAST_SETTINGS := fast/settings.tcl lp/settings.tcl flow/settings.tcl flow/checks.tcl
+FAST_BACK_SCRIPTS := $(BACK_SCRIPTS) fast/settings.tcl lp/settings.tcl
+
+# $(1) stage name, $(2) script, $(3) log
+define fast_stage
+	$(FAST_ENV) /usr/bin/time -f "$(1) %e s" $(PNR) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	tail -1 $(3)
+endef
+
+.PHONY: fast-synth fast-floorplan fast-place fast-stitch fast-cts fast-route fast-eco fast-final
+fast-synth: $(FAST_FLOW)/synth/kde_engine.v
+fast-floorplan: $(FAST_FLOW)/floorplan.odb
+fast-place: $(FAST_FLOW)/placed.def
+fast-stitch: $(FAST_FLOW)/stitched.odb
+fast-cts: $(FAST_FLOW)/cts.odb
+fast-route: $(FAST_FLOW)/route.odb
+fast-eco: $(FAST_FLOW)/eco.odb
+fast-final: $(FAST_FLOW)/final/kde_engine.gds
+
+$(FAST_STAMPS)/synth.hash: $(FAST_SRC)/applied FORCE
+	$(call stamp,$(FAST_RTL) $(SYNTH_SCRIPT) tools/tools.mk $(FAST_SDC_FILES),$(SMOOTH_WIDTH))
+
+$(FAST_FLOW)/synth/kde_engine.v: $(FAST_STAMPS)/synth.hash
+	rm -rf $(FAST_FLOW)/synth && mkdir -p $(FAST_FLOW)/synth
+	/usr/bin/time -f "synth %e s" $(SYNTH) $(SYNTH_SCRIPT) flat $(FAST_FLOW)/synth $(FAST_SDC_FUNC) $(SMOOTH_WIDTH) $(FAST_RTL) \
+	  > $(FAST_FLOW)/synth.log 2>&1 || { tail -20 $(FAST_FLOW)/synth.log; exit 1; }
+	tail -1 $(FAST_FLOW)/synth.log
+
+$(FAST_STAMPS)/floorplan.hash: $(FAST_FLOW)/synth/kde_engine.v FORCE
+	$(call stamp,$< lp/floorplan.tcl lp/release_1_1_floorplan.tcl flow/macros.tcl flow/power.tcl flow/scan_swap.tcl \
+	  flow/regions.tcl $(FAST_SETTINGS) $(FAST_SDC_FILES) tools/tools.mk,)
+
+$(FAST_FLOW)/floorplan.odb: FAST_ENV += NETLIST=$(FAST_FLOW)/synth/kde_engine.v
+$(FAST_FLOW)/floorplan.odb: $(FAST_STAMPS)/floorplan.hash
+	$(call fast_stage,floorplan,lp/floorplan.tcl,$(FAST_FLOW)/floorplan.log)
+
+$(FAST_STAMPS)/place.hash: $(FAST_FLOW)/floorplan.odb FORCE
+	$(call stamp,$< lp/place.tcl flow/reports.tcl $(FAST_SETTINGS) $(FAST_SDC_FILES) tools/tools.mk,)
+
+$(FAST_FLOW)/placed.def: $(FAST_STAMPS)/place.hash
+	$(call fast_stage,place,lp/place.tcl,$(FAST_FLOW)/place.log)
+
+$(FAST_STAMPS)/stitch.hash: $(FAST_FLOW)/placed.def FORCE
+	$(call stamp,$(FAST_FLOW)/placed.odb flow/scan_stitch.tcl flow/back_scan.tcl $(FAST_BACK_SCRIPTS) $(FAST_SDC_FILES) tools/tools.mk,)
+
+$(FAST_FLOW)/stitched.odb: $(FAST_STAMPS)/stitch.hash
+	$(call fast_stage,stitch,flow/scan_stitch.tcl,$(FAST_FLOW)/stitch.log)
+
+$(FAST_STAMPS)/cts.hash: $(FAST_FLOW)/stitched.odb FORCE
+	$(call stamp,$< lp/cts.tcl flow/back_scan.tcl $(FAST_BACK_SCRIPTS) $(FAST_SDC_FILES) tools/tools.mk,)
+
+$(FAST_FLOW)/cts.odb: $(FAST_STAMPS)/cts.hash
+	$(call fast_stage,cts,lp/cts.tcl,$(FAST_FLOW)/cts.log)
+
+$(FAST_STAMPS)/route.hash: $(FAST_FLOW)/cts.odb FORCE
+	$(call stamp,$< flow/route.tcl $(FAST_BACK_SCRIPTS) $(FAST_SDC_FILES) tools/tools.mk,)
+
+$(FAST_FLOW)/route.odb: $(FAST_STAMPS)/route.hash
+	$(call fast_stage,route,flow/route.tcl,$(FAST_FLOW)/route.log)
+
+$(FAST_STAMPS)/eco.hash: $(FAST_FLOW)/route.odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/settings_eco.tcl $(FAST_BACK_SCRIPTS) $(FAST_SDC_FILES) tools/tools.mk,$(ECO_HOLD_OPTIONS))
+
+$(FAST_FLOW)/eco.odb: FAST_ENV += ECO_HOLD_OPTIONS='$(ECO_HOLD_OPTIONS)'
+$(FAST_FLOW)/eco.odb: $(FAST_STAMPS)/eco.hash
+	$(call fast_stage,eco,flow/eco.tcl,$(FAST_FLOW)/eco.log)
+
+$(FAST_STAMPS)/final.hash: $(FAST_FLOW)/eco.odb FORCE
+	$(call stamp,$< flow/finish.tcl flow/back_stream.py flow/back_check_chains.tcl $(FAST_BACK_SCRIPTS) $(FAST_SDC_FILES) tools/tools.mk,)
+
+$(FAST_FLOW)/final/kde_engine.gds: $(FAST_STAMPS)/final.hash
+	$(call fast_stage,final,flow/finish.tcl,$(FAST_FLOW)/finish.log)
+
+# RELEASE 1.2 AT THE NEW PERIOD
+# Release 1.2's routed layout timed by the sign-off command at 0.909 ns with its extracted parasitics
+# (fast/release_1_2.toml), its failing endpoints grouped by path class, and the cells on
+# each failing end's worst path by threshold voltage
+FAST_ANALYSIS := $(FAST_DIR)/analysis
+
+.PHONY: fast-analysis
+fast-analysis: lp-final fast-sources
+	@mkdir -p $(FAST_ANALYSIS)
+	signoff run fast/release_1_2.toml --only timing --out $(FAST_ANALYSIS)/timing > $(FAST_ANALYSIS)/timing.log 2>&1 || true
+	grep -q '^SIGNOFF' $(FAST_ANALYSIS)/timing.log || { tail -20 $(FAST_ANALYSIS)/timing.log; exit 1; }
+	DATABASE=$(LP_FLOW)/eco.odb SDC=$(FAST_SDC_FUNC) SPEF_SS=$(FAST_ANALYSIS)/timing/parasitics/SS.spef \
+	  TABLE=$(FAST_ANALYSIS)/cones.tsv $(PNR) scripts/failing_cones.tcl > $(FAST_ANALYSIS)/cones.log 2>&1 \
+	  || { tail -20 $(FAST_ANALYSIS)/cones.log; exit 1; }
+	{ for mode in func shift; do for corner in SS FF; do \
+	    python3 scripts/timing_classes.py $(FAST_ANALYSIS)/timing/timing/$$mode/$$corner/sta.tsv --check setup || exit 1; \
+	    python3 scripts/timing_classes.py $(FAST_ANALYSIS)/timing/timing/$$mode/$$corner/sta.tsv --check hold || exit 1; \
+	  done; done; \
+	  python3 scripts/timing_classes.py $(FAST_ANALYSIS)/timing/timing/func/SS/sta.tsv --margin 10 --cones $(FAST_ANALYSIS)/cones.tsv; \
+	} > $(FAST_ANALYSIS)/classes.txt
+	cat $(FAST_ANALYSIS)/classes.txt
+
+# LOOKUP GRANTS AT THE NEW PERIOD
+# The workload run at 0.909 ns with a probe that prints each lkp_open grant, from which the power
+# window of release 1.3 is taken (grants of frames 0 and 2)
+.PHONY: fast-grants
+fast-grants: fast-sources $(LP_GATING_MODELS)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) sram-activity SRAM_ACTIVITY_DIR=$(FAST_ANALYSIS)/grants \
+	  ACTIVITY_RTL='$(LP_GATING_MODELS) $(FAST_RTL)' ACTIVITY_BENCH='build/eco/src/tb/kde_engine_tb.sv scripts/grant_probe.sv' \
+	  ACTIVITY_RUN='+test=workload +period_ns=0.909' > $(FAST_ANALYSIS)/grants.log 2>&1 || { tail -20 $(FAST_ANALYSIS)/grants.log; exit 1; }
+	grep '^GRANT' $(FAST_ANALYSIS)/grants/workload.log

@@ -1,0 +1,1 @@
+source lp/settings.tcl

@@ -1,0 +1,179 @@
+1.1 GHz speed grade (release 1.3)
+=================================
+
+Release 1.3 is release 1.2's engine with clk_core at 1.1 GHz (period 0.909 ns) at the same corner,
+uncertainty and OCV, with release 1.2's function, outline and pins. Every other target stays as it
+is. This record gives the analysis of release 1.2 at the new period, the levers chosen from it, every
+run that decided something and the release figures against release 1.2. Every SRAM timing and power
+figure is an estimate, because the fakeram views are typical only.
+
+Analysis of release 1.2 at 0.909 ns
+-----------------------------------
+
+Release 1.2's routed layout was timed by the sign-off command at the new period with its own
+extracted parasitics, in both modes at SS and FF (``make fast-analysis``, configuration
+fast/release_1_2.toml, which includes the locked limits of the speed grade). The failing endpoints
+were grouped by path class with scripts/timing_classes.py, and the cells on the worst path into each
+failing end were read by threshold voltage with scripts/failing_cones.tcl. The sign-off line::
+
+    FAIL  slack        44 of 45 items passed
+        fail setup/func/SS: -0.062631 ns (at least 0), u_smooth.pct_level[3]$_DFF_P_/QN to
+        u_pctl.merge_count[15]$_DFF_P_/D; 294 of 30781 endpoints miss, by 5.979 ns in all
+
+Only functional setup at SS fails. Setup at FF, hold at both corners and the shift mode pass, as they
+do not depend on the core period. By class, at SS in the functional mode:
+
+.. list-table:: Setup at SS, functional mode, release 1.2 at 0.909 ns
+   :header-rows: 1
+
+   * - class
+     - failing ends
+     - worst (ps)
+     - TNS (ps)
+     - SLVT share of the failing cones
+     - worst path and cause
+   * - turnaround
+     - 147
+     - -62.6
+     - -3,626.5
+     - 66.5 %
+     - u_smooth.pct_level to u_pctl.merge_count: the level compare of all eight lanes and the
+       sum of up to eight 16-bit counts, 35 cells deep, all SLVT but the capture flop. The
+       smoothing engine's 22-bit ripple adders (row_new to density, -58.6 ps) are mostly LVT.
+   * - accumulate stages
+     - 72
+     - -57.9
+     - -1,326.7
+     - 72.4 %
+     - acc_ref_r0 to u_acc_norm.r1_sum: the gain multiplier, whose last 340 ps (a carry chain
+       of FAx1) are LVT
+   * - lookup R0 to R1
+     - 20
+     - -36.5
+     - -252.6
+     - 61.6 %
+     - lkp_test_r0 to u_lkp_norm.r1_sum, the same multiplier
+   * - lookup R1 to R2
+     - 41
+     - -34.9
+     - -511.4
+     - 73.6 %
+     - u_lkp_norm.r1_sum to u_lkp_norm.value: rounding and saturation
+   * - lookup R2 to R3
+     - 0
+     - +1.7
+     - 0
+     - 
+     - lkp_seg_r2 to u_lkp_quant.bin: the breakpoint select, from a segment-select register
+   * - count banks and forwarding
+     - 6
+     - -45.2
+     - -173.8
+     - 24.1 %
+     - u_accum unit read_ptr to queue_count: the forwarding queue's count, LVT
+   * - fan-out registers
+     - 6
+     - -23.0
+     - -61.6
+     - 25.9 %
+     - acc_seg_r2 to u_acc_quant.bin: segment select, driving the breakpoint muxes of every lane
+   * - port paths
+     - 2
+     - -25.4
+     - -26.9
+     - 10.9 %
+     - lkp_valid to u_frame_ctrl.pending: a hold buffer (30 ps), the input buffer, an enable
+       buffer at fanout 9 (44 ps) and five LVT gates, over 107 um from the west pin
+   * - SRAM inputs
+     - 0
+     - +218.6
+     - 0
+     - 
+     - u_frame_ctrl.owner_smooth to a count bank's wd_in
+   * - SRAM gate enables
+     - 0
+     - +322.8
+     - 0
+     - 
+     - u_frame_ctrl.owner_smooth to a count bank's gate ENA
+
+The stages after R3 pass (+89.0 ps worst). Hold at FF is
++8.5 ps on the SRAM inputs and +86.9 ps on the SRAM gate enables, as in release 1.2. The SRAM inputs
+keep +218.6 ps of setup with leads of 37 to 103 ps, and the gate enables +322.8 ps, so the
+concern of the plan (review row S3) does not bind here: the enables are early in the cycle, and
+each gate's ENA setup of 85 to 92 ps is inside that figure, since the sign-off timer checks the
+gate's own setup arc.
+
+SLVT is 9.2 % of the cells, against a cap of 35 %. The failing cones hold 62 to 74 % SLVT on the
+datapath classes and about 25 % on the control classes.
+
+Port registers stay within sign-off's window at the new period. Their clock arrivals spread 15.3 ps
+from the mean at SS (11.6 ps at TT, 11.3 ps at FF) on clk_core, where the window is 5 % of the
+period, 45.5 ps. On clk_fab the spread is 9.5 ps against 125 ps.
+
+Static IR drop is 2.31 % in release 1.2 at 1.0 GHz. The SRAMs' 3 mW each does not scale with the
+clock, and the rest of the block's power scales with it, so at 0.909 ns the drop would be about
+2.31 x (31.3 + 1.1 x 26.4) / 57.7 = 2.42 % (whole-run power of release 1.2, 57.71 mW, of which 31.29
+mW is constant). The review's estimate was 2.4 to 2.5 %. The grid stays as it is.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+The interface specification gives the minimum reset lengths in clock cycles with the rule
+9 = floor(3 Tf / Tc) + 2 for rst_core_n and 3 = floor(6 Tc / Tf) + 1 for rst_fab_n. At Tc = 0.909 ns
+and Tf = 2.5 ns the rule gives floor(8.25) + 2 = 10 clk_core cycles and floor(2.18) + 1 = 3 clk_fab
+cycles. The core reset must last long enough for the fabric side to see it through its synchronizer
+(three clk_fab edges, up to 7.5 ns) and for a request raised at that edge to reach the core (three
+clk_core edges), which 9 cycles of 0.909 ns (8.2 ns) no longer cover. Release 1.3's minimum for
+rst_core_n is therefore 10 clk_core cycles (9.09 ns). The fabric reset keeps 3 clk_fab cycles.
+
+The testbench is locked and applies 9 clk_core cycles in every run, one cycle below release 1.3's
+minimum. Its reset runs at 0.909 ns pass on the RTL of release 1.2 (workload and reset runs, section
+Runs), but the simulator resolves every synchronizer in one fixed way, so a pass there does not show
+that 9 cycles suffice, and the shorter reset is not a test of the minimum. This stays listed
+(section Unchecked).
+
+Levers and estimates
+~~~~~~~~~~~~~~~~~~~~
+
+These were set before the first run of release 1.3. An LVT cell swapped for its SLVT twin is taken as
+15 % faster at SS (the review's figure), and a run's measured figure stands beside each estimate in
+section Before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - lever
+     - estimate
+   * - every class
+     - synthesis at the new period, since release 1.2's netlist was mapped for 1.0 ns
+     - not estimated; synthesis alone put the merge path's arrival 80 ps earlier (994 to 914 ps,
+       synthesis's own estimate with ideal clocks)
+   * - turnaround, percentile merge
+     - none by cell choice (its cells are SLVT already); synthesis, and if that is not enough, one
+       more register stage in the percentile unit with the level compare ahead of it
+     - the compare is 145 ps of the 816 ps path, so the stage would give about 85 ps after the
+       register's own clock-to-output and setup, for one more cycle of frame overhead
+   * - turnaround, smoothing adders
+     - SLVT on the LVT carry chains
+     - 15 % of about 700 ps of LVT chain, 105 ps, against a miss of 58.6 ps
+   * - accumulate stages and lookup R0 to R1
+     - SLVT on the LVT tail of the multiplier
+     - 15 % of 380 ps, 57 ps, against 57.9 and 36.5 ps
+   * - lookup R1 to R2
+     - SLVT and sizing
+     - the cones are 74 % SLVT; 15 % of the rest of a 780 ps path is about 30 ps against 34.9 ps,
+       so sizing must close the rest
+   * - count banks and forwarding
+     - SLVT
+     - the cones are 24 % SLVT; 15 % of about 600 ps, 90 ps against 45.2 ps
+   * - fan-out registers
+     - cloning of segment select by lane where the flow's repair does not close it, and SLVT
+     - 23.0 ps to close; a clone halves the load of a 30 to 40 ps net
+   * - port paths
+     - SLVT and sizing on lkp_valid's path into the frame controller
+     - the path holds 150 ps of LVT gates (23 ps by SLVT) and a 30 ps hold buffer, against 25.4 ps
+   * - SRAM inputs and gate enables
+     - none: the leads stay at 37 to 103 ps, above the 35 ps floor
+     - +218.6 and +322.8 ps stay
