@@ -15,6 +15,8 @@ SIGNOFF_OPTIONS ?=
 FINAL_SPEF_SS ?=
 FINAL_SPEF_FF ?=
 START_DEF ?= $(FLOW_DIR)/floorplan.def
+# Functional constraints of the layout under check (release 1.3 has its own period)
+CHECK_SDC_FUNC ?= constraints/kde_engine.func.sdc
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.json
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 
@@ -42,12 +44,12 @@ OWN_FAILURE_TESTS := $(addsuffix -fails,$(OWN_CHECKS))
 
 # SIGN-OFF
 # Releases 1.0, 1.1 and 1.2 are rebuilt as far as their inputs changed, and their final netlists and
-# DEFs must equal the released ones. Each layout is then judged
+# DEFs must equal the released ones. Release 1.3 is built in its own folder. Each layout is then judged
 # by the sign-off command and by the project's own checks. Every step always runs, and any one
 # failing fails the target. The commands stay on lines of their own, because make -n runs every
 # line that calls make.
 SIGNOFF_FAILED := $(CHECKS_DIR)/signoff.failed
-signoff: final eco-final eco-synth lp-final
+signoff: final eco-final eco-synth lp-final fast-final
 	@mkdir -p $(CHECKS_DIR) && rm -f $(SIGNOFF_FAILED)
 	sha256sum -c runs/release_checksums.sha256 || echo "release 1.0, 1.1 or 1.2 differs from its release" >> $(SIGNOFF_FAILED)
 	signoff run signoff/kde_engine.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine" >> $(SIGNOFF_FAILED)
@@ -56,8 +58,10 @@ signoff: final eco-final eco-synth lp-final
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) eco-own-checks || echo "own checks of release 1.1" >> $(SIGNOFF_FAILED)
 	signoff run signoff/kde_engine_lp.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine_lp" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) lp-own-checks || echo "own checks of release 1.2" >> $(SIGNOFF_FAILED)
+	signoff run signoff/kde_engine_fast.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine_fast" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) fast-own-checks || echo "own checks of release 1.3" >> $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "SIGN-OFF FAILED:"; cat $(SIGNOFF_FAILED); exit 1; fi
-	@echo "releases 1.0, 1.1 and 1.2 signed off, 1.0 and 1.1 as released, and every own check passed on all three layouts"
+	@echo "releases 1.0 to 1.3 signed off, 1.0, 1.1 and 1.2 as released, and every own check passed on all four layouts"
 
 # The checks judge the layout as it stands and never start the flow; a missing input fails them
 own-checks:
@@ -91,10 +95,10 @@ define timing_check
 endef
 
 insertion-delay:
-	$(call timing_check,scripts/insertion_delay.tcl,$(FINAL_DB),constraints/kde_engine.func.sdc,$(CHECKS_DIR)/insertion_delay.txt)
+	$(call timing_check,scripts/insertion_delay.tcl,$(FINAL_DB),$(CHECK_SDC_FUNC),$(CHECKS_DIR)/insertion_delay.txt)
 
 stage-balance:
-	$(call timing_check,scripts/stage_balance.tcl,$(FINAL_DB),constraints/kde_engine.func.sdc,$(CHECKS_DIR)/stage_balance.txt)
+	$(call timing_check,scripts/stage_balance.tcl,$(FINAL_DB),$(CHECK_SDC_FUNC),$(CHECKS_DIR)/stage_balance.txt)
 
 # The hand-off copy of the table, with the generator and the layout's commit on its first line
 .PHONY: stage-balance-table
@@ -104,14 +108,14 @@ stage-balance-table: stage-balance
 	cat runs/stage_balance.txt
 
 clock-slew:
-	$(call timing_check,scripts/clock_slew.tcl,$(FINAL_DB),constraints/kde_engine.func.sdc,$(CHECKS_DIR)/clock_slew_func.txt,MODE=func)
+	$(call timing_check,scripts/clock_slew.tcl,$(FINAL_DB),$(CHECK_SDC_FUNC),$(CHECKS_DIR)/clock_slew_func.txt,MODE=func)
 	$(call timing_check,scripts/clock_slew.tcl,$(FINAL_DB),constraints/kde_engine.shift.sdc,$(CHECKS_DIR)/clock_slew_shift.txt,MODE=shift)
 
 # ENDPOINTS UNDER EACH TIMING EXCEPTION
 # A report for the run records; it fails only where an exception covers no endpoint
 .PHONY: exception-count
 exception-count:
-	$(call timing_check,scripts/exception_endpoints.tcl,$(FINAL_DB),constraints/kde_engine.func.sdc,$(CHECKS_DIR)/exceptions_func.txt,MODE=func CORNERS=ss)
+	$(call timing_check,scripts/exception_endpoints.tcl,$(FINAL_DB),$(CHECK_SDC_FUNC),$(CHECKS_DIR)/exceptions_func.txt,MODE=func CORNERS=ss)
 	$(call timing_check,scripts/exception_endpoints.tcl,$(FINAL_DB),constraints/kde_engine.shift.sdc,$(CHECKS_DIR)/exceptions_shift.txt,MODE=shift CORNERS=ss)
 
 # HOLD BUFFERS BY CAUSE AND SCAN PORT DISTANCES
@@ -209,13 +213,13 @@ endef
 insertion-delay-fails:
 	$(call damage_database,$(FAIL_DB),$(FAIL_DIR)/insertion.odb,^lkp_tag_r1\[,CLK)
 	$(call expect_failure,$@,$(FAIL_DIR)/insertion.log,FAIL ss: insertion delay .* is over,DATABASE=$(FAIL_DIR)/insertion.odb \
-	  SDC=constraints/kde_engine.func.sdc TABLE=$(FAIL_DIR)/insertion.txt $(PNR) scripts/insertion_delay.tcl)
+	  SDC=$(CHECK_SDC_FUNC) TABLE=$(FAIL_DIR)/insertion.txt $(PNR) scripts/insertion_delay.tcl)
 
 # Thirty buffers in front of one R2 register of a lookup lane
 stage-balance-fails:
 	$(call damage_database,$(FAIL_DB),$(FAIL_DIR)/stages.odb,u_lkp_norm\.value\[,D)
 	$(call expect_failure,$@,$(FAIL_DIR)/stages.log,FAIL R.*below the slowest stage,DATABASE=$(FAIL_DIR)/stages.odb \
-	  SDC=constraints/kde_engine.func.sdc TABLE=$(FAIL_DIR)/stages.txt $(PNR) scripts/stage_balance.tcl)
+	  SDC=$(CHECK_SDC_FUNC) TABLE=$(FAIL_DIR)/stages.txt $(PNR) scripts/stage_balance.tcl)
 
 # The root buffer of the core clock tree swapped for the weakest buffer
 clock-slew-fails:
@@ -223,7 +227,7 @@ clock-slew-fails:
 	DATABASE=$(FAIL_DB) OUT=$(FAIL_DIR)/clock_slew.odb INSTANCE='^clkbuf_0_clk_core$$' MASTER=BUFx2_ASAP7_75t_L \
 	  $(PNR) scripts/swap_master.tcl > $(FAIL_DIR)/clock_slew_damage.log 2>&1 || { tail -n 15 $(FAIL_DIR)/clock_slew_damage.log; exit 1; }
 	$(call expect_failure,$@,$(FAIL_DIR)/clock_slew.log,FAIL func ss clk_core: .* slew .* over 80,DATABASE=$(FAIL_DIR)/clock_slew.odb \
-	  SDC=constraints/kde_engine.func.sdc MODE=func TABLE=$(FAIL_DIR)/clock_slew.txt $(PNR) scripts/clock_slew.tcl)
+	  SDC=$(CHECK_SDC_FUNC) MODE=func TABLE=$(FAIL_DIR)/clock_slew.txt $(PNR) scripts/clock_slew.tcl)
 
 # RTL with the reset of the AHB slave's response registers removed
 xcheck-fails:
@@ -256,4 +260,4 @@ scan-shift-fails: $(KIT_CELLS)
 # Fan-out and worst setup slack at SS of the registers that feed every lane
 .PHONY: clone-candidates
 clone-candidates:
-	$(call timing_check,scripts/fanout_registers.tcl,$(FINAL_DB),constraints/kde_engine.func.sdc,$(CHECKS_DIR)/clone_candidates.txt)
+	$(call timing_check,scripts/fanout_registers.tcl,$(FINAL_DB),$(CHECK_SDC_FUNC),$(CHECKS_DIR)/clone_candidates.txt)

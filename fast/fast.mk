@@ -133,3 +133,97 @@ fast-grants: fast-sources $(LP_GATING_MODELS)
 	  ACTIVITY_RTL='$(LP_GATING_MODELS) $(FAST_RTL)' ACTIVITY_BENCH='build/eco/src/tb/kde_engine_tb.sv scripts/grant_probe.sv' \
 	  ACTIVITY_RUN='+test=workload +period_ns=0.909' > $(FAST_ANALYSIS)/grants.log 2>&1 || { tail -20 $(FAST_ANALYSIS)/grants.log; exit 1; }
 	grep '^GRANT' $(FAST_ANALYSIS)/grants/workload.log
+
+# OWN CHECKS ON THE LAYOUT OF RELEASE 1.3
+# Release 1.2's own checks on release 1.3's layout, timed with the constraints of the new period,
+# with the same goal of at most 2,000 hold buffers and the SRAM gating check on release 1.3's RTL
+FAST_CHECKS_DIR := $(FAST_DIR)/checks
+FAST_KIT_CELLS := $(FAST_CHECKS_DIR)/cells/kit_cells.v
+FAST_CHECK_VARS = FINAL_DEF=$(FAST_FLOW)/final/kde_engine.def FINAL_DB=$(FAST_FLOW)/eco.odb \
+                  FINAL_NETLIST=$(FAST_FLOW)/final/kde_engine.v SCAN_CHAINS=$(FAST_FLOW)/scan_chains.json \
+                  CHECKS_DIR=$(FAST_CHECKS_DIR) CHECK_RTL='$(FAST_RTL)' CHECK_SDC_FUNC=$(FAST_SDC_FUNC) \
+                  CHECK_MODELS='$(wildcard tb/macros/*.v) tb/cells/asap7_cells.v $(FAST_KIT_CELLS)' \
+                  OWN_CHECKS='$(OWN_CHECKS) hold-buffer-limit fast-sram-gating'
+
+.PHONY: fast-own-checks fast-own-checks-fail
+fast-own-checks:
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(FAST_KIT_CELLS) CHECKS_DIR=$(FAST_CHECKS_DIR)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks $(FAST_CHECK_VARS)
+
+fast-own-checks-fail:
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(FAST_KIT_CELLS) CHECKS_DIR=$(FAST_CHECKS_DIR)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks-fail $(FAST_CHECK_VARS)
+
+# SRAM clock gating on release 1.3's RTL; the failure test holds the count banks' gates open in a copy
+FAST_GATING_DIR := $(FAST_DIR)/gating
+
+.PHONY: fast-sram-gating fast-sram-gating-fails
+fast-sram-gating: fast-sources $(LP_GATING_MODELS)
+	$(call gating_check,$(FAST_GATING_DIR)/release_1_3,$(FAST_RTL))
+
+fast-sram-gating-fails: fast-sources $(LP_GATING_MODELS)
+	@mkdir -p $(FAST_GATING_DIR)/open/rtl
+	cp $(FAST_RTL) $(FAST_GATING_DIR)/open/rtl/
+	sed -i 's/    .enable  (ram_ce),/    .enable  (1'"'"'b1),/' $(FAST_GATING_DIR)/open/rtl/kde_count_bank.sv
+	$(call expect_failure,$@,$(FAST_GATING_DIR)/open_check.log,SRAM GATING FAIL,$(MAKE) --no-print-directory \
+	  -f $(TOP_MAKEFILE) sram-gating-run GATING_DIR=$(FAST_GATING_DIR)/open \
+	  GATING_RTL='$(addprefix $(FAST_GATING_DIR)/open/rtl/,$(notdir $(FAST_RTL)))')
+
+# CHECKS OF RELEASE 1.3 IN CI
+# The sign-off configuration's function groups, the flow through placement with its own checks of
+# endpoints, constraints, macros and supplies, equivalence of the placed netlist, the early sign-off
+# run on it, and the floorplan and scan check
+.PHONY: signoff-function-fast fast-equivalence fast-early fast-check-floorplan fast-ci
+signoff-function-fast: fast-sources
+	signoff run signoff/kde_engine_fast.toml --only lock,design,bench,mutants,coverage
+
+fast-equivalence: $(FAST_FLOW)/placed.def
+	$(call equivalence,$(FAST_FLOW)/equivalence,$(FAST_FLOW)/placed_noscan.v,$(FAST_FLOW)/synth/hints,$(abspath $(FAST_RTL)),$(SMOOTH_WIDTH),$(SS_LIBS))
+
+fast-early: $(FAST_FLOW)/placed.def
+	signoff run signoff/kde_engine_fast.toml --early $(FAST_FLOW)/placed.def
+
+fast-check-floorplan: $(FAST_FLOW)/placed.def
+	python3 scripts/check_floorplan.py --def $(FAST_FLOW)/placed.def --settings flow/settings.tcl \
+	  --lef $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram_256x128.lef \
+	    $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+fast-ci: signoff-function-fast fast-place fast-equivalence fast-early fast-check-floorplan
+
+# HAND-OFF VIEWS OF RELEASE 1.3
+# The release's view targets on release 1.3's layout, with the constraints of the new period. Unless
+# RELEASE names an earlier release, make handoff and handoff-fails come here.
+.PHONY: fast-handoff fast-handoff-fails
+fast-handoff: $(FAST_FLOW)/final/kde_engine.gds
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff FLOW_DIR=$(FAST_FLOW) HANDOFF_SUBMAKE=1 SDC_FUNC=$(FAST_SDC_FUNC) \
+	  -o $(FAST_FLOW)/eco.odb -o $(FAST_FLOW)/final/kde_engine.gds
+
+fast-handoff-fails: fast-handoff
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff-fails FLOW_DIR=$(FAST_FLOW) HANDOFF_SUBMAKE=1 SDC_FUNC=$(FAST_SDC_FUNC) \
+	  -o $(FAST_FLOW)/eco.odb -o $(FAST_FLOW)/final/kde_engine.gds
+
+ifeq ($(RELEASE)-$(HANDOFF_DIR),1.3-)
+.PHONY: handoff handoff-fails
+handoff: fast-handoff
+handoff-fails: fast-handoff-fails
+endif
+
+# ABSTRACT AGAINST RELEASE 1.2
+# Release 1.3 drops in for release 1.2 only with the same size and pins
+.PHONY: fast-abstract-compare fast-abstract-compare-fails
+fast-abstract-compare:
+	python3 scripts/compare_abstracts.py $(LP_FLOW)/handoff/kde_engine.lef $(FAST_FLOW)/handoff/kde_engine.lef
+
+fast-abstract-compare-fails:
+	@mkdir -p $(FAST_CHECKS_DIR)/fail
+	awk '/^ *PIN scan_in\[0\]/ { moved = 1 } moved && $$1 == "RECT" { $$2 = $$2 + 1; $$4 = $$4 + 1; moved = 0 } { print }' \
+	  $(FAST_FLOW)/handoff/kde_engine.lef > $(FAST_CHECKS_DIR)/fail/abstract.lef
+	$(call expect_failure,$@,$(FAST_CHECKS_DIR)/fail/abstract.log,FAIL pin scan_in\[0\] differs,python3 scripts/compare_abstracts.py \
+	  $(LP_FLOW)/handoff/kde_engine.lef $(FAST_CHECKS_DIR)/fail/abstract.lef)
+
+# LAYOUT PICTURE FOR THE RUN RECORD
+# runs/fast_layout.png is generated by this target from release 1.3's final layout
+.PHONY: fast-picture
+fast-picture: $(FAST_FLOW)/final/kde_engine.gds
+	QT_QPA_PLATFORM=offscreen FLOW_OUT=$(FAST_FLOW) PICTURE_RESOLUTION=0.2 PICTURE_OUT=runs/fast_layout.png \
+	  openroad -exit flow/back_picture.tcl > $(FAST_DIR)/picture.log 2>&1 || { tail -20 $(FAST_DIR)/picture.log; exit 1; }

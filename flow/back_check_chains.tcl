@@ -7,7 +7,8 @@ proc chain_driver {net} {
   return NULL
 }
 
-# Follows a net back through buffers and inverters to a flop's QN or a port: {name inversions}
+# Follows a net back through buffers and inverters (the clock inverters too, which timing repair
+# may use on data nets) to a flop's QN or a port: {name inversions}
 proc chain_source {net} {
   set inversions 0
   while {1} {
@@ -27,7 +28,7 @@ proc chain_source {net} {
     }
     if {[string match BUF* $master] || [string match HB* $master]} {
       set net [[$inst findITerm A] getNet]
-    } elseif {[string match INV* $master]} {
+    } elseif {[string match INV* $master] || [string match CKINV* $master]} {
       set net [[$inst findITerm A] getNet]
       incr inversions
     } else {
