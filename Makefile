@@ -10,10 +10,10 @@ include flow/flow.mk
 include flow/route.mk
 include signoff.mk
 # HAND-OFF VIEWS
-# make handoff builds the views of the latest release, 1.2, from its own layout (lp/lp.mk calls the
-# view targets again on that layout). RELEASE=1.1 builds those of release 1.1 from the ECO layout, and
-# RELEASE=1.0 those of release 1.0 from the flow's layout.
-RELEASE ?= 1.2
+# make handoff builds the views of the latest release, 1.3, from its own layout (fast/fast.mk calls the
+# view targets again on that layout). RELEASE=1.2 builds those of release 1.2 (lp/lp.mk), RELEASE=1.1
+# those of release 1.1 from the ECO layout, and RELEASE=1.0 those of release 1.0 from the flow's layout.
+RELEASE ?= 1.3
 ifeq ($(RELEASE),1.0)
 include flow/handoff.mk
 else ifdef HANDOFF_SUBMAKE

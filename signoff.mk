@@ -44,14 +44,16 @@ OWN_FAILURE_TESTS := $(addsuffix -fails,$(OWN_CHECKS))
 
 # SIGN-OFF
 # Releases 1.0, 1.1 and 1.2 are rebuilt as far as their inputs changed, and their final netlists and
-# DEFs must equal the released ones. Release 1.3 is built in its own folder. Each layout is then judged
+# DEFs must equal the released ones. Release 1.3 is built in its own folder, inside the recipe, so
+# that a failure of its flow still leaves the earlier releases judged. Each layout is then judged
 # by the sign-off command and by the project's own checks. Every step always runs, and any one
 # failing fails the target. The commands stay on lines of their own, because make -n runs every
 # line that calls make.
 SIGNOFF_FAILED := $(CHECKS_DIR)/signoff.failed
-signoff: final eco-final eco-synth lp-final fast-final
+signoff: final eco-final eco-synth lp-final
 	@mkdir -p $(CHECKS_DIR) && rm -f $(SIGNOFF_FAILED)
 	sha256sum -c runs/release_checksums.sha256 || echo "release 1.0, 1.1 or 1.2 differs from its release" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) fast-final || echo "flow of release 1.3" >> $(SIGNOFF_FAILED)
 	signoff run signoff/kde_engine.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks || echo "own checks of release 1.0" >> $(SIGNOFF_FAILED)
 	signoff run signoff/kde_engine_frames.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine_frames" >> $(SIGNOFF_FAILED)

@@ -372,7 +372,7 @@ beat named.
      - unchanged
 
 * Both halves wrap from 0xFFFF to 0 after 65,536 counts, about 1.1 s of frames at the frame period of
-  section Throughput.
+  section Throughput (1.0 s at the 1.1 GHz speed grade).
 * A close or an end whose count would move at or after the edge at which a core reset reaches the logic
   is lost with the reset. Counting starts again with the first frame that closes, and the first
   replay that ends, after the reset. A frame that was open at the reset is not counted.
@@ -451,6 +451,11 @@ Minimum lengths
 The lengths assume that a two-flop synchronizer shows a change within three edges of its clock. They
 scale as 9 = floor(3 Tf / Tc) + 2 and 3 = floor(6 Tc / Tf) + 1 for other clock periods. Four-state
 simulation with random synchronizer outcomes failed at 5 clk_core cycles and at 1 clk_fab cycle.
+
+The 1.1 GHz speed grade (release 1.3, clk_core at 0.909 ns) needs a longer core reset. The rule for
+rst_core_n is the least N with N Tc > 3 Tf + Tc. At 0.909 ns, 9 cycles give 8.18 ns against 8.41 ns,
+and the rule gives floor(8.25) + 2 = 10, so rst_core_n is held for at least 10 clk_core cycles
+(9.09 ns). rst_fab_n keeps 3 clk_fab cycles, since floor(2.18) + 1 = 3.
 
 Both resets may be applied together and in any order. An access or a stream transfer in the first
 cycle after a reset ends is handled as in normal operation, subject to acc_ready and lkp_open.

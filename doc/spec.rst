@@ -5,7 +5,8 @@ kde_engine is the kernel-density outlier engine of the wafer-inspection image pr
 pixel of a frame into a 3-D grid of normalized detector differences per care-area segment, smooths the
 frame's histogram, and flags the pixels of the same frame whose smoothed density falls below a
 per-segment percentile. The chip carries eight copies, each between the die-to-die aligner (west) and
-the defect-merge block (east). We harden it as one flat macro on ASAP7 at 1.0 GHz.
+the defect-merge block (east). We harden it as one flat macro on ASAP7 at 1.0 GHz, and release 1.3
+is a 1.1 GHz speed grade of the same engine with the same ports, pins and outline.
 
 The ports, the register map and the frame protocol are specified in the interface specification
 (kde_engine interface). This document gives the function, the micro-architecture, the clocking and the
@@ -303,7 +304,7 @@ Clocks and resets
      - period
      - drives
    * - clk_core
-     - 1.0 ns
+     - 1.0 ns (0.909 ns in release 1.3)
      - everything but the AHB slave and the fabric half of the handshake
    * - clk_fab
      - 2.5 ns, asynchronous to clk_core
@@ -370,7 +371,13 @@ phases and every clock pin is timed inside its tables, not beyond the last point
 
 The shift mode keeps these limits, since it runs on the same tree. The tree builder aims at the
 limit, and a check on the final layout reads the slew at every pin of both trees (buffers, clock
-gates and the clock pins of flops and SRAMs) at SS and FF in both modes.
+gates and the clock pins of flops and SRAMs) at SS and FF in both modes. At release 1.3's period a
+tenth is 90.9 ps, and 80 ps stays the largest table point below it.
+
+Release 1.3 builds the tree as release 1.2 does, with the SRAM gates at least 40 ps ahead of their
+nearest leaf, but balances the leaves to 20 ps rather than 40 ps. At 0.909 ns setup repair leaves
+faster cells on short paths, and with 40 ps of leaf skew the layout needed 2,123 hold buffers
+(release 1.3's run record).
 
 Test
 ~~~~
@@ -437,3 +444,10 @@ is the power report of release 1.1 in the run record of the power recovery in ``
 is a patch in ``lp/`` on release 1.1's patched sources, and releases 1.0 and 1.1 are still built from
 theirs unchanged. The layout of release 1.2 is built anew from synthesis with release 1.1's outline,
 pins, macro placement and power grid. The outline, SMOOTH_WIDTH and L stay as given.
+
+Release 1.3, the 1.1 GHz speed grade, does not change the RTL. Release 1.2 timed at 0.909 ns missed
+setup by 62.6 ps in the percentile unit's merge, whose cells were already SLVT, so the plan allowed one
+more register stage there. Synthesis at the new period closed that path and every other class before
+any RTL change (release 1.3's run record), so the sources are release 1.2's, copied to a build
+folder of release 1.3 with no patch. The outline, SMOOTH_WIDTH and L stay as given, and so does the
+frame overhead of 53 cycles.

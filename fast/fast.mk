@@ -143,7 +143,7 @@ FAST_CHECK_VARS = FINAL_DEF=$(FAST_FLOW)/final/kde_engine.def FINAL_DB=$(FAST_FL
                   FINAL_NETLIST=$(FAST_FLOW)/final/kde_engine.v SCAN_CHAINS=$(FAST_FLOW)/scan_chains.json \
                   CHECKS_DIR=$(FAST_CHECKS_DIR) CHECK_RTL='$(FAST_RTL)' CHECK_SDC_FUNC=$(FAST_SDC_FUNC) \
                   CHECK_MODELS='$(wildcard tb/macros/*.v) tb/cells/asap7_cells.v $(FAST_KIT_CELLS)' \
-                  OWN_CHECKS='$(OWN_CHECKS) hold-buffer-limit fast-sram-gating'
+                  OWN_CHECKS='$(OWN_CHECKS) hold-buffer-limit fast-sram-gating sram-lead-floor'
 
 .PHONY: fast-own-checks fast-own-checks-fail
 fast-own-checks:
@@ -153,6 +153,17 @@ fast-own-checks:
 fast-own-checks-fail:
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(FAST_KIT_CELLS) CHECKS_DIR=$(FAST_CHECKS_DIR)
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks-fail $(FAST_CHECK_VARS)
+
+# SRAM CLOCK LEADS
+# Hold at the SRAM inputs needs each macro's clock at least 35 ps at SS ahead of the registers that
+# drive its inputs. Release 1.2's layout, timed at its own period, has two macros under that floor.
+.PHONY: sram-lead-floor sram-lead-floor-fails
+sram-lead-floor:
+	$(call timing_check,scripts/sram_leads.tcl,$(FINAL_DB),$(CHECK_SDC_FUNC),$(CHECKS_DIR)/sram_leads.txt)
+
+sram-lead-floor-fails:
+	$(call expect_failure,$@,$(FAIL_DIR)/sram_leads.log,FAIL ss: .* leads its drivers by,DATABASE=$(LP_FLOW)/eco.odb \
+	  SDC=$(SDC_FUNC) TABLE=$(FAIL_DIR)/sram_leads.txt $(PNR) scripts/sram_leads.tcl)
 
 # SRAM clock gating on release 1.3's RTL; the failure test holds the count banks' gates open in a copy
 FAST_GATING_DIR := $(FAST_DIR)/gating
@@ -170,9 +181,10 @@ fast-sram-gating-fails: fast-sources $(LP_GATING_MODELS)
 	  GATING_RTL='$(addprefix $(FAST_GATING_DIR)/open/rtl/,$(notdir $(FAST_RTL)))')
 
 # CHECKS OF RELEASE 1.3 IN CI
-# The sign-off configuration's function groups, the flow through placement with its own checks of
-# endpoints, constraints, macros and supplies, equivalence of the placed netlist, the early sign-off
-# run on it, and the floorplan and scan check
+# The sign-off configuration's function groups, the SRAM gating check, the flow through placement with
+# its own checks of endpoints, constraints, macros and supplies, equivalence of the placed netlist, the
+# early sign-off run on it, and the floorplan and scan check. The goals wait for make signoff, since
+# the power goal needs the routed layout's power check.
 .PHONY: signoff-function-fast fast-equivalence fast-early fast-check-floorplan fast-ci
 signoff-function-fast: fast-sources
 	signoff run signoff/kde_engine_fast.toml --only lock,design,bench,mutants,coverage
@@ -188,19 +200,19 @@ fast-check-floorplan: $(FAST_FLOW)/placed.def
 	  --lef $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram_256x128.lef \
 	    $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-fast-ci: signoff-function-fast fast-place fast-equivalence fast-early fast-check-floorplan
+fast-ci: signoff-function-fast fast-sram-gating fast-place fast-equivalence fast-early fast-check-floorplan
 
 # HAND-OFF VIEWS OF RELEASE 1.3
-# The release's view targets on release 1.3's layout, with the constraints of the new period. Unless
-# RELEASE names an earlier release, make handoff and handoff-fails come here.
+# The release's view targets on release 1.3's layout, with the constraints of the new period, which
+# the views' stamps hash too. With RELEASE at 1.3, the default, make handoff and handoff-fails come here.
 .PHONY: fast-handoff fast-handoff-fails
 fast-handoff: $(FAST_FLOW)/final/kde_engine.gds
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff FLOW_DIR=$(FAST_FLOW) HANDOFF_SUBMAKE=1 SDC_FUNC=$(FAST_SDC_FUNC) \
-	  -o $(FAST_FLOW)/eco.odb -o $(FAST_FLOW)/final/kde_engine.gds
+	  SDC_FILES='$(FAST_SDC_FILES)' -o $(FAST_FLOW)/eco.odb -o $(FAST_FLOW)/final/kde_engine.gds
 
 fast-handoff-fails: fast-handoff
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff-fails FLOW_DIR=$(FAST_FLOW) HANDOFF_SUBMAKE=1 SDC_FUNC=$(FAST_SDC_FUNC) \
-	  -o $(FAST_FLOW)/eco.odb -o $(FAST_FLOW)/final/kde_engine.gds
+	  SDC_FILES='$(FAST_SDC_FILES)' -o $(FAST_FLOW)/eco.odb -o $(FAST_FLOW)/final/kde_engine.gds
 
 ifeq ($(RELEASE)-$(HANDOFF_DIR),1.3-)
 .PHONY: handoff handoff-fails

@@ -169,7 +169,7 @@ lp-ci: signoff-function-lp sram-gating lp-place lp-equivalence lp-early lp-check
 
 # HAND-OFF VIEWS OF RELEASE 1.2
 # The release's view targets, pointed at release 1.2's layout as it stands; make lp-final builds it
-# first. Unless RELEASE names an earlier release, make handoff and handoff-fails come here.
+# first. With RELEASE=1.2, make handoff and handoff-fails come here.
 .PHONY: lp-handoff lp-handoff-fails
 lp-handoff: $(LP_FLOW)/final/kde_engine.gds
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff FLOW_DIR=$(LP_FLOW) HANDOFF_SUBMAKE=1 \

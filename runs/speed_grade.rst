@@ -45,7 +45,7 @@ do not depend on the core period. By class, at SS in the functional mode:
      - -57.9
      - -1,326.7
      - 72.4 %
-     - acc_ref_r0 to u_acc_norm.r1_sum: the gain multiplier, whose last 340 ps (a carry chain
+     - acc_ref_r0 to u_acc_norm.r1_sum: the gain multiplier, whose last 380 ps (a carry chain
        of FAx1) are LVT
    * - lookup R0 to R1
      - 20
@@ -123,15 +123,16 @@ The interface specification gives the minimum reset lengths in clock cycles with
 9 = floor(3 Tf / Tc) + 2 for rst_core_n and 3 = floor(6 Tc / Tf) + 1 for rst_fab_n. At Tc = 0.909 ns
 and Tf = 2.5 ns the rule gives floor(8.25) + 2 = 10 clk_core cycles and floor(2.18) + 1 = 3 clk_fab
 cycles. The core reset must last long enough for the fabric side to see it through its synchronizer
-(three clk_fab edges, up to 7.5 ns) and for a request raised at that edge to reach the core (three
-clk_core edges), which 9 cycles of 0.909 ns (8.2 ns) no longer cover. Release 1.3's minimum for
-rst_core_n is therefore 10 clk_core cycles (9.09 ns). The fabric reset keeps 3 clk_fab cycles.
+(three clk_fab edges) and for a request raised at that edge to reach the core (three clk_core edges)
+while the core's internal reset still holds. The rule is the least N with N Tc > 3 Tf + Tc: at 1.0 ns
+9 cycles give 9 ns against 8.5 ns, and at 0.909 ns they give 8.18 ns against 8.41 ns. Release 1.3's minimum for rst_core_n is therefore 10 clk_core cycles
+(9.09 ns). The fabric reset keeps 3 clk_fab cycles.
 
 The testbench is locked and applies 9 clk_core cycles in every run, one cycle below release 1.3's
-minimum. Its reset runs at 0.909 ns pass on the RTL of release 1.2 (workload and reset runs, section
-Runs), but the simulator resolves every synchronizer in one fixed way, so a pass there does not show
-that 9 cycles suffice, and the shorter reset is not a test of the minimum. This stays listed
-(section Unchecked).
+minimum. All twelve of its runs pass at 0.909 ns on release 1.3's RTL, its synthesized netlist and
+its final netlist (reset_core, reset_fab and reset_both among them), but the simulator resolves every
+synchronizer in one fixed way, so a pass there does not show that 9 cycles suffice, and the shorter
+reset is not a test of the minimum. This stays listed (section Unchecked).
 
 Levers and estimates
 ~~~~~~~~~~~~~~~~~~~~
@@ -159,8 +160,9 @@ section Before and after.
      - SLVT on the LVT carry chains
      - 15 % of about 700 ps of LVT chain, 105 ps, against a miss of 58.6 ps
    * - accumulate stages and lookup R0 to R1
-     - SLVT on the LVT tail of the multiplier
-     - 15 % of 380 ps, 57 ps, against 57.9 and 36.5 ps
+     - SLVT on the LVT tail of the multiplier, and sizing for the rest
+     - 15 % of 380 ps, 57 ps, against 57.9 and 36.5 ps, so the accumulate stage needs about 1 ps
+       more from sizing
    * - lookup R1 to R2
      - SLVT and sizing
      - the cones are 74 % SLVT; 15 % of the rest of a 780 ps path is about 30 ps against 34.9 ps,
@@ -173,7 +175,77 @@ section Before and after.
      - 23.0 ps to close; a clone halves the load of a 30 to 40 ps net
    * - port paths
      - SLVT and sizing on lkp_valid's path into the frame controller
-     - the path holds 150 ps of LVT gates (23 ps by SLVT) and a 30 ps hold buffer, against 25.4 ps
+     - the path holds 150 ps of LVT gates (23 ps by SLVT) against 25.4 ps, so sizing must give
+       about 3 ps; its 30 ps hold buffer stays, since the input's minimum delay is 0
    * - SRAM inputs and gate enables
      - none: the leads stay at 37 to 103 ps, above the 35 ps floor
      - +218.6 and +322.8 ps stay
+
+Runs
+----
+
+Each run starts from release 1.2's floorplan script (release 1.1's die, core and pin shapes, the same
+macro placement and power grid) with a netlist synthesized at 0.909 ns. Runs 1 and 2 went through
+the whole sign-off command; the trials between them stopped at the flow's own reports.
+
+Run 1: synthesis at the new period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's scripts and settings, with the constraints of the new period (commit db9be70). At
+placement the flow saw +48.9 ps on clk_core with ideal clocks. The sign-off run passed every check but
+the record, which has no row before the release run. The log's verdict and two items of its
+report::
+
+    PASS  slack        45 of 45 items passed, 200 s
+    SIGNOFF FAIL kde_engine_fast (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+    setup/func/SS: 0.020164 ns (at least 0), u_smooth.pct_level[1]$_DFF_P_/QN to u_pctl.merge_count[15]$_DFF_P_/D
+    hold/func/FF: 0.007253 ns (at least 0), u_accum.g_unit[2].u_unit.port_slot[0][38]$_DFF_P_/QN to g_set[1].g_bank[2].u_bank.u_ram/wd_in[38]
+
+Power was 67.53 mW on the window and static IR drop 2.58 %. Synthesis at the new period closed the
+percentile merge that cell choice could not (+20.2 ps, against -62.6 ps on release 1.2's netlist), so
+the register stage that the plan allows was not needed and the RTL stays as it is. Two of the
+project's own checks failed::
+
+    FAIL func ss clk_core: g_set[0].g_bank[2].u_bank.u_clock_gate.u_icg/CLK rise slew 84.4 ps over 80 ps
+    FAIL hold buffers: 2123, over the goal of 2000
+
+The slew miss is at an SRAM gate's clock pin on a tree net (clknet_3_2__f_clk_core) that carried four
+of the ten gates. Hold buffers were scan 624, SRAM 326 and functional 1,173, against 599, 257 and 876
+in release 1.2. The functional rise lies in the smoothing engine's line shift registers (raw to raw,
+228 padded ends against 149) and the percentile unit's histogram, both flop to flop across leaves
+of one gated clock. SLVT rose from 9.2 to 16.9 % of the cells and SLVT flops from 213 to 378, so
+more short paths start on fast cells, and the same leaf skew leaves less hold slack.
+
+Trial A: SRAM lead of 60 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM hold buffers rose by 69, and at FF the macros' clocks came closer to the flop mean (178.8
+against 184.3 ps). The SRAM input paths had +203 ps of setup and the read paths +570 ps, so the
+clock-tree stage's lead was raised from 40 to 60 ps. The gates then hung one or two levels higher,
+eight of them with a buffer at the pin, and the added load slowed the whole tree: insertion delay
+350.2 ps (over the limit), 2,139 hold buffers (1,580 at the tree stage, 529 at the ECO stage), and
+the ECO stage stopped on its own guard (setup at FF fell 21.1 ps). Rejected; the lead stays 40 ps.
+
+Trial B: power recovery before hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slower cells on short paths need fewer hold buffers, so the tree stage ran the router's power
+recovery (all spare slack, 20 ps setup margin) ahead of hold repair. The router took the recovery
+back as a whole (it saved no area, or cost slack), and the hold repair inserted the same 1,598
+buffers. No effect; dropped.
+
+Run 2: leaves balanced to 20 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold buffers of run 1 pad flop-to-flop paths between leaves of one clock, so the tree builder's
+skew target went from 40 to 20 ps (fast/settings.tcl, commit 98c9297). Insertion fell from 332.6 to
+319.1 ps, hold buffers from 2,123 to 1,634 (1,331 at the tree stage, 264 at the ECO stage), and the
+clock slew to 59.9 ps. The first try of this run stopped in the final stage on the flow's own
+scan-link check::
+
+    chain scan_in[1]: u_regs.g_bp\[165\].value\[4\]$_SDFF_PP0_/SI comes from logic CKINVDCx20_ASAP7_75t_L rebuffer625 with 1 inversions
+
+Setup repair had driven one scan link through a clock inverter, which the check did not count as an
+inverter. With CKINV cells counted (flow/back_check_chains.tcl) the link has two inversions and
+passes, and releases 1.0 to 1.2 still rebuild to their checksums. Run 2 is the release candidate.

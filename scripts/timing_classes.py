@@ -73,6 +73,8 @@ def main():
     parser.add_argument("--check", choices=["setup", "hold"], default="setup")
     parser.add_argument("--margin", type=float, default=0.0, help="ns; also count ends below this slack")
     parser.add_argument("--cones", help="worst path's cells of each failing end (scripts/failing_cones.tcl)")
+    parser.add_argument("--fanout", action="store_true",
+                        help="also the worst slack of the ends whose worst path starts at each fan-out group")
     args = parser.parse_args()
 
     ports = set()
@@ -112,6 +114,15 @@ def main():
         print(f"{name:28s} {len(entries):5d} {worst * 1000:9.1f} {total * 1000:9.1f}  {start} to {end}")
     if args.cones:
         cone_shares(args.cones, ports)
+    if args.fanout:
+        print(f"\n{'fan-out group':16s} {'ends':>6s} {'worst ps':>9s}  worst path")
+        for label, pattern in FANOUT:
+            found = sorted((float(f[4]), f[5], f[6]) for f in rows if f[1] == side and pattern.search(instance(f[6])))
+            if found:
+                worst, end, start = found[0]
+                print(f"{label:16s} {len(found):6d} {worst * 1000:9.1f}  {start} to {end}")
+            else:
+                print(f"{label:16s} {0:6d} {'-':>9s}  no end's worst path starts here")
 
 
 def cone_shares(path, ports):

@@ -20,17 +20,19 @@ reason = "release 1.3 is a drop-in replacement for release 1.2 in a faster chip:
 
 # POWER OVER THE STEADY STATE
 # Release 1.2's window rule at the new period: from the grant that opens the replay of frame 0 to
-# that of frame 2 in the workload run at 0.909 ns (make fast-grants).
+# that of frame 2 in the workload run (make fast-grants). The testbench's 1 ps steps round the half
+# period, so the run's clock is 0.910 ns.
 [power]
 from_ns = 20866
 to_ns = 51711
 
 # The part that scales with the clock may grow by the clock ratio and 5 %. Release 1.2 drew 63.841 mW
 # over its own window, of which 30 mW are specified for the ten SRAMs and 1.289 mW is the fakeram
-# views' leakage, so 31.289 + 1.05 x (1.0 / 0.909) x 32.552 = 68.890 mW.
+# views' leakage. At the clock that the run measures, 31.289 + 1.05 x (1.0 / 0.910) x 32.552 =
+# 68.849 mW, slightly under the 68.890 mW of a 0.909 ns clock.
 [[goal]]
 figure = "power_mw"
-max = 68.890
+max = 68.849
 
 [[mode]]
 name = "func"
