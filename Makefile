@@ -24,6 +24,7 @@ include eco/eco.mk
 include lp/lp.mk
 include lp/analysis.mk
 include fast/fast.mk
+include fast/reset_length.mk
 
 # SIGN-OFF GROUPS RUN BY CI
 # The outline goal is measured on the placed layout of the same run

@@ -136,14 +136,15 @@ fast-grants: fast-sources $(LP_GATING_MODELS)
 
 # OWN CHECKS ON THE LAYOUT OF RELEASE 1.3
 # Release 1.2's own checks on release 1.3's layout, timed with the constraints of the new period,
-# with the same goal of at most 2,000 hold buffers and the SRAM gating check on release 1.3's RTL
+# with the same goal of at most 2,000 hold buffers, the SRAM gating check on release 1.3's RTL, the
+# SRAM lead floor and the reset lengths at the new period
 FAST_CHECKS_DIR := $(FAST_DIR)/checks
 FAST_KIT_CELLS := $(FAST_CHECKS_DIR)/cells/kit_cells.v
 FAST_CHECK_VARS = FINAL_DEF=$(FAST_FLOW)/final/kde_engine.def FINAL_DB=$(FAST_FLOW)/eco.odb \
                   FINAL_NETLIST=$(FAST_FLOW)/final/kde_engine.v SCAN_CHAINS=$(FAST_FLOW)/scan_chains.json \
                   CHECKS_DIR=$(FAST_CHECKS_DIR) CHECK_RTL='$(FAST_RTL)' CHECK_SDC_FUNC=$(FAST_SDC_FUNC) \
                   CHECK_MODELS='$(wildcard tb/macros/*.v) tb/cells/asap7_cells.v $(FAST_KIT_CELLS)' \
-                  OWN_CHECKS='$(OWN_CHECKS) hold-buffer-limit fast-sram-gating sram-lead-floor'
+                  OWN_CHECKS='$(OWN_CHECKS) hold-buffer-limit fast-sram-gating sram-lead-floor fast-reset-length'
 
 .PHONY: fast-own-checks fast-own-checks-fail
 fast-own-checks:
@@ -181,10 +182,10 @@ fast-sram-gating-fails: fast-sources $(LP_GATING_MODELS)
 	  GATING_RTL='$(addprefix $(FAST_GATING_DIR)/open/rtl/,$(notdir $(FAST_RTL)))')
 
 # CHECKS OF RELEASE 1.3 IN CI
-# The sign-off configuration's function groups, the SRAM gating check, the flow through placement with
-# its own checks of endpoints, constraints, macros and supplies, equivalence of the placed netlist, the
-# early sign-off run on it, and the floorplan and scan check. The goals wait for make signoff, since
-# the power goal needs the routed layout's power check.
+# The sign-off configuration's function groups, the SRAM gating and reset-length checks, the flow
+# through placement with its own checks of endpoints, constraints, macros and supplies, equivalence
+# of the placed netlist, the early sign-off run on it, and the floorplan and scan check. The goals
+# wait for make signoff, since the power goal needs the routed layout's power check.
 .PHONY: signoff-function-fast fast-equivalence fast-early fast-check-floorplan fast-ci
 signoff-function-fast: fast-sources
 	signoff run signoff/kde_engine_fast.toml --only lock,design,bench,mutants,coverage
@@ -200,7 +201,7 @@ fast-check-floorplan: $(FAST_FLOW)/placed.def
 	  --lef $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram_256x128.lef \
 	    $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-fast-ci: signoff-function-fast fast-sram-gating fast-place fast-equivalence fast-early fast-check-floorplan
+fast-ci: signoff-function-fast fast-sram-gating fast-reset-length fast-place fast-equivalence fast-early fast-check-floorplan
 
 # HAND-OFF VIEWS OF RELEASE 1.3
 # The release's view targets on release 1.3's layout, with the constraints of the new period, which
