@@ -591,3 +591,141 @@ The reviewer found these cases sound:
 Not checked by the reviewer: the final gate placement's slew, insertion and lead (measured since by
 the own checks), equivalence with the gate proved as an enable (run since), the skew cost of L3
 after routing, four-state runs, and the SLVT share with the SLVT hold cells freed (9.2 %).
+
+Review of the 1.1 GHz speed grade (release 1.3)
+-----------------------------------------------
+
+Release 1.3 runs release 1.2's engine with clk_core at 0.909 ns. The plan of the speed grade was
+reviewed before design work by one reviewer who had no part in it, with the requirements, the plan,
+the earlier reviews, the locked limits and the sign-off command's help (rows S1 to S3). The changed
+design (the constraints of the new period, release 1.3's flow settings and sign-off configuration,
+the make and check changes, the analysis in the run record and the interface's reset section) was
+then reviewed by one engineer who had no part in the change and who had the requirements, the plan
+and the changed design. That reviewer worked cases by reading and arithmetic and ran no flow,
+sign-off or simulation (rows F13-1 to F13-10). Release 1.3 changes no RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 20 8
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+     - status
+   * - S1
+     - medium
+     - A power bound of release 1.2's window energy plus 5 % would let the part of the power that
+       scales with the clock grow by about 18 %, since 31.3 mW of power_mw does not scale.
+     - The goal bounds power_mw less the constant terms by 1.05 times the clock ratio times release
+       1.2's same figure over its own window, at the clock that the bench runs (0.910 ns):
+       68.849 mW. The window is re-derived from the same grants at the new period.
+     - power check and goal of kde_engine_fast (67.63 mW); release 1.2's netlist over the new window
+       gave 67.04 mW
+     - closed
+   * - S2
+     - medium
+     - A retiming that adds a register after R3 and sets the ID register to 6 would pass a latency
+       limit of 11 while the chip counts 5.
+     - The locked limits hold bench_lookup_latency at exactly 5, and release 1.3 changes no RTL.
+     - goals of kde_engine_fast (5); bench on the RTL and both netlists at 0.909 ns
+     - closed
+   * - S3
+     - medium
+     - An SRAM clock lead cut below about 35 ps brings back hold buffers at the SRAM inputs, and the
+       gate enables need the gate's ENA setup on top of the lead.
+     - The leads stay set by release 1.2's rule (at least 40 ps ahead of the nearest leaf); the SRAM
+       inputs keep +223.0 ps of setup and the gate enables +206.5 ps, which the sign-off timer
+       checks with the gate's own setup arc. An own check holds each macro's lead over the
+       registers that drive its inputs at 35 ps or more at SS (39.8 to 98.0 ps).
+     - make sram-lead-floor (fails on release 1.2's layout, 22.7 ps); setup at SS and hold at FF of
+       the whole sign-off run; hold-buffer goal (1,634)
+     - closed
+   * - F13-1
+     - medium
+     - No run tests release 1.3's core reset minimum of 10 cycles. The locked testbench applies 9
+       cycles, and its synchronizers resolve one fixed way.
+     - An own check runs release 1.3's RTL at exactly 0.909 ns with a synchronizer model whose first
+       stage takes a change one edge late at random, from random start states, with both resets at
+       10 and 3 cycles, alone and together, at every clk_core offset of an AHB write and read across
+       the handshake. It passes on four seeds and fails with a 1-cycle fabric reset. At the ports it
+       cannot tell a core reset of 4 cycles from one of 10: a probe inside the handshake saw requests
+       executed after core resets of 8 cycles or fewer and none at 9 or 10, and the engine refuses
+       those writes during its sweep, so they never show at the ports.
+     - make fast-reset-length and its failure test; run record of the speed grade
+     - partly closed
+   * - F13-2
+     - low
+     - The record's reasoning for the 10-cycle core reset compared 9 cycles with 3 clk_fab plus 3
+       clk_core periods, a test that 10 cycles and release 1.2's 9 cycles at 1.0 ns would fail too.
+     - The record and the interface state the rule as the least N with N Tc > 3 Tf + Tc (8.18 ns
+       against 8.41 ns for 9 cycles).
+     - kde_engine interface, section Resets
+     - closed
+   * - F13-3
+     - low
+     - The bench's 1 ps steps round the half period, so clk_core runs at 0.910 ns and the power is
+       measured 0.11 % slow.
+     - The goal is taken at 0.910 ns (68.849 mW instead of 68.890 mW), and the configuration and
+       record say so.
+     - power item of the sign-off run ("runs clk_core at 0.91 ns")
+     - closed
+   * - F13-4
+     - low
+     - Release 1.3's hand-off stamps did not hash its functional SDC, so a constraint edit that left
+       the layout alone left stale views.
+     - The hand-off targets of release 1.3 hash the constraints of the new period.
+     - make handoff (release 1.3)
+     - closed
+   * - F13-5
+     - low
+     - A plain make handoff built release 1.2's views, while fast/fast.mk said release 1.3.
+     - The default release is 1.3, and the comments say which release each value builds.
+     - make handoff
+     - closed
+   * - F13-6
+     - low
+     - CI judges neither release 1.3's goals nor its SRAM gating, so a latency change shows only in
+       make signoff.
+     - The SRAM gating check runs in CI. The goals stay in make signoff, because the power goal
+       needs the routed layout's power check and a sign-off run with a goal it cannot measure fails.
+     - make fast-ci; make signoff
+     - partly closed
+   * - F13-7
+     - low
+     - make signoff took release 1.3's flow as a prerequisite, so a failure of that flow stopped the
+       judgement of releases 1.0 to 1.2.
+     - Release 1.3's flow runs inside the recipe, and its failure is listed like any other step.
+     - make signoff
+     - closed
+   * - F13-8
+     - low
+     - The runs behind the 20 ps leaf skew were not recorded, nor the clock-slew miss of the 40 ps
+       layout.
+     - The run record gives run 1, trials A and B and run 2, with their figures, and the slew of run
+       2 (59.9 ps).
+     - run record of the speed grade
+     - closed
+   * - F13-9
+     - low
+     - Two lever estimates fell short of their miss (the accumulate stage and the lkp_valid port
+       path) and gave the chain as 340 and 380 ps.
+     - The record uses 380 ps and names sizing for the rest. Synthesis at the new period closed both
+       before any other lever (+37.2 and +28.8 ps).
+     - run record of the speed grade
+     - closed
+   * - F13-10
+     - low
+     - Nothing enforced the 35 ps floor of the SRAM leads; the clock-tree stage only prints them.
+     - The own check sram-lead-floor fails under 35 ps at SS on the final layout.
+     - make sram-lead-floor and its failure test
+     - closed
+
+The reviewer found these sound: the constraints of the new period (only the period, the crossing
+bound and the core reset's bound change), the port budgets of 509, 409 and 459 ps, the crossing
+exceptions between a 0.909 ns and a 2.5 ns clock, the clock-path slew limit, the port-register window
+of 45.5 ps, the power arithmetic and window, the IR estimate, the reset rule's values (10 and 3), the
+analysis tables' totals, and that none of the edits changes releases 1.0 to 1.2 in content (their
+rebuild to the recorded checksums was run since). Not checked by the reviewer: any path delay of the
+release 1.3 layout, synchronizer MTBF at 1.1 GHz, and the CI time.

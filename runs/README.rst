@@ -153,3 +153,48 @@ are in the files named in the last column.
      - 0
      - cell area 10,018 um2, 55,656 cells, 1,732 hold buffers; 63.84 mW on the window
      - power_recovery.rst
+   * - release 1.2 timed at 0.909 ns (analysis of the speed grade), 17:48
+     - timing of the routed layout only
+     - -62.6
+     - -5,979
+     - +8.5 (FF)
+     - not read
+     - not run
+     - 294 of 30,781 ends fail setup at SS; 67.04 mW on the new window
+     - speed_grade.rst
+   * - release 1.3 run 1, synthesis at 0.909 ns, commit db9be70, 18:00
+     - GDS, whole sign-off: 29 passed, record failed (no row yet)
+     - 0 (+20.2)
+     - 0
+     - +7.3 (FF)
+     - not read
+     - 0
+     - cell area 10,201 um2, 56,263 cells, 2,123 hold buffers; own clock-slew check failed (84.4 ps)
+     - speed_grade.rst
+   * - release 1.3 trial A, SRAM lead 60 ps, 18:14
+     - ECO stage, stopped on its setup guard
+     - 0 (+0.9, flow)
+     - 0
+     - +9.9 (FF, flow)
+     - not read
+     - 0
+     - insertion 350.2 ps, 2,139 hold buffers
+     - speed_grade.rst
+   * - release 1.3 trial B, power recovery before hold repair, 18:20
+     - GDS, flow reports
+     - 0 (flow)
+     - 0
+     - flow only
+     - not read
+     - 0
+     - recovery taken back by the router; 1,598 hold buffers at the tree stage as in run 1
+     - speed_grade.rst
+   * - release 1.3 run 2, leaves balanced to 20 ps, commit 98c9297, 18:40
+     - GDS, whole sign-off: 29 passed, record failed (no row yet)
+     - 0 (+24.5)
+     - 0
+     - +9.1 (FF)
+     - not read
+     - 0
+     - cell area 10,172 um2, 56,086 cells, 1,634 hold buffers; 67.63 mW on the window
+     - speed_grade.rst

@@ -132,7 +132,27 @@ The testbench is locked and applies 9 clk_core cycles in every run, one cycle be
 minimum. All twelve of its runs pass at 0.909 ns on release 1.3's RTL, its synthesized netlist and
 its final netlist (reset_core, reset_fab and reset_both among them), but the simulator resolves every
 synchronizer in one fixed way, so a pass there does not show that 9 cycles suffice, and the shorter
-reset is not a test of the minimum. This stays listed (section Unchecked).
+reset is not a test of the minimum.
+
+An own check therefore tests release 1.3's lengths (``make fast-reset-length``, scripts/reset_length_tb.sv,
+written from the interface specification, with the RTL read only for port names). It runs the
+RTL at exactly 0.909 ns with clk_fab at a phase that changes by trial, from a random start state, and
+replaces kde_sync by a model whose first stage takes a change one edge late at random. In each trial
+a core reset, a fabric reset or both fall at every clk_core offset of an AHB write and read across
+the handshake, and the bench checks ERROR during the core reset, that no request raised before it is
+executed after it, the fabric reset's rules, the first access after each reset and that nothing
+hangs. Results, four seeds of 60 trials each (about 4,300 reset shots a seed)::
+
+    make fast-reset-length              RESET LENGTH PASS: seeds 1 2 3 4            (10 and 3 cycles)
+    make fast-reset-length-fails        RESET LENGTH FAIL: 11 failures              (4 and 1 cycles)
+    +core_reset_cycles=9, seeds 1 to 4  RESET LENGTH PASS
+
+The failures at 4 and 1 cycles are all from the 1-cycle fabric reset (a stale acknowledge answers the
+first read after it), and a 2-cycle fabric reset passes. A core reset of 4 cycles alone passes at
+the ports. A probe inside the handshake, not kept, saw the core execute requests after core resets
+of 8 cycles or fewer (34 times in 24 trials at 4 cycles, once at 8) and never at 9 or 10. Those are
+configuration writes that the engine refuses during its 256-cycle sweep, so they do not show at the
+ports. The check stays as it is and this weakness is listed (section Unchecked).
 
 Levers and estimates
 ~~~~~~~~~~~~~~~~~~~~
@@ -249,3 +269,158 @@ scan-link check::
 Setup repair had driven one scan link through a clock inverter, which the check did not count as an
 inverter. With CKINV cells counted (flow/back_check_chains.tcl) the link has two inversions and
 passes, and releases 1.0 to 1.2 still rebuild to their checksums. Run 2 is the release candidate.
+
+Before and after
+----------------
+
+Release 1.2 from its release build (runs/power_recovery.rst) at 1.0 ns, and timed at 0.909 ns in the
+analysis above; release 1.3 from run 2's whole sign-off run and own checks (the layout of commit
+98c9297, rebuilt unchanged at b3022fd). Setup and hold are in ps, at the functional mode unless
+named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 at 1.0 ns
+     - release 1.2 at 0.909 ns
+     - release 1.3 at 0.909 ns
+   * - setup at SS, TT, FF
+     - +28.4, +185.2, +248.3
+     - -62.6 at SS
+     - +24.5, +126.4, +177.9
+   * - TNS at SS
+     - 0
+     - -5,979 ps, 294 ends
+     - 0
+   * - setup in the shift mode (SS)
+     - +6,039.7
+     - passes
+     - +6,166.5
+   * - hold at SS, TT, FF (both modes)
+     - +26.4, +15.3, +8.5
+     - +8.5 at FF
+     - +23.9, +15.5, +9.1
+   * - turnaround, worst at SS
+     - 
+     - -62.6
+     - +24.5
+   * - accumulate stages
+     - 
+     - -57.9
+     - +37.2
+   * - lookup R0 to R1, R1 to R2
+     - 
+     - -36.5, -34.9
+     - +55.7, +58.5
+   * - count banks and forwarding
+     - 
+     - -45.2
+     - +84.1
+   * - fan-out registers (segment select)
+     - 
+     - -23.0
+     - +90.2
+   * - port paths
+     - 
+     - -25.4
+     - +28.8
+   * - SRAM inputs, SRAM gate enables
+     - 
+     - +218.6, +322.8
+     - +223.0, +206.5
+   * - SLVT share
+     - 9.2 %
+     - 
+     - 16.5 %
+   * - cells, cell area
+     - 55,656, 10,018 um2
+     - 
+     - 56,086, 10,172 um2
+   * - hold buffers (scan, SRAM, functional)
+     - 1,732 (599, 257, 876)
+     - 
+     - 1,634 (557, 223, 854)
+   * - insertion delay at SS, FF
+     - 317.6, 196.0 ps
+     - 
+     - 319.1, 195.5 ps
+   * - clock-path slew, clk_core at SS and FF; clk_fab
+     - 73.2, 62.6; 33.5, 24.2 ps
+     - 
+     - 59.9, 55.0; 33.7, 18.7 ps
+   * - SRAM leads over their input registers at SS
+     - 22.7 to 85.8 ps
+     - 
+     - 39.8 to 98.0 ps
+   * - power on the steady-state window (estimate)
+     - 63.84 mW
+     - 67.04 mW
+     - 67.63 mW (goal 68.849)
+   * - part that scales with the clock
+     - 32.55 mW
+     - 35.75 mW
+     - 36.34 mW (+11.6 %)
+   * - static IR drop, worst rail
+     - 2.31 % (16.2 mV)
+     - 
+     - 2.41 % (16.9 mV)
+   * - stage balance R0-R1, R1-R2, R2-R3
+     - 873.3, 874.9, 842.5 ps (spread 32.4)
+     - 
+     - 784.8, 793.8, 741.9 ps (spread 51.9)
+   * - wire length
+     - 426,416 um
+     - 
+     - 433,280 um
+   * - frame period
+     - 16,949 cycles, 16.95 us
+     - 
+     - 16,949 cycles, 15.41 us
+   * - mutants, coverage
+     - 29 of 30 and 20 of 20; 99.6 / 99.5 %
+     - 
+     - 29 of 30 and 20 of 20; 99.6 / 99.5 %
+
+Against the estimates: synthesis at the new period closed every class on its own, including the
+percentile merge for which the estimates saw no lever but a register stage. No SLVT swap, clone or
+RTL change was made beyond what synthesis and the flow's repairs chose, and the SLVT share rose to
+16.5 % of the cells, within the cap of 35 %. The power's scaling part rose 11.6 % for a clock 9.9 %
+faster, against an allowance of 15.4 %: the sizing, the SLVT cells and the faster tree cost about
+1.7 % and 0.6 mW over the unchanged netlist at the new period (67.04 mW). The static drop rose to
+2.41 %, near the estimate of 2.42 %.
+
+The hold margin of 10 ps was kept and checked again on release 1.3 (``make hold-correlation``). From
+placement the flow is at most 23.8 ps optimistic on the 12,947 ends that sign-off passes by under
+20 ps, and 14 of them exceed 10 ps; on extracted wires it is at most 3.1 ps optimistic and none
+exceeds 4 ps, so the ECO stage on extracted wires repairs what the tree stage leaves.
+
+Clone list
+----------
+
+No register limits the placed or routed timing of release 1.3, so none was cloned and the clone list
+is unchanged. By the sign-off timer at SS on run 2, the ends whose worst path starts at a fan-out
+register pass with +90.2 ps (segment select), +768.8 ps (frame parity), +112.0 ps (configuration) and
++753.4 ps (acc_ready), and the acc_ready port itself with +180.5 ps.
+
+The layout picture is runs/fast_layout.png (``make fast-picture``).
+
+Unchecked
+---------
+
+* The core reset's minimum at the new period is tested by an own check only at the ports
+  (``make fast-reset-length``, section Reset lengths), which passes at 10 and 3 cycles but also
+  with a 4-cycle core reset, so it does not show that 10 cycles are needed or enough. The locked
+  testbench applies 9 cycles.
+* The four-state check (make xcheck, xcheck-netlist) runs its locked bench with clk_core at 1.0 ns,
+  not at 0.909 ns. It checks that no control output is unknown after reset, which does not depend on
+  the period in a simulation without delays.
+* The SRAM gating check runs the workload at 1.0 ns over release 1.2's window. Its result counts
+  cycles and does not depend on the period.
+* One mutant of the sign-off draw survives (an SRAM gate's enable stuck at 1, mutant 17, as in
+  release 1.2). The testbench is locked, and make fast-sram-gating catches that class in its place.
+* The goals of kde_engine_fast run only in make signoff, not in CI, since the power goal needs the
+  routed layout's power check (review row F13-6).
+* Every SRAM timing and power figure rests on the fakeram views and is an estimate.
+* The clock-tree stage puts no guard on the slew at an SRAM gate's clock pin; run 1 failed the own
+  clock-slew check there (84.4 ps), and run 2 passes it with 59.9 ps.

@@ -13,7 +13,8 @@ lookup-copy SRAMs.
 
 Release 1.1 adds 236 cells to that layout by an ECO; `runs/eco_cells.png` shows them. Release 1.2
 gates the clock of each SRAM and is laid out anew with the same outline and pins
-(`runs/lp_layout.png`).
+(`runs/lp_layout.png`). Release 1.3 is the 1.1 GHz speed grade of release 1.2, with the same RTL,
+outline and pins, laid out anew at a clk_core period of 0.909 ns (`runs/fast_layout.png`).
 
 The RTL is frozen at SMOOTH_WIDTH 8, a lookup latency of 5 and an outline of 170.262 x 204.314 um
 (kde_engine specification, section RTL freeze). The folder `doc/` holds the kde_engine
@@ -30,33 +31,36 @@ c876c9c by the same command, and from its release run at commit 658d093 (record 
 `runs/eco_frames.rst`). Both use the same own checks (`make own-checks`, `make eco-own-checks`).
 Release 1.2 figures come from its layout, built from a clean clone at commit 6a3e266 by the same
 command, its whole sign-off run, its release run at commit 9cda10b and `make lp-own-checks` (record in
-`runs/power_recovery.rst`).
+`runs/power_recovery.rst`). Release 1.3 figures come from its layout, built from a clean clone at
+commit b3022fd by the same command, its whole sign-off run against the limits of the speed grade
+(`signoff/kde_engine_fast.toml`), its release run RELEASE_RUN_13 and `make fast-own-checks` (record in
+`runs/speed_grade.rst`).
 
-| target | limit | release 1.0 (ecb39c1) | release 1.1 (c876c9c) | release 1.2 (6a3e266) | check |
-|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release run 29 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF PASS, 29 checks passed; release run 30 | sign-off command |
-| clock | 1.0 GHz at SS | setup +31.9 ps (SS), +189.7 (TT), +249.6 (FF) | +31.9 ps (SS), +189.4 (TT), +249.4 (FF) | +28.4 ps (SS), +185.2 (TT), +248.3 (FF) | slack |
-| hold | at least 0 | +25.9 ps (SS), +13.6 (TT), +7.5 (FF) in func; +22.8 (SS) in shift | +26.0 (SS), +13.6 (TT), +7.4 (FF) in func; +22.7 (SS) in shift | +26.4 (SS), +15.3 (TT), +8.5 (FF) in func; +26.4 (SS), +8.5 (FF) in shift | slack |
-| shift mode | 100 MHz | setup +5,984.8 ps (SS) | +5,955.7 ps (SS) | +6,039.7 ps (SS) | slack |
-| frame rate | frame_cycles - 16384 - 4096/W <= 200 | 16,949 - 16,384 - 512 = 53 | 53 (bench on the patched RTL) | 53 (bench on the release 1.2 RTL) | bench workload |
-| lookup latency | <= 11, identical for every pixel | 5 on every beat | 5 on every beat | 5 on every beat | bench workload |
-| cells | about 50,000 | 48,699 synthesized, 56,779 placed | 57,015 placed (236 added by the ECO) | 48,691 synthesized, 55,656 placed | goals, eco-diff |
-| ECO size | cells added <= 2 x estimate (552), none moved or removed | - | 236 added, 0 moved, 0 removed, 0 resized | - | frozen |
-| outline | height 1.2 x width, 53 % at the start | 170.262 x 204.314 um, 52.88 % at the start, 59.52 % final | same outline, 59.61 % final | same outline and pins as release 1.1, 58.97 % final | make check-outline |
-| routing layers | M1 to M7, M8/M9 power only | signals on M2 to M7, 0 router violations | same, 0 router violations | same, 0 router violations | routing |
-| insertion delay | <= 350 ps at SS | 305.8 ps at SS (184.8 at FF) | 309.6 ps at SS (184.9 at FF) | 317.6 ps at SS (196.0 at FF) | make insertion-delay |
-| clock-path slew | 80 ps clk_core, 160 ps clk_fab | 68.2 / 34.3 ps at SS | 68.2 / 34.3 ps at SS | 73.2 / 33.5 ps at SS | make clock-slew |
-| SLVT share | <= 35 % of cells | 10.6 % | 10.6 % | 9.2 % | make check-slvt |
-| static IR drop | <= 3 % per rail, 3 mW per SRAM | 2.25 % (15.8 mV) | 2.25 % (15.7 mV) | 2.31 % (16.2 mV) | ir |
-| stage balance | within 150 ps of the slowest | 861.1 / 862.1 / 858.4 ps, spread 3.7 ps | 861.1 / 862.1 / 859.5 ps, spread 2.6 ps | 873.3 / 874.9 / 842.5 ps, spread 32.4 ps | make stage-balance |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | drc, lvs |
-| coverage | 90 % of lines and branches | 99.6 % lines, 99.5 % branches | 99.6 % lines, 99.5 % branches (patched RTL) | 99.6 % lines, 99.5 % branches (release 1.2 RTL) | coverage |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | 29 of 30, 20 of 20 (one gate-enable mutant survives, see below) | mutants |
-| scan | 8 chains, no chain ending on a synchronizer | 13,865 flops, shift simulation passes | 13,897 flops, shift simulation passes | 13,897 flops, shift simulation passes | make scan-shift |
-| power, steady state | 11.0 mW below release 1.1 on the window (67.693 mW) | - | 78.69 mW on the window (estimate) | 63.84 mW on the window (estimate), 14.85 mW less, goal met by 3.85 mW | power, goals |
-| hold buffers | at most 2,000 (release 1.2) | 2,628 | 2,631 | 1,732 | make hold-buffer-limit |
-| SRAM clock gating | every SRAM clocked only with ce_in high | - | - | passes at the workload | make sram-gating |
-| power | (no limit) | 75.73 mW at the workload, 58.33 mW in the SRAMs (estimates) | 75.74 mW, 58.33 mW in the SRAMs (estimates) | 57.71 mW at the workload, 41.47 mW in the SRAMs (estimates) | power |
+| target | limit | release 1.0 (ecb39c1) | release 1.1 (c876c9c) | release 1.2 (6a3e266) | release 1.3 (b3022fd) | check |
+|---|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release run 29 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF_13 | sign-off command |
+| clock | 1.0 GHz at SS | setup +31.9 ps (SS), +189.7 (TT), +249.6 (FF) | +31.9 ps (SS), +189.4 (TT), +249.4 (FF) | +28.4 ps (SS), +185.2 (TT), +248.3 (FF) | +24.5 ps (SS), +126.4 (TT), +177.9 (FF) at 0.909 ns (1.1 GHz, limits of kde_engine_fast) | slack |
+| hold | at least 0 | +25.9 ps (SS), +13.6 (TT), +7.5 (FF) in func; +22.8 (SS) in shift | +26.0 (SS), +13.6 (TT), +7.4 (FF) in func; +22.7 (SS) in shift | +26.4 (SS), +15.3 (TT), +8.5 (FF) in func; +26.4 (SS), +8.5 (FF) in shift | +23.9 (SS), +15.5 (TT), +9.1 (FF) in both modes | slack |
+| shift mode | 100 MHz | setup +5,984.8 ps (SS) | +5,955.7 ps (SS) | +6,039.7 ps (SS) | +6,166.5 ps (SS) | slack |
+| frame rate | frame_cycles - 16384 - 4096/W <= 200 | 16,949 - 16,384 - 512 = 53 | 53 (bench on the patched RTL) | 53 (bench on the release 1.2 RTL) | 53 (bench at 0.909 ns); 2.13 Gpixel/s | bench workload |
+| lookup latency | <= 11, identical for every pixel | 5 on every beat | 5 on every beat | 5 on every beat | 5 on every beat (goal: exactly 5) | bench workload |
+| cells | about 50,000 | 48,699 synthesized, 56,779 placed | 57,015 placed (236 added by the ECO) | 48,691 synthesized, 55,656 placed | 48,914 synthesized, 56,086 placed | goals, eco-diff |
+| ECO size | cells added <= 2 x estimate (552), none moved or removed | - | 236 added, 0 moved, 0 removed, 0 resized | - | - | frozen |
+| outline | height 1.2 x width, 53 % at the start | 170.262 x 204.314 um, 52.88 % at the start, 59.52 % final | same outline, 59.61 % final | same outline and pins as release 1.1, 58.97 % final | same outline and pins as release 1.2, 59.45 % final | make check-outline |
+| routing layers | M1 to M7, M8/M9 power only | signals on M2 to M7, 0 router violations | same, 0 router violations | same, 0 router violations | same, 0 router violations | routing |
+| insertion delay | <= 350 ps at SS | 305.8 ps at SS (184.8 at FF) | 309.6 ps at SS (184.9 at FF) | 317.6 ps at SS (196.0 at FF) | 319.1 ps at SS (195.5 at FF) | make insertion-delay |
+| clock-path slew | 80 ps clk_core, 160 ps clk_fab | 68.2 / 34.3 ps at SS | 68.2 / 34.3 ps at SS | 73.2 / 33.5 ps at SS | 59.9 / 33.7 ps at SS | make clock-slew |
+| SLVT share | <= 35 % of cells | 10.6 % | 10.6 % | 9.2 % | 16.5 % | make check-slvt |
+| static IR drop | <= 3 % per rail, 3 mW per SRAM | 2.25 % (15.8 mV) | 2.25 % (15.7 mV) | 2.31 % (16.2 mV) | 2.41 % (16.9 mV) | ir |
+| stage balance | within 150 ps of the slowest | 861.1 / 862.1 / 858.4 ps, spread 3.7 ps | 861.1 / 862.1 / 859.5 ps, spread 2.6 ps | 873.3 / 874.9 / 842.5 ps, spread 32.4 ps | 784.8 / 793.8 / 741.9 ps, spread 51.9 ps | make stage-balance |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | drc, lvs |
+| coverage | 90 % of lines and branches | 99.6 % lines, 99.5 % branches | 99.6 % lines, 99.5 % branches (patched RTL) | 99.6 % lines, 99.5 % branches (release 1.2 RTL) | 99.6 % lines, 99.5 % branches (release 1.3 RTL, that of 1.2) | coverage |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | 29 of 30, 20 of 20 (one gate-enable mutant survives, see below) | 29 of 30, 20 of 20 (the same gate-enable mutant survives) | mutants |
+| scan | 8 chains, no chain ending on a synchronizer | 13,865 flops, shift simulation passes | 13,897 flops, shift simulation passes | 13,897 flops, shift simulation passes | 13,897 flops, shift simulation passes | make scan-shift |
+| power, steady state | 11.0 mW below release 1.1 on the window (67.693 mW) | - | 78.69 mW on the window (estimate) | 63.84 mW on the window (estimate), 14.85 mW less, goal met by 3.85 mW | 67.63 mW on its window at 1.1 GHz (estimate), goal 68.849 mW | power, goals |
+| hold buffers | at most 2,000 (release 1.2) | 2,628 | 2,631 | 1,732 | 1,634 | make hold-buffer-limit |
+| SRAM clock gating | every SRAM clocked only with ce_in high | - | - | passes at the workload | passes at the workload | make sram-gating |
+| power | (no limit) | 75.73 mW at the workload, 58.33 mW in the SRAMs (estimates) | 75.74 mW, 58.33 mW in the SRAMs (estimates) | 57.71 mW at the workload, 41.47 mW in the SRAMs (estimates) | - (taken on the window) | power |
 
 The SRAM views are the kit's fakeram models, with a typical-only Liberty and no GDS, so every figure
 that rests on the SRAMs (their timing, power and the IR drop they add) is an estimate. The SRAM power
@@ -84,7 +88,18 @@ in a cycle without an access is not known from them, so the saving is an estimat
 - Release 1.2's power goal is met by the SRAM gates alone, so it does not check the clock-tree, hold
   and sizing work (review row L2). No tree setting, sizing or threshold-voltage recovery was tried.
 - Release 1.2's SRAM clocks lead the flop mean by 37 to 103 ps rather than about 40 ps, and its
-  stage spread is 32.4 ps (2.6 ps in release 1.1), both within their limits.
+  stage spread is 32.4 ps (2.6 ps in release 1.1), both within their limits. Measured over the
+  registers that drive each macro's inputs, two of its leads are under the 35 ps floor that release
+  1.3 keeps (22.7 and 32.4 ps); its SRAM inputs still meet hold.
+- Release 1.3 needs a core reset of at least 10 clk_core cycles (9 at 1.0 GHz). The locked testbench
+  applies 9 in every run. `make fast-reset-length` tests 10 and 3 cycles with synchronizers that
+  resolve at random and passes, but it passes with a 4-cycle core reset too, since the late requests
+  that a short reset lets through are refused during the bank sweep and never show at the ports
+  (`runs/speed_grade.rst`).
+- Release 1.3's sign-off draw keeps the same surviving mutant as release 1.2 (an SRAM gate's enable
+  stuck at 1), which `make fast-sram-gating` catches in its place.
+- The testbench rounds release 1.3's clock to 0.910 ns (1 ps steps), so its bench figures and power
+  are taken at 0.910 ns; the power goal is set at that clock.
 - The hand-off timing models leave out the bounds and false hold paths between the two clocks,
   since the model writer drops exceptions with `-to`. The integration notes give the arcs that
   differ from the block's own sign-off.
@@ -109,16 +124,18 @@ the patched copy), the equivalence of the placed netlist with the RTL, the early
 the placed layout, and the floorplan and scan checks. For release 1.2 it adds the sign-off command's
 lock, design, bench, mutant and coverage checks on its RTL, the SRAM gating check, its flow through
 placement, the equivalence of that placed netlist, the early sign-off check and the floorplan and
-scan checks on it.
+scan checks on it. For release 1.3 it adds the same set at the new period.
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS, applies the frame-count ECO to its
 routed database, checks both against the recorded checksums of their final netlist and DEF
-(`runs/release_checksums.sha256`), builds release 1.2 in its own folder, and runs the whole sign-off
-and the project's own checks on all three layouts (`signoff/kde_engine.toml` and `make own-checks`,
+(`runs/release_checksums.sha256`), builds release 1.2 in its own folder and checks it against its
+checksums too, builds release 1.3 in its own folder, and runs the whole sign-off and the project's
+own checks on all four layouts (`signoff/kde_engine.toml` and `make own-checks`,
 `signoff/kde_engine_frames.toml` and `make eco-own-checks`, `signoff/kde_engine_lp.toml` and
-`make lp-own-checks`); it fails if any step fails. `make bench` runs the testbench alone, and
-`make own-checks-fail`, `make eco-own-checks-fail` and `make lp-own-checks-fail` show each own check
-failing on a damaged copy.
+`make lp-own-checks`, `signoff/kde_engine_fast.toml` and `make fast-own-checks`); it fails if any
+step fails. `make bench` runs the testbench alone, and `make own-checks-fail`,
+`make eco-own-checks-fail`, `make lp-own-checks-fail` and `make fast-own-checks-fail` show each own
+check failing on a damaged copy.
 
 The ECO's sources are patches in `eco/`: `make eco-sources` applies them to a copy of the frozen
 RTL, model and testbench in `build/eco/src/`, `make eco-synth` and `make eco-units` synthesize the
@@ -133,6 +150,13 @@ generated by `make lp-floorplan-copy`). `make power-groups`, `make sram-activity
 `make gate-activity`, `make hold-buffers` and `make hold-correlation` write the tables of the power
 recovery's run record.
 
+Release 1.3 copies release 1.2's sources to `build/fast/src/` with no patch (`make fast-sources`), and
+`make fast-final` runs release 1.2's stages in `build/fast/flow/` with the constraints of the new
+period (`constraints/kde_engine_fast.func.sdc`) and the settings of `fast/`. `make fast-analysis`
+times release 1.2's routed layout at the new period and groups its failing ends by class,
+`make fast-grants` gives the power window at the new period, and `make hold-correlation` and
+`make hold-buffers` the hold tables of the speed grade's run record.
+
 Required tools:
 
 - `signoff`, the machine's sign-off command, which is the project's sign-off; only SIGNOFF PASS is
@@ -144,10 +168,12 @@ Required tools:
 
 ## Hand-off views
 
-`make handoff` writes the views of release 1.2 into `build/lp/flow/handoff/` from its database,
+`make handoff` writes the views of release 1.3 into `build/fast/flow/handoff/` from its database,
+at the new period, `make handoff RELEASE=1.2` those of release 1.2 into `build/lp/flow/handoff/`,
 `make handoff RELEASE=1.1` those of release 1.1 into `build/eco/layout/handoff/` from the ECO
 database, and `make handoff RELEASE=1.0` those of release 1.0 into `build/flow/handoff/`.
-`make lp-abstract-compare` shows release 1.2's abstract equal to release 1.1's in size and pins. Each reads
+`make lp-abstract-compare` shows release 1.2's abstract equal to release 1.1's in size and pins, and
+`make fast-abstract-compare` release 1.3's equal to release 1.2's. Each reads
 every view back and writes `manifest.txt`, and `make handoff-fails` (with the same choice of release)
 shows that check failing on a damaged copy.
 
@@ -163,7 +189,7 @@ shows that check failing on a damaged copy.
 The stage-balance table (`runs/stage_balance.txt`, `make stage-balance-table`) and the clone list
 (`runs/clone_list.rst`) go with the views of release 1.0. `doc/integration.rst` gives the pin map,
 clocks, resets, streams, scan, power and the limits of the models, with the figures of releases 1.1
-and 1.2 where they differ.
+to 1.3 where they differ.
 
 ## Releases
 
