@@ -58,3 +58,14 @@ the hold repair changed with the rewired scan chains.
 
 The fan-out is counted on the register's own output net, after the buffers that placement repair
 inserted.
+
+Release 1.3
+-----------
+
+At the speed grade's period of 0.909 ns no register limits timing either, so none was cloned. By the
+sign-off timer at SS on release 1.3's layout, the ends whose worst path starts at a segment-select
+register pass with +90.2 ps, at the frame-parity register with +768.8 ps, at a configuration
+register with +112.0 ps and at acc_ready_q with +753.4 ps; the acc_ready port passes with +180.5 ps
+(run record of the speed grade, section Clone list). On release 1.2's layout timed at 0.909 ns the
+segment select had missed by 23.0 ps, and synthesis at the new period closed it.
+

@@ -7,6 +7,15 @@ is. This record gives the analysis of release 1.2 at the new period, the levers 
 run that decided something and the release figures against release 1.2. Every SRAM timing and power
 figure is an estimate, because the fakeram views are typical only.
 
+Findings on release 1.2
+-----------------------
+
+The comment of release 1.2's clock-tree stage that still described each SRAM gate as fed from the
+net two levels above the flops now says how the net is chosen (commit e663d8d). The stage ran again
+and wrote the same clock-tree database, so the later stages did not run, and the final netlist and
+DEF kept their checksums (sha256 02f489fe... and a91ed8e8...). Both are now in
+runs/release_checksums.sha256, and make signoff checks releases 1.0, 1.1 and 1.2 against it.
+
 Analysis of release 1.2 at 0.909 ns
 -----------------------------------
 
