@@ -29,8 +29,9 @@ failing end were read by threshold voltage with scripts/failing_cones.tcl. The s
         fail setup/func/SS: -0.062631 ns (at least 0), u_smooth.pct_level[3]$_DFF_P_/QN to
         u_pctl.merge_count[15]$_DFF_P_/D; 294 of 30781 endpoints miss, by 5.979 ns in all
 
-Only functional setup at SS fails. Setup at FF, hold at both corners and the shift mode pass, as they
-do not depend on the core period. By class, at SS in the functional mode:
+Only functional setup at SS fails. Setup at FF (+157.3 ps) and in the shift mode pass, and so does
+hold at both corners, which does not depend on the core period. By class, at SS in the functional
+mode:
 
 .. list-table:: Setup at SS, functional mode, release 1.2 at 0.909 ns
    :header-rows: 1
@@ -166,9 +167,11 @@ ports. The check stays as it is and this weakness is listed (section Unchecked).
 Levers and estimates
 ~~~~~~~~~~~~~~~~~~~~
 
-These were set before the first run of release 1.3. An LVT cell swapped for its SLVT twin is taken as
-15 % faster at SS (the review's figure), and a run's measured figure stands beside each estimate in
-section Before and after.
+The timing analysis above was made before the first run of release 1.3, and these levers were
+written down from it while that run went on; the synthesis figure in the first row is read from run
+1's synthesis report. An LVT cell swapped for its SLVT twin is taken as 15 % faster at SS (the
+review's figure), and a run's measured figure stands beside each estimate in section Before and
+after.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +210,7 @@ section Before and after.
      - the path holds 150 ps of LVT gates (23 ps by SLVT) against 25.4 ps, so sizing must give
        about 3 ps; its 30 ps hold buffer stays, since the input's minimum delay is 0
    * - SRAM inputs and gate enables
-     - none: the leads stay at 37 to 103 ps, above the 35 ps floor
+     - none: release 1.2's leads of 37 to 103 ps over the flop mean are kept by the same rule
      - +218.6 and +322.8 ps stay
 
 Runs
