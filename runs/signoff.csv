@@ -19,6 +19,26 @@ kde_engine,setup_slack_ns,0.031882
 kde_engine,synth_cells,48699
 kde_engine,timed_endpoints,77773
 kde_engine,wire_length_um,440420
+kde_engine_fast,bench_acc_stall_cycles,524
+kde_engine_fast,bench_frame_cycles,16949
+kde_engine_fast,bench_lookup_latency,5
+kde_engine_fast,bench_smooth_width,8
+kde_engine_fast,bench_uniform_pixels_per_cycle,1.868
+kde_engine_fast,bench_uniform_stall_cycles,577
+kde_engine_fast,cell_area_um2,10171.5
+kde_engine_fast,core_area_um2,31593.9
+kde_engine_fast,die_area_um2,34786.9
+kde_engine_fast,excepted_endpoints,676
+kde_engine_fast,exceptions,8
+kde_engine_fast,frame_overhead_cycles,53
+kde_engine_fast,hold_slack_ns,0.009056
+kde_engine_fast,max_delays_ns,10.909
+kde_engine_fast,period_ns,0.909
+kde_engine_fast,power_mw,67.63
+kde_engine_fast,setup_slack_ns,0.024469
+kde_engine_fast,synth_cells,48914
+kde_engine_fast,timed_endpoints,77669
+kde_engine_fast,wire_length_um,433281
 kde_engine_frames,bench_acc_stall_cycles,524
 kde_engine_frames,bench_frame_cycles,16949
 kde_engine_frames,bench_lookup_latency,5
