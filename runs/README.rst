@@ -198,3 +198,12 @@ are in the files named in the last column.
      - 0
      - cell area 10,172 um2, 56,086 cells, 1,634 hold buffers; 67.63 mW on the window
      - speed_grade.rst
+   * - release 1.3, clean clone of commit b3022fd, 19:05 to 20:16; release run at 5664322
+     - GDS, whole sign-off: SIGNOFF PASS, 29 passed; release run SIGNOFF PASS, 30 passed
+     - 0 (+24.5)
+     - 0
+     - +9.1 (FF)
+     - not read
+     - 0
+     - same layout as run 2; all four configurations SIGNOFF PASS, every own check passed
+     - speed_grade.rst

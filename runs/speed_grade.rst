@@ -407,6 +407,35 @@ placement the flow is at most 23.8 ps optimistic on the 12,947 ends that sign-of
 20 ps, and 14 of them exceed 10 ps; on extracted wires it is at most 3.1 ps optimistic and none
 exceeds 4 ps, so the ECO stage on extracted wires repairs what the tree stage leaves.
 
+Release build
+-------------
+
+Release 1.3 is the layout of commit b3022fd, which equals run 2's (final DEF sha256 eff6a039...,
+netlist 4ba45d98...). From a clean clone of b3022fd with an empty build folder,
+``make signoff SIGNOFF_OPTIONS=--record THREADS=8`` ran from 19:05 to 20:16::
+
+    build/lp/flow/final/kde_engine.def: OK         (and the five other recorded checksums)
+    SIGNOFF PASS kde_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kde_engine_frames: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kde_engine_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kde_engine_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    releases 1.0 to 1.3 signed off, 1.0, 1.1 and 1.2 as released, and every own check passed on all four layouts
+
+At commit 5664322, which adds the recorded figures, the reset-length check and documents, the same
+clone gave::
+
+    RESET LENGTH PASS: seeds 1 2 3 4
+    OWN CHECKS PASS                                 (make fast-own-checks, twelve checks)
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS kde_engine_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make handoff`` (release 1.3 by default) built and read back the eleven views at the new period,
+``make handoff-fails`` failed on the damaged copy as it should, and ``make fast-abstract-compare``
+found the abstract equal to release 1.2's (170.262 x 204.314 um, 477 pins, same layers and shapes),
+on the working build of the same layout. ``make fast-own-checks-fail`` showed each of the eleven
+checks of that time failing on its damaged input, before the reset-length check joined, whose own
+failure test fails at 4 and 1 cycles.
+
 Clone list
 ----------
 

@@ -33,12 +33,12 @@ Release 1.2 figures come from its layout, built from a clean clone at commit 6a3
 command, its whole sign-off run, its release run at commit 9cda10b and `make lp-own-checks` (record in
 `runs/power_recovery.rst`). Release 1.3 figures come from its layout, built from a clean clone at
 commit b3022fd by the same command, its whole sign-off run against the limits of the speed grade
-(`signoff/kde_engine_fast.toml`), its release run RELEASE_RUN_13 and `make fast-own-checks` (record in
+(`signoff/kde_engine_fast.toml`), its release run at commit 5664322 and `make fast-own-checks` (record in
 `runs/speed_grade.rst`).
 
 | target | limit | release 1.0 (ecb39c1) | release 1.1 (c876c9c) | release 1.2 (6a3e266) | release 1.3 (b3022fd) | check |
 |---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release run 29 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF_13 | sign-off command |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release run 29 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF PASS, 29 checks passed; release run 30 | sign-off command |
 | clock | 1.0 GHz at SS | setup +31.9 ps (SS), +189.7 (TT), +249.6 (FF) | +31.9 ps (SS), +189.4 (TT), +249.4 (FF) | +28.4 ps (SS), +185.2 (TT), +248.3 (FF) | +24.5 ps (SS), +126.4 (TT), +177.9 (FF) at 0.909 ns (1.1 GHz, limits of kde_engine_fast) | slack |
 | hold | at least 0 | +25.9 ps (SS), +13.6 (TT), +7.5 (FF) in func; +22.8 (SS) in shift | +26.0 (SS), +13.6 (TT), +7.4 (FF) in func; +22.7 (SS) in shift | +26.4 (SS), +15.3 (TT), +8.5 (FF) in func; +26.4 (SS), +8.5 (FF) in shift | +23.9 (SS), +15.5 (TT), +9.1 (FF) in both modes | slack |
 | shift mode | 100 MHz | setup +5,984.8 ps (SS) | +5,955.7 ps (SS) | +6,039.7 ps (SS) | +6,166.5 ps (SS) | slack |
@@ -222,5 +222,18 @@ that followed 6a3e266 (`runs/power_recovery.rst`). The views of release 1.2 come
 release: any check of the SRAMs beyond their fakeram views, so the power saving is an estimate, and a
 bench test of a gate enable held open, which the locked testbench lacks and `make sram-gating`
 stands in for.
+
+Release 1.3 is the layout of commit b3022fd, the 1.1 GHz speed grade of release 1.2 (clk_core at
+0.909 ns). It has release 1.2's RTL, outline, pins, macro placement and power grid, and is laid out
+anew from synthesis at the new period; its abstract equals release 1.2's in size and pins. From a
+clean clone with an empty build folder, `make signoff SIGNOFF_OPTIONS=--record` rebuilt releases 1.0,
+1.1 and 1.2 to their recorded checksums, built release 1.3, and gave SIGNOFF PASS for all four
+configurations (28, 29, 29 and 29 passed) with every own check passing on all four layouts.
+`signoff run signoff/kde_engine_fast.toml --release` then gave SIGNOFF PASS (30 passed, 22 recorded
+figures compared) at commit 5664322, which adds the recorded figures, the reset-length check and
+documents to b3022fd, and `make fast-own-checks` passed there with the reset-length check
+(`runs/speed_grade.rst`). The views of release 1.3 come from `make handoff`. Not run for this release:
+a test at the ports that shows the 10-cycle core reset to be needed, the four-state check at the new
+period, and any check of the SRAMs beyond their fakeram views.
 
 `build/` is a link to a folder outside the checkout, kept out of version control.
