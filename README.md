@@ -58,7 +58,9 @@ commit b3022fd by the same command, its whole sign-off run against the limits of
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | 29 of 30, 20 of 20 (one gate-enable mutant survives, see below) | 29 of 30, 20 of 20 (the same gate-enable mutant survives) | mutants |
 | scan | 8 chains, no chain ending on a synchronizer | 13,865 flops, shift simulation passes | 13,897 flops, shift simulation passes | 13,897 flops, shift simulation passes | 13,897 flops, shift simulation passes | make scan-shift |
 | power, steady state | 11.0 mW below release 1.1 on the window (67.693 mW) | - | 78.69 mW on the window (estimate) | 63.84 mW on the window (estimate), 14.85 mW less, goal met by 3.85 mW | 67.63 mW on its window at 1.1 GHz (estimate), goal 68.849 mW | power, goals |
-| hold buffers | at most 2,000 (release 1.2) | 2,628 | 2,631 | 1,732 | 1,634 | make hold-buffer-limit |
+| hold buffers | at most 2,000 (releases 1.2 and 1.3) | 2,628 | 2,631 | 1,732 | 1,634 | make hold-buffer-limit |
+| SRAM clock lead | at least 35 ps over the registers that drive the SRAM's inputs, at SS (release 1.3) | - | - | 22.7 to 85.8 ps (not a target of release 1.2) | 39.8 to 98.0 ps | make sram-lead-floor |
+| reset lengths | 10 clk_core and 3 clk_fab cycles at 0.909 ns (release 1.3) | - | - | - | passes on 4 seeds with synchronizers that resolve at random (see the limitations) | make fast-reset-length |
 | SRAM clock gating | every SRAM clocked only with ce_in high | - | - | passes at the workload | passes at the workload | make sram-gating |
 | power | (no limit) | 75.73 mW at the workload, 58.33 mW in the SRAMs (estimates) | 75.74 mW, 58.33 mW in the SRAMs (estimates) | 57.71 mW at the workload, 41.47 mW in the SRAMs (estimates) | - (taken on the window) | power |
 
