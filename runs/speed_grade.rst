@@ -436,6 +436,10 @@ on the working build of the same layout. ``make fast-own-checks-fail`` showed ea
 checks of that time failing on its damaged input, before the reset-length check joined, whose own
 failure test fails at 4 and 1 cycles.
 
+CI (``.ci/run`` on a fresh clone of commit fe130b5 with an empty home folder, on an otherwise idle
+machine) passed in 1,067 s, 17.8 minutes, with release 1.3's checks added. The landing of release 1.2
+had taken 743 s.
+
 Clone list
 ----------
 
