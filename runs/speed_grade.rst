@@ -432,9 +432,8 @@ clone gave::
 ``make handoff`` (release 1.3 by default) built and read back the eleven views at the new period,
 ``make handoff-fails`` failed on the damaged copy as it should, and ``make fast-abstract-compare``
 found the abstract equal to release 1.2's (170.262 x 204.314 um, 477 pins, same layers and shapes),
-on the working build of the same layout. ``make fast-own-checks-fail`` showed each of the eleven
-checks of that time failing on its damaged input, before the reset-length check joined, whose own
-failure test fails at 4 and 1 cycles.
+on the working build of the same layout. ``make fast-own-checks-fail`` at commit 258dede showed each
+of the twelve own checks failing on its damaged input.
 
 CI (``.ci/run`` on a fresh clone of commit fe130b5 with an empty home folder, on an otherwise idle
 machine) passed in 1,067 s, 17.8 minutes, with release 1.3's checks added. The landing of release 1.2
