@@ -33,11 +33,19 @@ if {[llength $sram_gates] != 10} {
 }
 
 # TREE
+# A later release may run steps of its own around the build (tree_hooks in its settings)
+if {[info exists tree_hooks]} {
+  source $tree_hooks
+  tree_before
+}
 set start [clock seconds]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none \
   -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster \
   -sink_clustering_max_diameter $clock_cluster_diameter -clone_clock_gates
 report_cts -out_file $report_dir/cts_tree.txt
+if {[info exists tree_hooks]} {
+  tree_after
+}
 
 # SRAM GATES ON THE REGISTER TREE
 # Each gate is fed from a net of the register tree above the leaf buffer nearest to its macro: the
@@ -170,6 +178,39 @@ proc drive_macro {gate pin repeat} {
   }
 }
 
+# The gate's clock pin hangs on $tap directly, or through a buffer of its own beside the gate where
+# the settings name one (sram_gate_driver)
+proc gate_driver {gate} {
+  set name "clkbuf_gate_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]"
+  set buffer [[ord::get_db_block] findInst $name]
+  if {$buffer eq "NULL"} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_gate_driver] $name]
+    set net [odb::dbNet_create $block "clknet_gate_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [$gate findITerm CLK] connect $net
+  }
+  lassign [$gate getLocation] x y
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+proc feed_gate {gate tap} {
+  if {[info exists ::sram_gate_driver]} {
+    [[gate_driver $gate] findITerm A] connect $tap
+  } else {
+    [$gate findITerm CLK] connect $tap
+  }
+}
+proc unfeed_gate {gate} {
+  if {[info exists ::sram_gate_driver]} {
+    [[gate_driver $gate] findITerm A] disconnect
+  } else {
+    [$gate findITerm CLK] disconnect
+  }
+}
+
 foreach entry $sram_gates {
   lassign $entry gate pin
   set inst [$pin getInst]
@@ -194,13 +235,13 @@ foreach entry $sram_gates {
     $gate setLocation $sink_x $sink_y
     $gate setPlacementStatus PLACED
     drive_macro $gate $pin $repeat
-    [$gate findITerm CLK] connect $tap
+    feed_gate $gate $tap
     estimate_parasitics -placement
     set arrival [late_arrival $pin]
     if {$chosen eq "" || $arrival < [lindex $chosen 1]} {
       set chosen [list $tap $arrival $sink_x $sink_y [expr {$distance / $dbu}] $repeat]
     }
-    [$gate findITerm CLK] disconnect
+    unfeed_gate $gate
     if {$arrival <= $target} break
     set parent [driver_of $tap]
     if {$parent eq "NULL" || [is_clock_gate $parent]} break
@@ -210,7 +251,7 @@ foreach entry $sram_gates {
   $gate setLocation $sink_x $sink_y
   $gate setPlacementStatus PLACED
   drive_macro $gate $pin $repeat
-  [$gate findITerm CLK] connect $tap
+  feed_gate $gate $tap
   $gate setDoNotTouch 1
   puts [format "%s/clk: gate %s on %s, %.1f um from the pin%s, %.1f ps at the macro for a target of %.1f ps" \
     [$inst getName] [$gate getName] [$tap getName] $distance [expr {$repeat ? " through a buffer" : ""}] $arrival $target]
