@@ -1,5 +1,7 @@
 # Four-state simulator: compiles and runs in one step
 SIM4 ?= poppy sim
+# It takes every core unless told otherwise, so runs beside other work name a share
+SIM4_THREADS ?= --threads 4 --build-threads 4
 
 # Synthesis: runs a Tcl script with its words
 SYNTH ?= gatesyn
