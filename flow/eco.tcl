@@ -119,7 +119,7 @@ foreach {scene setting} $scenes {
     set before [dict get $setup_before $scene $clock]
     set after [lindex [clock_slack $clock $scene max] 0]
     lappend setup_lines [format "setup_before_after %-9s %-9s %s %s" $scene $clock [format_slack $before] [format_slack $after]]
-    if {[string is double -strict $before] && $after < $before - $eco_setup_tolerance} {
+    if {[string is double -strict $before] && $after < $before - $eco_setup_tolerance && $after < $eco_setup_floor} {
       incr setup_losses
     }
     incr hold_misses [lindex [clock_slack $clock $scene min] 2]
