@@ -36,6 +36,8 @@ if {[llength $sram_gates] != 10} {
 # A later release may run steps of its own around the build (tree_hooks in its settings)
 if {[info exists tree_hooks]} {
   source $tree_hooks
+}
+if {[llength [info procs tree_before]]} {
   tree_before
 }
 set start [clock seconds]
@@ -43,7 +45,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -appl
   -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster \
   -sink_clustering_max_diameter $clock_cluster_diameter -clone_clock_gates
 report_cts -out_file $report_dir/cts_tree.txt
-if {[info exists tree_hooks]} {
+if {[llength [info procs tree_after]]} {
   tree_after
 }
 
