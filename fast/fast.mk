@@ -182,11 +182,11 @@ fast-sram-gating-fails: fast-sources $(LP_GATING_MODELS)
 	  GATING_RTL='$(addprefix $(FAST_GATING_DIR)/open/rtl/,$(notdir $(FAST_RTL)))')
 
 # CHECKS OF RELEASE 1.3 IN CI
-# The sign-off configuration's function groups, the SRAM gating and reset-length checks, the flow
-# through placement with its own checks of endpoints, constraints, macros and supplies, equivalence
-# of the placed netlist, the early sign-off run on it, and the floorplan and scan check. The goals
-# wait for make signoff, since the power goal needs the routed layout's power check.
-.PHONY: signoff-function-fast fast-equivalence fast-early fast-check-floorplan fast-ci
+# The sign-off configuration's function groups and the SRAM gating and reset-length checks, which
+# depend only on release 1.3's RTL and constraints and so serve release 1.4 too. Release 1.4's flow
+# through placement and its checks stand in CI for those of release 1.3 (fast-layout-checks), which
+# make runs on request.
+.PHONY: signoff-function-fast fast-equivalence fast-early fast-check-floorplan fast-ci fast-layout-checks
 signoff-function-fast: fast-sources
 	signoff run signoff/kde_engine_fast.toml --only lock,design,bench,mutants,coverage
 
@@ -201,11 +201,13 @@ fast-check-floorplan: $(FAST_FLOW)/placed.def
 	  --lef $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram_256x128.lef \
 	    $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-fast-ci: signoff-function-fast fast-sram-gating fast-reset-length fast-place fast-equivalence fast-early fast-check-floorplan
+fast-ci: signoff-function-fast fast-sram-gating fast-reset-length
+
+fast-layout-checks: fast-place fast-equivalence fast-early fast-check-floorplan
 
 # HAND-OFF VIEWS OF RELEASE 1.3
 # The release's view targets on release 1.3's layout, with the constraints of the new period, which
-# the views' stamps hash too. With RELEASE at 1.3, the default, make handoff and handoff-fails come here.
+# the views' stamps hash too. With RELEASE at 1.3, make handoff and handoff-fails come here.
 .PHONY: fast-handoff fast-handoff-fails
 fast-handoff: $(FAST_FLOW)/final/kde_engine.gds
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff FLOW_DIR=$(FAST_FLOW) HANDOFF_SUBMAKE=1 SDC_FUNC=$(FAST_SDC_FUNC) \
