@@ -379,6 +379,14 @@ nearest leaf, but balances the leaves to 20 ps rather than 40 ps. At 0.909 ns se
 faster cells on short paths, and with 40 ps of leaf skew the layout needed 2,123 hold buffers
 (release 1.3's run record).
 
+Release 1.4 keeps release 1.3's tree with three changes. Each SRAM gate's clock pin is fed through a
+BUFx4f of its own beside the gate, so that the tree net above carries one small input and the gate's
+pin sees the slew of a short wire. Release 1.3 met the slew limit at those pins by its tree shape
+alone (run 1 missed it with 84.4 ps). The leaves are balanced to 30 ps rather than 20 ps, because at
+20 ps the builder's own reserve for legalizing and routing took up the whole limit, and on release
+1.4's placements it built the tree a level deeper and 40 to 60 ps later. The spare gates are sinks
+of the tree, and a copy that the builder makes of a spare gate is folded back into its group's gate.
+
 Test
 ~~~~
 
@@ -411,6 +419,130 @@ netlist at 53 % utilization (cells, taps and macros over the core) and fixed at 
 * Power: M1/M2 rails, M5/M6/M7 straps, and M8/M9 straps that carry power only, with the block's
   supply pins on M9. The macros' M4 power pins are tied in by M5 straps over each macro. Static IR drop
   is at most 3 % per rail, with 3 mW added for each SRAM.
+
+Spare cells
+-----------
+
+Release 1.4 carries spare cells, so that a logic fix found after tape-out can be made in metal alone.
+The spares are the block's ECO reserve. They take no part in the function until an ECO uses them, so
+the documents count them apart from the functional cells. The mix follows the fixes that this engine
+is likely to need: a few gates and a mux term in a lane, a register or counter bit in the control
+logic, and buffers for hold.
+
+Each group holds 16 cells (2.13 um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - kind
+     - count
+   * - logic
+     - INVx1, BUFx2, NAND2x1, NOR2x1
+     - two each
+   * - logic
+     - AOI22x1, OAI22x1, XOR2x1
+     - one each
+   * - ties
+     - TIELOx1, TIEHIx1
+     - one each
+   * - clock gate
+     - ICGx1, the kind that synthesis uses
+     - one
+   * - scan flops
+     - SDFHx1, the design's own scan flop
+     - two
+
+All are LVT cells at x1 or larger, so the flow's dont-use list stays as it is. The logic cells and
+ties are dont_touch, so that no repair sizes, moves or removes them. The clock gate and the flops
+stay free, because the tree builder must move their clock pins. The scan chain and the gate's clock
+keep them from any removal of unloaded logic.
+
+The groups stand in columns by logic region, found from the placed macros and their halos: two
+columns in the west band, two in the update channel, one in the lookup channel and one in the east
+strip, each at the middle of its share of the region. The rows stand at the heights of the gaps
+below, between and above the stacked count banks and halfway between them, nine rows 23.75 um
+apart. That gives 54 groups (864 cells, 115 um2). No group falls in a macro halo or in the gaps
+between stacked macros, but the cells in those gaps and in the strips under and over the macro
+columns are reached from the side. The plan had five columns of eight rows (40 groups), which left
+cells in those gaps up to 25 um from a spare (release 1.4's run record). The groups are created after
+global placement, each in two rows around its place with the kinds of one cell in the middle, and
+legalized with the design by detailed placement. Fill goes in around them.
+
+The two groups nearest the middle of the fabric flops, at the south edge near the AHB slave and the
+fabric side of the synchronizers, are clocked by clk_fab and sit in chain 7. The other 52 are on
+clk_core, and their flops sit in the chain of their column.
+
+Every spare pin is connected as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - pin
+     - connection
+   * - logic cells
+     - every input
+     - the group's tie-low net
+   * - logic cells
+     - output
+     - open
+   * - tie-low
+     - L
+     - the group's tie-low net, which holds only pins of its own group
+   * - tie-high
+     - H
+     - the gate's ENA alone
+   * - clock gate
+     - ENA
+     - the group's tie-high
+   * - clock gate
+     - SE
+     - scan_en
+   * - clock gate
+     - CLK
+     - the clock tree of the group's clock
+   * - clock gate
+     - GCLK
+     - the group's clock net, with the group's two flops alone
+   * - scan flops
+     - D
+     - the group's tie-low net
+   * - scan flops
+     - SE
+     - scan_en
+   * - scan flops
+     - CLK
+     - the group's clock net
+   * - scan flops
+     - SI, QN
+     - the scan chain: QN feeds only the next scan input
+
+The gate is enabled from the group's tie-high, so the spare flops are clocked every cycle and load
+the tie-low, and they shift with their chain in the shift mode. The plan held the enable low, so
+that unused flops draw no clock power. The flops then receive no clock in the functional mode, and
+the sign-off timing found every scan input that follows a spare flop unconstrained in both modes
+(44 endpoints, release 1.4's run record), so the enable stands high and the flops' clock pins cost
+their share of the power. An ECO uses a flop by moving its D from the tie-low to a logic term, and
+a gated register by moving the gate's enable from the tie-high to its enable term.
+
+The plan's estimates for 40 groups, which release 1.4's run record sets beside the measured figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+   * - spare cells and area
+     - 640 cells (1.1 % of the cells), 85 um2
+   * - utilization
+     - about 0.3 points above release 1.3's
+   * - hold buffers added
+     - about 25, at 0.3 for each of about 80 new scan links between clock nets
+   * - power of the spares with their clock nets
+     - 0.1 to 0.15 mW, most of it the gates' clock pins (about 2.3 uW for each ICGx1 at 1.1 GHz)
+   * - largest distance from a functional cell to a spare of each kind
+     - about 18.5 um (bound 20 um)
 
 RTL freeze
 ----------
