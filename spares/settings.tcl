@@ -16,6 +16,6 @@ set clock_max_skew 30
 
 # HOLD ECO
 # The shift mode keeps about 6 ns of setup slack, and hold repair on its scan links may take 20 ps
-# or more of it. The tolerance holds where less than 1 ns is left, which covers every functional
-# clock at SS and FF.
-set eco_setup_floor 1000                       ;# ps
+# or more of it. The tolerance holds where less than 2 ns is left, which covers both functional
+# clocks at SS and FF (clk_fab keeps about 1,050 ps at FF).
+set eco_setup_floor 2000                       ;# ps

@@ -14,14 +14,15 @@ define spares_stage
 	tail -1 $(3)
 endef
 
-.PHONY: spares-floorplan spares-place spares-stitch spares-cts spares-route spares-eco spares-final
+.PHONY: spares-floorplan spares-netlist spares-place spares-stitch spares-cts spares-route spares-eco spares-final
 spares-floorplan: $(SPARES_FLOW)/floorplan.odb
+spares-netlist: $(SPARES_FLOW)/netlist_spares.v
 spares-place: $(SPARES_FLOW)/placed.def
 spares-stitch: $(SPARES_FLOW)/stitched.odb
 spares-cts: $(SPARES_FLOW)/cts.odb
 spares-route: $(SPARES_FLOW)/route.odb
 spares-eco: $(SPARES_FLOW)/eco.odb
-spares-final: $(SPARES_FLOW)/final/kde_engine.gds
+spares-final: $(SPARES_FLOW)/final/kde_engine.gds $(SPARES_FLOW)/netlist_spares.v
 
 # Release 1.3's floorplan and synthesized netlist, copied
 $(SPARES_STAMPS)/floorplan.hash: $(FAST_FLOW)/floorplan.odb FORCE
@@ -32,8 +33,15 @@ $(SPARES_FLOW)/floorplan.odb: $(SPARES_STAMPS)/floorplan.hash
 	cp -r $(FAST_FLOW)/synth/. $(SPARES_FLOW)/synth/
 	cp $(FAST_FLOW)/floorplan.odb $@
 
+# The reference netlist of the equivalence check: the floorplan's netlist with the spare groups
+$(SPARES_STAMPS)/netlist.hash: $(SPARES_FLOW)/floorplan.odb FORCE
+	$(call stamp,$< spares/netlist.tcl spares/create.tcl spares/groups.tcl $(FAST_SETTINGS) tools/tools.mk,)
+
+$(SPARES_FLOW)/netlist_spares.v: $(SPARES_STAMPS)/netlist.hash
+	$(call spares_stage,netlist,spares/netlist.tcl,$(SPARES_FLOW)/netlist.log)
+
 $(SPARES_STAMPS)/place.hash: $(SPARES_FLOW)/floorplan.odb FORCE
-	$(call stamp,$< spares/place.tcl spares/groups.tcl flow/back_scan.tcl flow/reports.tcl $(FAST_SETTINGS) $(FAST_SDC_FILES) tools/tools.mk,)
+	$(call stamp,$< spares/place.tcl spares/create.tcl spares/groups.tcl flow/reports.tcl $(FAST_SETTINGS) $(FAST_SDC_FILES) tools/tools.mk,)
 
 $(SPARES_FLOW)/placed.def: $(SPARES_STAMPS)/place.hash
 	$(call spares_stage,place,spares/place.tcl,$(SPARES_FLOW)/place.log)
@@ -73,14 +81,16 @@ $(SPARES_FLOW)/final/kde_engine.gds: $(SPARES_STAMPS)/final.hash
 	$(call spares_stage,final,flow/finish.tcl,$(SPARES_FLOW)/finish.log)
 
 # OWN CHECKS ON THE LAYOUT OF RELEASE 1.4
-# Release 1.3's own checks on release 1.4's layout, with the spare check on top
+# Release 1.3's own checks on release 1.4's layout, with the spare check on top. The checks that
+# read only release 1.3's RTL (the four-state check of the RTL, SRAM gating and reset lengths) run in
+# release 1.3's set alone.
 SPARES_CHECKS_DIR := $(SPARES_DIR)/checks
 SPARES_KIT_CELLS := $(SPARES_CHECKS_DIR)/cells/kit_cells.v
 SPARES_CHECK_VARS = FINAL_DEF=$(SPARES_FLOW)/final/kde_engine.def FINAL_DB=$(SPARES_FLOW)/eco.odb \
                     FINAL_NETLIST=$(SPARES_FLOW)/final/kde_engine.v SCAN_CHAINS=$(SPARES_FLOW)/scan_chains.json \
                     CHECKS_DIR=$(SPARES_CHECKS_DIR) CHECK_RTL='$(FAST_RTL)' CHECK_SDC_FUNC=$(FAST_SDC_FUNC) \
                     CHECK_MODELS='$(wildcard tb/macros/*.v) tb/cells/asap7_cells.v $(SPARES_KIT_CELLS)' \
-                    OWN_CHECKS='$(OWN_CHECKS) hold-buffer-limit fast-sram-gating sram-lead-floor fast-reset-length spare-check'
+                    OWN_CHECKS='$(filter-out xcheck,$(OWN_CHECKS)) hold-buffer-limit sram-lead-floor spare-check'
 
 .PHONY: spares-own-checks spares-own-checks-fail
 spares-own-checks:
@@ -117,7 +127,8 @@ spares-ci: signoff-lock-spares spares-place spares-equivalence spares-early spar
 # METAL-ONLY REHEARSAL
 # On a copy of release 1.4's routed database, never released and outside CI: the change of
 # spares/rehearsal.tcl, streamed out by the finish stage, judged by its own sign-off configuration
-# (frozen base layers, DRC, LVS and timing), and simulated at gate level
+# (frozen base layers, DRC, LVS and timing), and simulated at gate level, where the spare flop must
+# follow its register and must not on release 1.4's own netlist
 REHEARSAL_DIR := $(SPARES_DIR)/rehearsal
 REHEARSAL_ENV := FLOW_OUT=$(REHEARSAL_DIR) SDC_FUNC=$(FAST_SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) FLOW_SETTINGS=spares/settings.tcl
 
@@ -135,6 +146,8 @@ spares-rehearsal: spares-rehearsal-layout
 	signoff run signoff/kde_engine_spares_rehearsal.toml --only frozen,drc,lvs,timing --out $(REHEARSAL_DIR)/signoff \
 	  > $(REHEARSAL_DIR)/signoff.log 2>&1 || { tail -30 $(REHEARSAL_DIR)/signoff.log; exit 1; }
 	tail -3 $(REHEARSAL_DIR)/signoff.log
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) spares-rehearsal-sim
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) spares-rehearsal-sim-fails
 include spares/rehearsal_sim.mk
 
 # HAND-OFF VIEWS OF RELEASE 1.4
