@@ -469,9 +469,9 @@ cells in those gaps up to 25 um from a spare (release 1.4's run record). The gro
 global placement, each in two rows around its place with the kinds of one cell in the middle, and
 legalized with the design by detailed placement. Fill goes in around them.
 
-The two groups nearest the middle of the fabric flops, at the south edge near the AHB slave and the
-fabric side of the synchronizers, are clocked by clk_fab and sit in chain 7. The other 52 are on
-clk_core, and their flops sit in the chain of their column.
+The two groups nearest the clk_fab pin, at the south edge beside the AHB slave and the fabric side
+of the synchronizers, are clocked by clk_fab and sit in chain 7. The other 52 are on
+clk_core, and their flops are stitched into the core chains by place, like the design's own flops.
 
 Every spare pin is connected as follows.
 
