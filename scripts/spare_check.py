@@ -13,9 +13,11 @@ INVERTER_MASTER = re.compile(r"^(CKINV|INV)")
 CLOCK_GATE_MASTER = re.compile(r"^ICG")
 
 # Repair leaves buffers, hold buffers and inverter pairs in the scan enable tree, and single-load
-# buffers between a QN and the next SI or scan_out port, so both paths are followed through them.
+# buffers between a QN and the next SI (a scan_in port and the first SI, the last QN and a scan_out
+# port), so both paths are followed through them, the scan path from either end.
 SCAN_ENABLE_MASTER = re.compile(r"^(BUF|HB|CKINV|INV)")
 BUFFER_MASTER = re.compile(r"^(BUF|HB)")
+MAX_SCAN_BUFFERS = 16
 
 # Spare flops and gates are left free for the tree builder, so repair may resize them or change
 # their threshold voltage. Any scan flop or clock gate of the library is taken and counted.
@@ -606,7 +608,6 @@ class Check:
             for tree_net, inversions in netlist.fan_out(net, CLOCK_TREE_MASTER).items():
                 self.trees.setdefault(tree_net, (port, inversions))
         self.group_clocks = {}
-        self.group_inversions = {}
         self.resized = []
         for index in range(self.args.groups):
             group = f"{self.prefix}{index:02d}"
@@ -633,9 +634,6 @@ class Check:
                  + (f" (clk_fab: {', '.join(sorted(fabric))})" if fabric else ""))
         if len(fabric) != self.fab_groups:
             self.fail(f"{len(fabric)} spare groups on clk_fab, expected {self.fab_groups}")
-        flipped = [group for group, inversions in self.group_inversions.items() if inversions % 2]
-        if flipped:
-            self.say("Note: the gates of " + ", ".join(flipped) + " see an odd number of clock tree inverters")
 
     def check_group(self, group, cells):
         netlist, masters = self.netlist, self.masters
@@ -714,8 +712,11 @@ class Check:
             self.expect_scan_enable(instance)
             tree = self.expect_tree(instance)
             if tree:
-                self.group_clocks[group] = tree[0]
-                self.group_inversions[group] = tree[1]
+                port, inversions = tree
+                self.group_clocks[group] = port
+                if inversions % 2:
+                    self.fail(f"{instance}/CLK: on {netlist.net(instance, 'CLK')}, which carries {port} inverted "
+                              f"(an odd count of clock tree inverters from the port: {inversions})")
             clock = netlist.net(instance, "GCLK")
             if clock is None:
                 self.fail(f"{instance}/GCLK: open, expected to drive {clock_name}")
@@ -734,7 +735,7 @@ class Check:
                 continue
             self.expect_net(instance, "D", low, "the tie-low net")
             self.expect_scan_enable(instance)
-            self.expect_net(instance, "CLK", clock, "the group's gated clock")
+            self.expect_net(instance, "CLK", clock, "the gated clock net")
 
     def expect_pins(self, instance, pins):
         found = set(signal_pins(self.masters[self.netlist.master(instance)]))
@@ -748,9 +749,9 @@ class Check:
         if found is None:
             self.fail(f"{instance}/{pin}: input open, expected {role} {net}")
         elif found != net:
-            drivers = self.netlist.drivers(found)
-            self.fail(f"{instance}/{pin}: input on {found} (driven by {listing(drivers) or 'nothing'}), "
-                      f"expected {role} {net}")
+            drivers = listing(self.netlist.drivers(found)) or "nothing"
+            tree = f"on the {self.trees[found][0]} tree, " if found in self.trees else ""
+            self.fail(f"{instance}/{pin}: input on {found} ({tree}driven by {drivers}), expected {role} {net}")
 
     def expect_open(self, instance, pin):
         net = self.netlist.net(instance, pin)
@@ -814,34 +815,41 @@ class Check:
         except (OSError, ValueError, KeyError, TypeError) as error:
             self.fail(f"cannot read the chain record {self.args.chains}: {error}")
             return
-        netlist = self.netlist
         flops = [instance for instance, (group, suffix) in self.spares.items() if self.mix[suffix][1] == "flop"]
         for flop in sorted(places):
             if flop.startswith(self.prefix) and flop not in self.spares:
                 self.fail(f"{flop}: in the chain record but not in the layout")
         chained = 0
+        driven = 0
         buffered = []
         for instance in sorted(flops):
             group = self.spares[instance][0]
             found = places.get(instance, [])
             if len(found) != 1:
                 self.fail(f"{instance}: in {len(found)} scan chains of the record, expected exactly one")
-            else:
-                chained += 1
-                chain, position = found[0]
-                if group in self.group_clocks and chain["clock"] != self.group_clocks[group]:
-                    self.fail(f"{instance}: in the {chain['clock']} chain to {chain['scan_out']}, "
-                              f"but {group} is clocked from {self.group_clocks[group]}")
-
-            si = netlist.net(instance, "SI")
-            drivers = netlist.drivers(si) if si else []
-            if len(drivers) != 1:
-                self.fail(f"{instance}/SI: {'open' if si is None else f'on {si} with {len(drivers)} drivers'}, "
-                          "expected a chain to drive it")
-
-            if len(found) != 1:
                 continue
+            chained += 1
             chain, position = found[0]
+            if group in self.group_clocks and chain["clock"] != self.group_clocks[group]:
+                self.fail(f"{instance}: in the {chain['clock']} chain to {chain['scan_out']}, "
+                          f"but {group} is clocked from {self.group_clocks[group]}")
+
+            # scan input from the predecessor in the record
+            if position:
+                wanted = (chain["flops"][position - 1]["name"], "QN")
+                role = f"its predecessor in the chain to {chain['scan_out']}"
+            else:
+                wanted = ("PIN", chain["scan_in"])
+                role = f"the first flop of the chain to {chain['scan_out']}"
+            start, problem = self.scan_source(instance)
+            if problem:
+                self.fail(f"{instance}/SI: {problem}, expected a path from {pin_text(wanted)}, {role}")
+            elif start != wanted:
+                self.fail(f"{instance}/SI: driven from {pin_text(start)}, expected {pin_text(wanted)}, {role}")
+            else:
+                driven += 1
+
+            # scan output to the successor
             if position + 1 < len(chain["flops"]):
                 wanted = (chain["flops"][position + 1]["name"], "SI")
             else:
@@ -855,6 +863,7 @@ class Check:
             elif buffers:
                 buffered.append(f"{instance} ({' '.join(buffers)})")
         self.say(f"Spare flops in the chain record: {chained} of {len(flops)}")
+        self.say(f"Spare scan inputs driven from their place in the record: {driven} of {len(flops)}")
         self.say(f"Spare scan outputs that reach the next scan input through buffers: {len(buffered)}")
         for text in buffered:
             self.say(f"  {text}")
@@ -864,19 +873,41 @@ class Check:
         netlist = self.netlist
         key = (instance, "QN")
         buffers = []
-        while True:
+        while len(buffers) <= MAX_SCAN_BUFFERS:
             net = netlist.net(*key)
             loads = [load for load in netlist.others(net, *key) if netlist.direction(*load) == "INPUT"] if net else []
             if len(loads) != 1:
-                return None, buffers, f"{pin_text(key)} has {len(loads)} loads ({listing(loads) or 'open'})"
+                where = f" on {pin_text(key)}" if buffers else ""
+                return None, buffers, f"{len(loads)} loads{where} ({listing(loads) or 'open'})"
             load = loads[0]
             master = netlist.master(load[0])
-            if load[0] == "PIN" or not BUFFER_MASTER.match(master or "") or len(buffers) > 16:
+            if load[0] == "PIN" or not BUFFER_MASTER.match(master or ""):
                 return load, buffers, None
             buffers.append(load[0])
             outputs = signal_pins(self.masters[master], "OUTPUT")
             key = (load[0], outputs[0])
+        return None, buffers, f"more than {MAX_SCAN_BUFFERS} buffers in a row"
 
+    def scan_source(self, instance):
+        """Follow SI back through single-load buffers to the first driver that is not a buffer."""
+        netlist = self.netlist
+        key = (instance, "SI")
+        for _ in range(MAX_SCAN_BUFFERS + 1):
+            net = netlist.net(*key)
+            if net is None:
+                return None, f"{pin_text(key)} open"
+            drivers = netlist.drivers(net)
+            if len(drivers) != 1:
+                return None, f"{net} has {len(drivers)} drivers ({listing(drivers) or 'none'})"
+            driver = drivers[0]
+            master = netlist.master(driver[0])
+            if driver[0] == "PIN" or not BUFFER_MASTER.match(master or ""):
+                return driver, None
+            loads = [load for load in netlist.others(net, *driver) if netlist.direction(*load) == "INPUT"]
+            if len(loads) != 1:
+                return None, f"buffer {driver[0]} on the way drives {len(loads)} loads ({listing(loads)})"
+            key = (driver[0], signal_pins(self.masters[master], "INPUT")[0])
+        return None, f"more than {MAX_SCAN_BUFFERS} buffers in a row"
 
 def main():
     parser = argparse.ArgumentParser()

@@ -1,12 +1,22 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 
-DAMAGES = ["group-removed", "input-untied", "output-connected", "gate-off-tree"]
+LAYOUT_DAMAGES = ["group-removed", "input-untied", "output-connected", "gate-off-tree", "enable-low",
+                  "flop-clock-on-tree", "se-off", "qn-extra-load", "gate-inverted"]
+CHAIN_DAMAGES = ["chain-clock", "chain-swapped"]
 PIN = re.compile(r"\(\s+(\S+)\s+(\S+)\s+\)")
+PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED)\s+\(\s+(-?\d+)\s+(-?\d+)\s+\)\s+(\w+)")
+
+# Added by gate-inverted between the tree and the gate's clock pin
+INVERTER = "damage_clock_inverter"
+INVERTER_MASTER = "INVx2_ASAP7_75t_L"
+INVERTED_NET = "damage_clock_inverted"
 
 
+# DEF
 def statements(path):
     """Every line of the DEF as (section, statement lines), a statement of COMPONENTS or NETS whole."""
     section = None
@@ -34,91 +44,192 @@ def connections(lines):
     return head.split()[1], PIN.findall(head.rsplit(";", 1)[0])
 
 
-def rewritten(name, pins, lines):
-    text = "".join(lines)
+def net_text(name, pins, lines=None):
+    text = "".join(lines) if lines else " ;\n"
     start = text.find(" + ")
     if start < 0:
         start = text.rstrip().rfind(";") - 1
     return f"    - {name} " + " ".join(f"( {instance} {pin} )" for instance, pin in pins) + "\n     " + text[start:]
 
 
-def plan(args):
-    """Components and nets to drop and nets to reconnect, from a first pass."""
-    group = f"spare_g{args.group:02d}"
-    prefix = group + "_"
-    components, drop, edits = set(), set(), {}
-    moved = {"input-untied": (f"{group}_nand1", "B"), "output-connected": (f"{group}_xor", "Y"),
-             "gate-off-tree": (f"{group}_icg", "CLK")}.get(args.damage)
-    target = None
-    found = False
+# LAYOUT DAMAGES
+class Plan:
+    def __init__(self):
+        self.components = set()  # removed
+        self.drop = set()  # nets removed
+        self.edits = {}  # net: new pins
+        self.added_components = []
+        self.added_nets = {}
+        self.target = None
+
+
+def survey(args, prefix):
+    """Nets that hold a pin of the group, the group's components and the first candidate targets."""
+    nets, pin_net, components = {}, {}, {}
+    functional = gated = None
     for section, lines in statements(args.def_file):
         if section == "COMPONENTS":
             name = lines[0].split()[1]
-            if args.damage == "group-removed" and name.startswith(prefix):
-                components.add(name)
+            if name.startswith(prefix):
+                components[name] = "".join(lines)
             continue
         if section != "NETS":
             continue
         name, pins = connections(lines)
-        if args.damage == "group-removed":
+        if any(instance.startswith(prefix) for instance, pin in pins):
+            nets[name] = pins
+            pin_net.update((key, name) for key in pins)
+        elif not any(instance == "PIN" or instance.startswith("spare_") for instance, pin in pins):
+            # a functional net with loads, and the output of one of the design's clock gates
+            if functional is None and len(pins) > 2:
+                functional = name
+                nets[name] = pins
+            if gated is None and any(pin == "GCLK" for instance, pin in pins):
+                gated = name
+                nets[name] = pins
+    return nets, pin_net, components, functional, gated
+
+
+def plan_layout(args):
+    group = f"spare_g{args.group:02d}"
+    prefix = group + "_"
+    nets, pin_net, components, functional, gated = survey(args, prefix)
+    plan = Plan()
+    if not components:
+        return plan, f"no cell of {group} in the layout"
+
+    if args.damage == "group-removed":
+        plan.components = set(components)
+        for name, pins in nets.items():
             kept = [key for key in pins if not key[0].startswith(prefix)]
             if not kept:
-                drop.add(name)
+                plan.drop.add(name)
             elif len(kept) != len(pins):
-                edits[name] = kept
-        elif moved in pins:
-            found = True
-            edits[name] = [key for key in pins if key != moved]
-        elif target is None and not any(key[0] == "PIN" or key[0].startswith("spare_") for key in pins):
-            # a functional net with loads, or for the clock the output of one of the design's clock gates
-            if args.damage == "output-connected" and len(pins) > 2 or \
-                    args.damage == "gate-off-tree" and any(pin == "GCLK" for instance, pin in pins):
-                target = name
-                edits[name] = pins + [moved]
-    if args.damage == "group-removed":
-        problem = None if components else "no cell of the group"
-    elif args.damage != "output-connected" and not found:
-        problem = f"{moved[0]}/{moved[1]} is on no net"
-    elif args.damage != "input-untied" and target is None:
-        problem = "no net to connect it to"
-    else:
-        problem = None
-    return components, drop, edits, target, problem
+                plan.edits[name] = kept
+        return plan, None
+
+    gate, low = f"{prefix}icg", f"{group}_low"
+    moves = {
+        "input-untied": [((f"{prefix}nand1", "B"), None)],
+        "output-connected": [((f"{prefix}xor", "Y"), functional)],
+        "gate-off-tree": [((gate, "CLK"), gated)],
+        "enable-low": [((gate, "ENA"), low)],
+        "flop-clock-on-tree": [((f"{prefix}flop0", "CLK"), pin_net.get((gate, "CLK")))],
+        "se-off": [((f"{prefix}flop1", "SE"), low)],
+        "qn-extra-load": [((f"{prefix}inv0", "A"), pin_net.get((f"{prefix}flop0", "QN")))],
+        "gate-inverted": [((gate, "CLK"), INVERTED_NET)],
+    }[args.damage]
+
+    if args.damage == "gate-inverted":
+        tree = pin_net.get((gate, "CLK"))
+        placement = PLACEMENT.search(components.get(gate, ""))
+        if tree is None or placement is None:
+            return plan, f"{gate} is not placed or its CLK is on no net"
+        x, y, orientation = placement.group(2, 3, 4)
+        plan.added_components.append(f"    - {INVERTER} {INVERTER_MASTER} + PLACED ( {x} {y} ) {orientation} ;\n")
+        plan.added_nets[INVERTED_NET] = [(INVERTER, "Y")]
+        plan.edits[tree] = nets[tree] + [(INVERTER, "A")]
+
+    for key, target in moves:
+        if args.damage != "output-connected" and key not in pin_net:
+            return plan, f"{key[0]}/{key[1]} is on no net"
+        if args.damage != "input-untied" and target is None:
+            return plan, f"no net to move {key[0]}/{key[1]} to"
+        source = pin_net.get(key)
+        if source is not None:
+            plan.edits[source] = [pin for pin in plan.edits.get(source, nets[source]) if pin != key]
+        if target in plan.added_nets:
+            plan.added_nets[target].append(key)
+        elif target is not None:
+            plan.edits[target] = plan.edits.get(target, nets[target]) + [key]
+        plan.target = target
+    return plan, None
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--damage", required=True, choices=DAMAGES)
-    parser.add_argument("--group", type=int, default=17)
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args()
-
-    components, drop, edits, target, problem = plan(args)
-    if problem:
-        print(f"{args.def_file}: {args.damage} in group {args.group:02d} cannot be made: {problem}")
-        return 1
-
+def write_layout(args, plan):
     with open(args.out, "w") as out:
         for section, lines in statements(args.def_file):
             if section is None:
                 words = lines[0].split()
                 if words[:1] == ["COMPONENTS"]:
-                    lines = [f"COMPONENTS {int(words[1]) - len(components)} ;\n"]
+                    lines = [f"COMPONENTS {int(words[1]) - len(plan.components) + len(plan.added_components)} ;\n"]
                 elif words[:1] == ["NETS"]:
-                    lines = [f"NETS {int(words[1]) - len(drop)} ;\n"]
+                    lines = [f"NETS {int(words[1]) - len(plan.drop) + len(plan.added_nets)} ;\n"]
+                elif words[:2] == ["END", "COMPONENTS"]:
+                    out.writelines(plan.added_components)
+                elif words[:2] == ["END", "NETS"]:
+                    out.writelines(net_text(name, pins) for name, pins in plan.added_nets.items())
                 out.write(lines[0])
                 continue
             name = lines[0].split()[1]
-            if section == "COMPONENTS" and name in components or section == "NETS" and name in drop:
+            if section == "COMPONENTS" and name in plan.components or section == "NETS" and name in plan.drop:
                 continue
-            if section == "NETS" and name in edits:
-                out.write(rewritten(name, edits[name], lines))
+            if section == "NETS" and name in plan.edits:
+                out.write(net_text(name, plan.edits[name], lines))
             else:
                 out.writelines(lines)
-    print(f"{args.out}: {args.damage} in group {args.group:02d}: {len(components)} components and {len(drop)} nets "
-          f"removed, {len(edits)} nets reconnected ({', '.join(sorted(edits)[:4])})"
-          + (f", the pin moved onto {target}" if target else ""))
+
+
+# CHAIN RECORD DAMAGES
+def damage_chains(args):
+    group = f"spare_g{args.group:02d}"
+    record = json.load(open(args.chains))
+    places = {}
+    for chain in record["chains"]:
+        for position, flop in enumerate(chain["flops"]):
+            places[flop["name"]] = (chain, position)
+    first, second = f"{group}_flop0", f"{group}_flop1"
+    if first not in places or second not in places:
+        return f"{first} or {second} is in no chain of the record"
+
+    chain, position = places[first]
+    if args.damage == "chain-swapped":
+        other, other_position = places[second]
+        chain["flops"][position], other["flops"][other_position] = other["flops"][other_position], chain["flops"][position]
+        text = f"{first} and {second} swapped"
+    else:
+        targets = [candidate for candidate in record["chains"] if candidate["clock"] != chain["clock"]]
+        if not targets:
+            return f"no chain on another clock than {chain['clock']}"
+        target = targets[0]
+        flop = chain["flops"].pop(position)
+        target["flops"].insert(len(target["flops"]) // 2, flop)
+        text = f"{first} moved from the {chain['clock']} chain to {chain['scan_out']} into the middle of the " \
+               f"{target['clock']} chain to {target['scan_out']}"
+    with open(args.out, "w") as out:
+        json.dump(record, out, indent=1)
+    print(f"{args.out}: {args.damage}: {text}")
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", help="final DEF, for the damages of the layout")
+    parser.add_argument("--chains", help="chain record, for the damages of the record")
+    parser.add_argument("--damage", required=True, choices=LAYOUT_DAMAGES + CHAIN_DAMAGES)
+    parser.add_argument("--group", type=int, default=17)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    if args.damage in CHAIN_DAMAGES:
+        if not args.chains:
+            parser.error(f"{args.damage} needs --chains")
+        problem = damage_chains(args)
+        source = args.chains
+    else:
+        if not args.def_file:
+            parser.error(f"{args.damage} needs --def")
+        plan, problem = plan_layout(args)
+        source = args.def_file
+        if not problem:
+            write_layout(args, plan)
+            print(f"{args.out}: {args.damage} in group {args.group:02d}: {len(plan.components)} components and "
+                  f"{len(plan.drop)} nets removed, {len(plan.added_components)} components and {len(plan.added_nets)} "
+                  f"nets added, {len(plan.edits)} nets reconnected ({', '.join(sorted(plan.edits)[:4])})"
+                  + (f", the pin moved onto {plan.target}" if plan.target else ""))
+    if problem:
+        print(f"{source}: {args.damage} in group {args.group:02d} cannot be made: {problem}")
+        return 1
     return 0
 
 
