@@ -729,3 +729,187 @@ of 45.5 ps, the power arithmetic and window, the IR estimate, the reset rule's v
 analysis tables' totals, and that none of the edits changes releases 1.0 to 1.2 in content (their
 rebuild to the recorded checksums was run since). Not checked by the reviewer: any path delay of the
 release 1.3 layout, synchronizer MTBF at 1.1 GHz, and the CI time.
+
+Review of the spare cells (release 1.4)
+---------------------------------------
+
+Release 1.4 lays release 1.3 out again with spare cells for metal-only ECOs. The plan's section on
+spare cells was reviewed before design work by one reviewer who had no part in it, with the
+requirements, the whole plan, the earlier reviews, release 1.3's run record and flow settings, the
+kit's views and the sign-off command's help (rows SP1 to SP5). The changed design (the release's
+flow folder, the clock-tree and ECO stage options, the spare check, the rehearsal, the sign-off
+configurations, make and CI, and the specification's section Spare cells) was then reviewed by one
+engineer who had no part in the change, with the requirements, the plan and the working build's
+results. That reviewer worked by reading and arithmetic and ran no flow, sign-off or simulation
+(rows R14-1 to R14-14). Release 1.4 changes no RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 20 8
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+     - status
+   * - SP1
+     - medium
+     - A check that fails on every spare input not tied and every spare output that drives
+       anything fails about 440 times on the spare flops and gates, whose clock, scan and enable pins
+       are connected by plan.
+     - The tie and open-output rule holds for the spare logic cells. The flops and gates are
+       checked pin by pin against the specification's table.
+     - make spare-check on the placed and final layouts; make spare-check-fails
+     - closed
+   * - SP2
+     - medium
+     - A dont_touch spare clock gate stops the tree builder from moving its clock pin.
+     - Only the spare logic cells and ties are dont_touch. The builder moves the gates' and flops'
+       clock pins, and the copies that it makes of a spare gate are folded back into the group's
+       gate after the build.
+     - clock-tree stage of release 1.4 (21 copies folded); make spare-check (every gate on the tree,
+       no copy left)
+     - closed
+   * - SP3
+     - medium
+     - A regular grid of about 40 groups leaves cells 27 to 34 um from a spare.
+     - The plan's five columns of eight rows left 24.2 to 25.2 um as built, because the cells in the
+       gaps between stacked macros and in the strips under and over the macro columns were not in
+       its estimate. Release 1.4 has six columns (two in the update channel) whose spans reach
+       halfway into the neighbouring macro columns, and nine rows at the heights of those gaps and
+       halfway between them: 54 groups, largest distance 18.39 um.
+     - make spare-check (distance by kind, bound 20 um)
+     - closed
+   * - SP4
+     - medium
+     - A rehearsal with the gate's enable left low passes the frozen check, DRC and LVS although
+       the flop never loads.
+     - In release 1.4 every spare gate is enabled from its group's tie-high (a gate held low left
+       44 scan inputs unconstrained at sign-off), so the rehearsal moves a flop's D onto a register's
+       output through a spare buffer. It is judged by the frozen base layers, DRC, LVS and timing in
+       both modes, and by a gate-level simulation in which the spare flop must follow the register
+       every cycle and must not on release 1.4's own netlist.
+     - make spares-rehearsal (its sign-off configuration and both simulations)
+     - closed
+   * - SP5
+     - low
+     - Unused spares are said to draw no clock power, yet each gate's clock pin and the tree wire
+       to it switch every cycle.
+     - With the gates enabled the flops' clock pins switch too. The spares' share is taken from the
+       power check's per-instance table: 0.247 mW (flops 0.146, gates 0.101), and about 0.01 mW
+       for the tree wire and pins that feed the gates (estimate). Power stays under the goal.
+     - power check and goal of kde_engine_spares (67.69 mW against 68.849 mW)
+     - closed
+   * - R14-1
+     - medium
+     - The measured figures of the spares (cells, area, hold buffers, distance, power) and the runs
+       behind the changes from the plan were in no document.
+     - The run record of release 1.4 gives the plan's estimates beside the measured figures and
+       each run that decided a change, with its report lines.
+     - runs/spares.rst
+     - closed
+   * - R14-2
+     - medium
+     - The equivalence reference was written after timing-driven global placement and held its
+       2,707 buffers, so the recorded synthesized cell count carried them.
+     - The reference is written by a stage of its own from the floorplan with the spare groups
+       added, unplaced, by the same script as the placement stage uses; the layout is unchanged.
+     - equiv and size of kde_engine_spares
+     - closed
+   * - R14-3
+     - medium
+     - make spares-rehearsal ran the sign-off checks alone, which pass when the spare flop never
+       loads; the simulations were separate targets.
+     - The rehearsal target runs both simulations after its sign-off run and fails unless the
+       rehearsal netlist passes and release 1.4's own netlist fails.
+     - make spares-rehearsal
+     - closed
+   * - R14-4
+     - low
+     - With every enable already on the tie-high, no rehearsal moves a gate's enable, the ECO that a
+       gated register needs.
+     - Not rehearsed. The integration notes describe the move; the next ECO will be its first
+       use.
+     - none
+     - open
+   * - R14-5
+     - low
+     - The spare check's damage tests covered 4 of its rules.
+     - Damages added for an enable moved to the tie-low, a flop clocked from the tree, a scan enable
+       taken off, an extra load on a QN, a flop recorded in the other clock's chain, a gate clock
+       behind an inverter and two flops swapped in the chain record; the removed group must show the
+       distance failure too. Each of the eleven fails on its own damage.
+     - make spare-check-fails
+     - closed
+   * - R14-6
+     - low
+     - A spare gate under an odd number of tree inverters only gave a note.
+     - It fails the check.
+     - make spare-check
+     - closed
+   * - R14-7
+     - low
+     - A spare flop's SI was only required to have one driver.
+     - The check follows each spare flop's SI back to its chain predecessor in the chain record.
+     - make spare-check
+     - closed
+   * - R14-8
+     - low
+     - Folding a spare gate's copy stopped the clock-tree stage when the copy was alone on its leaf,
+       and a copy of a copy was not folded.
+     - A leaf left with no load loses its buffer, and so on up the tree; every copy prefix is
+       stripped. Neither case occurs on release 1.4's placement.
+     - clock-tree stage of release 1.4
+     - closed
+   * - R14-9
+     - low
+     - The ECO setup floor of 1,000 ps left clk_fab at FF (1,034 ps) out of the tolerance.
+     - The floor is 2,000 ps, which holds both functional clocks to it.
+     - ECO stage of release 1.4
+     - closed
+   * - R14-10
+     - low
+     - The specification put each spare flop in the chain of its column; the chains are stitched
+       by place and spread a column over several chains.
+     - The specification says so.
+     - kde_engine specification, section Spare cells
+     - closed
+   * - R14-11
+     - medium
+     - The equivalence of release 1.4's placed netlist, with 108 flops that the RTL lacks, and CI
+       with release 1.4's targets had not run.
+     - make spares-equivalence gave EQUIVALENT; CI ran on a clean clone (README, section Building
+       and testing).
+     - make spares-ci; CI
+     - closed
+   * - R14-12
+     - low
+     - make signoff ran release 1.3's RTL-only checks twice.
+     - Release 1.4's own checks leave out the four-state check of the RTL, SRAM gating and the
+       reset lengths, which release 1.3's set runs on the same RTL.
+     - make spares-own-checks
+     - closed
+   * - R14-13
+     - low
+     - Every layout stamp hashes tools/tools.mk, so a simulator option reruns every release's
+       layout.
+     - Kept: the stamps follow the tool commands as a whole, and the releases rebuilt to their
+       checksums after the change.
+     - make signoff (checksums)
+     - open
+   * - R14-14
+     - low
+     - The README described release 1.3 as the default of make handoff and left release 1.4 out of
+       make signoff and CI.
+     - Updated with release 1.4.
+     - README
+     - closed
+
+The reviewer found these sound: the clock-tree options leave releases 1.2 and 1.3 unchanged (their
+rebuild to the checksums was run since), the mix and every pin's connection against the
+specification, the timing, hold, insertion delay and hold-buffer figures with the spare flops
+clocked, the power against its goal, the rehearsal's change being metal-only, and the monitor's
+logic. Not checked by the reviewer: the rehearsal's sign-off verdict and simulations, release 1.4's
+hand-off views and abstract, and whether a group's BUFx2 can stand in for the flow's HB cells in a
+hold ECO.

@@ -207,3 +207,57 @@ are in the files named in the last column.
      - 0
      - same layout as run 2; all four configurations SIGNOFF PASS, every own check passed
      - speed_grade.rst
+   * - release 1.4 run 1, plan's 40 groups, gates held low, 22:43
+     - GDS, flow reports
+     - 0 (+20.2, flow)
+     - 0
+     - flow only
+     - not read
+     - 0
+     - tree a level deeper (314 to 331 ps); insertion 346.4 ps by the flow
+     - spares.rst
+   * - release 1.4 run 2, gates enabled during the build, SRAM gate drivers, 22:48
+     - GDS, sign-off timing and logic
+     - 0 (+14.7, flow)
+     - 0
+     - flow only
+     - not read
+     - 0
+     - structure failed (copies of two spare gates), equiv undecided on 34 spare flops; spare distance 25 um
+     - spares.rst
+   * - release 1.4 run 3, 54 groups in six columns of nine rows, 22:59
+     - GDS, flow reports
+     - 0 (+16.2, flow)
+     - 0
+     - flow only
+     - not read
+     - 0
+     - tree deep again; insertion 367.7 ps, over the limit
+     - spares.rst
+   * - release 1.4 run 4, inner tree levels held to BUFx16f, 23:03
+     - ECO stage, stopped on its setup guard
+     - 0 (+17.7, flow)
+     - 0
+     - +10.1 (FF, flow)
+     - not read
+     - 0
+     - insertion 338.5 ps; rejected
+     - spares.rst
+   * - release 1.4 run 5, leaves balanced to 30 ps, gates held low, 23:11
+     - GDS, whole sign-off: 28 passed, constrained and record failed
+     - 0 (+21.7)
+     - 0
+     - +8.9 (FF)
+     - not read
+     - 0
+     - 44 scan inputs unconstrained in each mode; 67.56 mW
+     - spares.rst
+   * - release 1.4 run 6, gates enabled from the tie-high, columns reaching into the macro columns, 23:48
+     - GDS, whole sign-off: 29 passed, record failed (no row yet)
+     - 0 (+24.8)
+     - 0
+     - +9.4 (FF)
+     - not read
+     - 0
+     - cell area 10,246 um2 (spares 115), 56,591 cells (spares 864), 1,564 hold buffers; 67.69 mW
+     - spares.rst
