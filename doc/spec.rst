@@ -460,7 +460,8 @@ keep them from any removal of unloaded logic.
 
 The groups stand in columns by logic region, found from the placed macros and their halos: two
 columns in the west band, two in the update channel, one in the lookup channel and one in the east
-strip, each at the middle of its share of the region. The rows stand at the heights of the gaps
+strip. A region's columns divide its span taken halfway into each neighbouring macro column, whose
+gaps they must reach, and stay half a group's width inside the region. The rows stand at the heights of the gaps
 below, between and above the stacked count banks and halfway between them, nine rows 23.75 um
 apart. That gives 54 groups (864 cells, 115 um2). No group falls in a macro halo or in the gaps
 between stacked macros, but the cells in those gaps and in the strips under and over the macro
