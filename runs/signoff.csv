@@ -79,3 +79,23 @@ kde_engine_lp,setup_slack_ns,0.028369
 kde_engine_lp,synth_cells,48691
 kde_engine_lp,timed_endpoints,77801
 kde_engine_lp,wire_length_um,426416
+kde_engine_spares,bench_acc_stall_cycles,524
+kde_engine_spares,bench_frame_cycles,16949
+kde_engine_spares,bench_lookup_latency,5
+kde_engine_spares,bench_smooth_width,8
+kde_engine_spares,bench_uniform_pixels_per_cycle,1.868
+kde_engine_spares,bench_uniform_stall_cycles,577
+kde_engine_spares,cell_area_um2,10246.2
+kde_engine_spares,core_area_um2,31593.9
+kde_engine_spares,die_area_um2,34786.9
+kde_engine_spares,excepted_endpoints,718
+kde_engine_spares,exceptions,8
+kde_engine_spares,frame_overhead_cycles,53
+kde_engine_spares,hold_slack_ns,0.009371
+kde_engine_spares,max_delays_ns,10.909
+kde_engine_spares,period_ns,0.909
+kde_engine_spares,power_mw,67.6936
+kde_engine_spares,setup_slack_ns,0.024801
+kde_engine_spares,synth_cells,49778
+kde_engine_spares,timed_endpoints,78035
+kde_engine_spares,wire_length_um,431963
