@@ -14,7 +14,9 @@ lookup-copy SRAMs.
 Release 1.1 adds 236 cells to that layout by an ECO; `runs/eco_cells.png` shows them. Release 1.2
 gates the clock of each SRAM and is laid out anew with the same outline and pins
 (`runs/lp_layout.png`). Release 1.3 is the 1.1 GHz speed grade of release 1.2, with the same RTL,
-outline and pins, laid out anew at a clk_core period of 0.909 ns (`runs/fast_layout.png`).
+outline and pins, laid out anew at a clk_core period of 0.909 ns (`runs/fast_layout.png`). Release 1.4
+is release 1.3 laid out again with 54 groups of spare cells for metal-only ECOs
+(`runs/spares_layout.png`, spares in red).
 
 The RTL is frozen at SMOOTH_WIDTH 8, a lookup latency of 5 and an outline of 170.262 x 204.314 um
 (kde_engine specification, section RTL freeze). The folder `doc/` holds the kde_engine
@@ -34,35 +36,39 @@ command, its whole sign-off run, its release run at commit 9cda10b and `make lp-
 `runs/power_recovery.rst`). Release 1.3 figures come from its layout, built from a clean clone at
 commit b3022fd by the same command, its whole sign-off run against the limits of the speed grade
 (`signoff/kde_engine_fast.toml`), its release run at commit 5664322 and `make fast-own-checks` (record in
-`runs/speed_grade.rst`).
+`runs/speed_grade.rst`). Release 1.4 figures come from its layout, built from a clean clone at commit
+021b236 by the same command, its whole sign-off run against the same limits
+(`signoff/kde_engine_spares.toml`), its release run at commit 5a965e9 and `make spares-own-checks` (record in
+`runs/spares.rst`).
 
-| target | limit | release 1.0 (ecb39c1) | release 1.1 (c876c9c) | release 1.2 (6a3e266) | release 1.3 (b3022fd) | check |
-|---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release run 29 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF PASS, 29 checks passed; release run 30 | sign-off command |
-| clock | 1.0 GHz at SS | setup +31.9 ps (SS), +189.7 (TT), +249.6 (FF) | +31.9 ps (SS), +189.4 (TT), +249.4 (FF) | +28.4 ps (SS), +185.2 (TT), +248.3 (FF) | +24.5 ps (SS), +126.4 (TT), +177.9 (FF) at 0.909 ns (1.1 GHz, limits of kde_engine_fast) | slack |
-| hold | at least 0 | +25.9 ps (SS), +13.6 (TT), +7.5 (FF) in func; +22.8 (SS) in shift | +26.0 (SS), +13.6 (TT), +7.4 (FF) in func; +22.7 (SS) in shift | +26.4 (SS), +15.3 (TT), +8.5 (FF) in func; +26.4 (SS), +8.5 (FF) in shift | +23.9 (SS), +15.5 (TT), +9.1 (FF) in both modes | slack |
-| shift mode | 100 MHz | setup +5,984.8 ps (SS) | +5,955.7 ps (SS) | +6,039.7 ps (SS) | +6,166.5 ps (SS) | slack |
-| frame rate | frame_cycles - 16384 - 4096/W <= 200 | 16,949 - 16,384 - 512 = 53 | 53 (bench on the patched RTL) | 53 (bench on the release 1.2 RTL) | 53 (bench at 0.909 ns); 2.13 Gpixel/s | bench workload |
-| lookup latency | <= 11, identical for every pixel | 5 on every beat | 5 on every beat | 5 on every beat | 5 on every beat (goal: exactly 5) | bench workload |
-| cells | about 50,000 | 48,699 synthesized, 56,779 placed | 57,015 placed (236 added by the ECO) | 48,691 synthesized, 55,656 placed | 48,914 synthesized, 56,086 placed | goals, eco-diff |
-| ECO size | cells added <= 2 x estimate (552), none moved or removed | - | 236 added, 0 moved, 0 removed, 0 resized | - | - | frozen |
-| outline | height 1.2 x width, 53 % at the start | 170.262 x 204.314 um, 52.88 % at the start, 59.52 % final | same outline, 59.61 % final | same outline and pins as release 1.1, 58.97 % final | same outline and pins as release 1.2, 59.45 % final | make check-outline |
-| routing layers | M1 to M7, M8/M9 power only | signals on M2 to M7, 0 router violations | same, 0 router violations | same, 0 router violations | same, 0 router violations | routing |
-| insertion delay | <= 350 ps at SS | 305.8 ps at SS (184.8 at FF) | 309.6 ps at SS (184.9 at FF) | 317.6 ps at SS (196.0 at FF) | 319.1 ps at SS (195.5 at FF) | make insertion-delay |
-| clock-path slew | 80 ps clk_core, 160 ps clk_fab | 68.2 / 34.3 ps at SS | 68.2 / 34.3 ps at SS | 73.2 / 33.5 ps at SS | 59.9 / 33.7 ps at SS | make clock-slew |
-| SLVT share | <= 35 % of cells | 10.6 % | 10.6 % | 9.2 % | 16.5 % | make check-slvt |
-| static IR drop | <= 3 % per rail, 3 mW per SRAM | 2.25 % (15.8 mV) | 2.25 % (15.7 mV) | 2.31 % (16.2 mV) | 2.41 % (16.9 mV) | ir |
-| stage balance | within 150 ps of the slowest | 861.1 / 862.1 / 858.4 ps, spread 3.7 ps | 861.1 / 862.1 / 859.5 ps, spread 2.6 ps | 873.3 / 874.9 / 842.5 ps, spread 32.4 ps | 784.8 / 793.8 / 741.9 ps, spread 51.9 ps | make stage-balance |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | drc, lvs |
-| coverage | 90 % of lines and branches | 99.6 % lines, 99.5 % branches | 99.6 % lines, 99.5 % branches (patched RTL) | 99.6 % lines, 99.5 % branches (release 1.2 RTL) | 99.6 % lines, 99.5 % branches (release 1.3 RTL, that of 1.2) | coverage |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | 29 of 30, 20 of 20 (one gate-enable mutant survives, see below) | 29 of 30, 20 of 20 (the same gate-enable mutant survives) | mutants |
-| scan | 8 chains, no chain ending on a synchronizer | 13,865 flops, shift simulation passes | 13,897 flops, shift simulation passes | 13,897 flops, shift simulation passes | 13,897 flops, shift simulation passes | make scan-shift |
-| power, steady state | 11.0 mW below release 1.1 on the window (67.693 mW) | - | 78.69 mW on the window (estimate) | 63.84 mW on the window (estimate), 14.85 mW less, goal met by 3.85 mW | 67.63 mW on its window at 1.1 GHz (estimate), goal 68.849 mW | power, goals |
-| hold buffers | at most 2,000 (releases 1.2 and 1.3) | 2,628 | 2,631 | 1,732 | 1,634 | make hold-buffer-limit |
-| SRAM clock lead | at least 35 ps over the registers that drive the SRAM's inputs, at SS (release 1.3) | - | - | 22.7 to 85.8 ps (not a target of release 1.2) | 39.8 to 98.0 ps | make sram-lead-floor |
-| reset lengths | 10 clk_core and 3 clk_fab cycles at 0.909 ns (release 1.3) | - | - | - | passes on 4 seeds with synchronizers that resolve at random (see the limitations) | make fast-reset-length |
-| SRAM clock gating | every SRAM clocked only with ce_in high | - | - | passes at the workload | passes at the workload | make sram-gating |
-| power | (no limit) | 75.73 mW at the workload, 58.33 mW in the SRAMs (estimates) | 75.74 mW, 58.33 mW in the SRAMs (estimates) | 57.71 mW at the workload, 41.47 mW in the SRAMs (estimates) | - (taken on the window) | power |
+| target | limit | release 1.0 (ecb39c1) | release 1.1 (c876c9c) | release 1.2 (6a3e266) | release 1.3 (b3022fd) | release 1.4 (021b236) | check |
+|---|---|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release run 29 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF PASS, 29 checks passed; release run 30 | sign-off command |
+| clock | 1.0 GHz at SS | setup +31.9 ps (SS), +189.7 (TT), +249.6 (FF) | +31.9 ps (SS), +189.4 (TT), +249.4 (FF) | +28.4 ps (SS), +185.2 (TT), +248.3 (FF) | +24.5 ps (SS), +126.4 (TT), +177.9 (FF) at 0.909 ns (1.1 GHz, limits of kde_engine_fast) | +24.8 ps (SS), +141.7 (TT), +192.0 (FF) at 0.909 ns | slack |
+| hold | at least 0 | +25.9 ps (SS), +13.6 (TT), +7.5 (FF) in func; +22.8 (SS) in shift | +26.0 (SS), +13.6 (TT), +7.4 (FF) in func; +22.7 (SS) in shift | +26.4 (SS), +15.3 (TT), +8.5 (FF) in func; +26.4 (SS), +8.5 (FF) in shift | +23.9 (SS), +15.5 (TT), +9.1 (FF) in both modes | +22.7 (SS), +15.8 (TT), +9.4 (FF) in both modes | slack |
+| shift mode | 100 MHz | setup +5,984.8 ps (SS) | +5,955.7 ps (SS) | +6,039.7 ps (SS) | +6,166.5 ps (SS) | +6,112.6 ps (SS) | slack |
+| frame rate | frame_cycles - 16384 - 4096/W <= 200 | 16,949 - 16,384 - 512 = 53 | 53 (bench on the patched RTL) | 53 (bench on the release 1.2 RTL) | 53 (bench at 0.909 ns); 2.13 Gpixel/s | 53 (bench at 0.909 ns) | bench workload |
+| lookup latency | <= 11, identical for every pixel | 5 on every beat | 5 on every beat | 5 on every beat | 5 on every beat (goal: exactly 5) | 5 on every beat (goal: exactly 5) | bench workload |
+| cells | about 50,000 | 48,699 synthesized, 56,779 placed | 57,015 placed (236 added by the ECO) | 48,691 synthesized, 55,656 placed | 48,914 synthesized, 56,086 placed | 56,591 placed, of which 864 spares (55,727 functional) | goals, eco-diff |
+| ECO size | cells added <= 2 x estimate (552), none moved or removed | - | 236 added, 0 moved, 0 removed, 0 resized | - | - | - | frozen |
+| outline | height 1.2 x width, 53 % at the start | 170.262 x 204.314 um, 52.88 % at the start, 59.52 % final | same outline, 59.61 % final | same outline and pins as release 1.1, 58.97 % final | same outline and pins as release 1.2, 59.45 % final | same outline and pins as release 1.3, 59.69 % final (59.33 % without the spares) | make check-outline |
+| routing layers | M1 to M7, M8/M9 power only | signals on M2 to M7, 0 router violations | same, 0 router violations | same, 0 router violations | same, 0 router violations | same, 0 router violations | routing |
+| insertion delay | <= 350 ps at SS | 305.8 ps at SS (184.8 at FF) | 309.6 ps at SS (184.9 at FF) | 317.6 ps at SS (196.0 at FF) | 319.1 ps at SS (195.5 at FF) | 303.2 ps at SS (186.1 at FF), spare flops included | make insertion-delay |
+| clock-path slew | 80 ps clk_core, 160 ps clk_fab | 68.2 / 34.3 ps at SS | 68.2 / 34.3 ps at SS | 73.2 / 33.5 ps at SS | 59.9 / 33.7 ps at SS | 71.5 / 35.5 ps at SS | make clock-slew |
+| SLVT share | <= 35 % of cells | 10.6 % | 10.6 % | 9.2 % | 16.5 % | 10.9 % | make check-slvt |
+| static IR drop | <= 3 % per rail, 3 mW per SRAM | 2.25 % (15.8 mV) | 2.25 % (15.7 mV) | 2.31 % (16.2 mV) | 2.41 % (16.9 mV) | 2.47 % (17.3 mV) | ir |
+| stage balance | within 150 ps of the slowest | 861.1 / 862.1 / 858.4 ps, spread 3.7 ps | 861.1 / 862.1 / 859.5 ps, spread 2.6 ps | 873.3 / 874.9 / 842.5 ps, spread 32.4 ps | 784.8 / 793.8 / 741.9 ps, spread 51.9 ps | 798.5 / 809.2 / 792.9 ps, spread 16.3 ps | make stage-balance |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | drc, lvs |
+| coverage | 90 % of lines and branches | 99.6 % lines, 99.5 % branches | 99.6 % lines, 99.5 % branches (patched RTL) | 99.6 % lines, 99.5 % branches (release 1.2 RTL) | 99.6 % lines, 99.5 % branches (release 1.3 RTL, that of 1.2) | 99.6 % lines, 99.5 % branches (release 1.3 RTL) | coverage |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | 29 of 30, 20 of 20 (one gate-enable mutant survives, see below) | 29 of 30, 20 of 20 (the same gate-enable mutant survives) | 29 of 30, 20 of 20 (the same survivor) | mutants |
+| scan | 8 chains, no chain ending on a synchronizer | 13,865 flops, shift simulation passes | 13,897 flops, shift simulation passes | 13,897 flops, shift simulation passes | 13,897 flops, shift simulation passes | 14,005 flops (108 spares), shift simulation passes | make scan-shift |
+| power, steady state | 11.0 mW below release 1.1 on the window (67.693 mW) | - | 78.69 mW on the window (estimate) | 63.84 mW on the window (estimate), 14.85 mW less, goal met by 3.85 mW | 67.63 mW on its window at 1.1 GHz (estimate), goal 68.849 mW | 67.69 mW on release 1.3's window (estimate), goal 68.849 mW; spares 0.25 mW | power, goals |
+| hold buffers | at most 2,000 (releases 1.2 to 1.4) | 2,628 | 2,631 | 1,732 | 1,634 | 1,564 | make hold-buffer-limit |
+| SRAM clock lead | at least 35 ps over the registers that drive the SRAM's inputs, at SS (releases 1.3 and 1.4) | - | - | 22.7 to 85.8 ps (not a target of release 1.2) | 39.8 to 98.0 ps | 42.6 to 101.9 ps | make sram-lead-floor |
+| reset lengths | 10 clk_core and 3 clk_fab cycles at 0.909 ns (releases 1.3 and 1.4) | - | - | - | passes on 4 seeds with synchronizers that resolve at random (see the limitations) | passes (release 1.3 RTL) | make fast-reset-length |
+| SRAM clock gating | every SRAM clocked only with ce_in high | - | - | passes at the workload | passes at the workload | passes at the workload | make sram-gating |
+| spare cells | every functional cell within 20 um of a spare of each kind (release 1.4) | - | - | - | - | 54 groups, 864 cells, 114.95 um2; largest distance 18.39 um (AOI22) | make spare-check |
+| power | (no limit) | 75.73 mW at the workload, 58.33 mW in the SRAMs (estimates) | 75.74 mW, 58.33 mW in the SRAMs (estimates) | 57.71 mW at the workload, 41.47 mW in the SRAMs (estimates) | - (taken on the window) | - (taken on the window) | power |
 
 The SRAM views are the kit's fakeram models, with a typical-only Liberty and no GDS, so every figure
 that rests on the SRAMs (their timing, power and the IR drop they add) is an estimate. The SRAM power
@@ -102,6 +108,13 @@ in a cycle without an access is not known from them, so the saving is an estimat
   stuck at 1), which `make fast-sram-gating` catches in its place.
 - The testbench rounds release 1.3's clock to 0.910 ns (1 ps steps), so its bench figures and power
   are taken at 0.910 ns; the power goal is set at that clock.
+- Release 1.4's spare gates are enabled and its spare flops clocked, not held off as the plan had
+  them: a gate held low left 44 scan inputs unconstrained at sign-off. The spares take 0.25 mW.
+  No rehearsal moves a gate's enable, the change that a gated register needs (review row R14-4).
+- Release 1.4 has 54 spare groups rather than the plan's 40, because the plan's columns left cells
+  in the gaps between stacked macros up to 25 um from a spare (`runs/spares.rst`).
+- Every layout stamp hashes `tools/tools.mk`, so a change of any tool option there reruns every
+  release's layout (review row R14-13); the checksums in make signoff show the result unchanged.
 - The hand-off timing models leave out the bounds and false hold paths between the two clocks,
   since the model writer drops exceptions with `-to`. The integration notes give the arcs that
   differ from the block's own sign-off.
@@ -126,18 +139,25 @@ the patched copy), the equivalence of the placed netlist with the RTL, the early
 the placed layout, and the floorplan and scan checks. For release 1.2 it adds the sign-off command's
 lock, design, bench, mutant and coverage checks on its RTL, the SRAM gating check, its flow through
 placement, the equivalence of that placed netlist, the early sign-off check and the floorplan and
-scan checks on it. For release 1.3 it adds the same set at the new period.
+scan checks on it. For release 1.3 it adds the sign-off command's function checks, the SRAM gating
+check and the reset-length check on its RTL at the new period. Release 1.4 has release 1.3's RTL and
+constraints, so those run once; for release 1.4 CI adds the lock check of its configuration, its
+flow through placement with the spare groups, the equivalence of that placed netlist, the early
+sign-off check, and the floorplan, scan and spare checks on it (`make spares-ci`). Release 1.3's
+own layout checks are kept as `make fast-layout-checks` and are not in CI.
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS, applies the frame-count ECO to its
 routed database, checks both against the recorded checksums of their final netlist and DEF
 (`runs/release_checksums.sha256`), builds release 1.2 in its own folder and checks it against its
-checksums too, builds release 1.3 in its own folder, and runs the whole sign-off and the project's
-own checks on all four layouts (`signoff/kde_engine.toml` and `make own-checks`,
-`signoff/kde_engine_frames.toml` and `make eco-own-checks`, `signoff/kde_engine_lp.toml` and
-`make lp-own-checks`, `signoff/kde_engine_fast.toml` and `make fast-own-checks`); it fails if any
-step fails. `make bench` runs the testbench alone, and `make own-checks-fail`,
-`make eco-own-checks-fail`, `make lp-own-checks-fail` and `make fast-own-checks-fail` show each own
-check failing on a damaged copy.
+checksums too, builds release 1.3 in its own folder and checks it against its checksums, builds
+release 1.4 in its own folder, and runs the whole sign-off and the project's own checks on all five
+layouts (`signoff/kde_engine.toml` and `make own-checks`, `signoff/kde_engine_frames.toml` and
+`make eco-own-checks`, `signoff/kde_engine_lp.toml` and `make lp-own-checks`,
+`signoff/kde_engine_fast.toml` and `make fast-own-checks`, `signoff/kde_engine_spares.toml` and
+`make spares-own-checks`); it fails if any step fails. `make bench` runs the testbench alone, and
+`make own-checks-fail`, `make eco-own-checks-fail`, `make lp-own-checks-fail`,
+`make fast-own-checks-fail` and `make spares-own-checks-fail` show each own check failing on a
+damaged copy.
 
 The ECO's sources are patches in `eco/`: `make eco-sources` applies them to a copy of the frozen
 RTL, model and testbench in `build/eco/src/`, `make eco-synth` and `make eco-units` synthesize the
@@ -159,6 +179,15 @@ times release 1.2's routed layout at the new period and groups its failing ends 
 `make fast-grants` gives the power window at the new period, and `make hold-correlation` and
 `make hold-buffers` the hold tables of the speed grade's run record.
 
+Release 1.4 starts from release 1.3's synthesized netlist and floorplan (`make spares-floorplan`)
+and runs its flow in `build/spares/flow/` with the settings of `spares/`: `spares/create.tcl`
+places and makes the spare groups after global placement, `make spares-netlist` writes the
+equivalence reference with the groups, and `make spares-final` writes the final layout.
+`make spare-check` checks the spares on the final layout, `make spares-rehearsal` runs the
+metal-only rehearsal on a copy of the routed database with its own sign-off configuration
+(`signoff/kde_engine_spares_rehearsal.toml`) and its gate-level simulations, and
+`make spares-picture` writes `runs/spares_layout.png`.
+
 Required tools:
 
 - `signoff`, the machine's sign-off command, which is the project's sign-off; only SIGNOFF PASS is
@@ -170,12 +199,14 @@ Required tools:
 
 ## Hand-off views
 
-`make handoff` writes the views of release 1.3 into `build/fast/flow/handoff/` from its database,
-at the new period, `make handoff RELEASE=1.2` those of release 1.2 into `build/lp/flow/handoff/`,
+`make handoff` writes the views of release 1.4 into `build/spares/flow/handoff/` from its database,
+`make handoff RELEASE=1.3` those of release 1.3 into `build/fast/flow/handoff/`, at the new period,
+`make handoff RELEASE=1.2` those of release 1.2 into `build/lp/flow/handoff/`,
 `make handoff RELEASE=1.1` those of release 1.1 into `build/eco/layout/handoff/` from the ECO
 database, and `make handoff RELEASE=1.0` those of release 1.0 into `build/flow/handoff/`.
 `make lp-abstract-compare` shows release 1.2's abstract equal to release 1.1's in size and pins, and
-`make fast-abstract-compare` release 1.3's equal to release 1.2's. Each reads
+`make fast-abstract-compare` release 1.3's equal to release 1.2's, and `make spares-abstract-compare`
+release 1.4's equal to release 1.3's. Each reads
 every view back and writes `manifest.txt`, and `make handoff-fails` (with the same choice of release)
 shows that check failing on a damaged copy.
 
@@ -190,8 +221,8 @@ shows that check failing on a damaged copy.
 
 The stage-balance table (`runs/stage_balance.txt`, `make stage-balance-table`) and the clone list
 (`runs/clone_list.rst`) go with the views of release 1.0. `doc/integration.rst` gives the pin map,
-clocks, resets, streams, scan, power and the limits of the models, with the figures of releases 1.1
-to 1.3 where they differ.
+clocks, resets, streams, scan, spare cells, power and the limits of the models, with the figures of
+releases 1.1 to 1.4 where they differ.
 
 ## Releases
 
@@ -237,5 +268,19 @@ documents to b3022fd, and `make fast-own-checks` passed there with the reset-len
 (`runs/speed_grade.rst`). The views of release 1.3 come from `make handoff`. Not run for this release:
 a test at the ports that shows the 10-cycle core reset to be needed, the four-state check at the new
 period, and any check of the SRAMs beyond their fakeram views.
+
+Release 1.4 is the layout of commit 021b236: release 1.3 laid out again with 54 spare groups (864
+cells) for metal-only ECOs, with release 1.3's RTL, synthesized netlist, constraints, outline, pins,
+macro placement and power grid; its abstract equals release 1.3's in size and pins. From a clean clone with an empty build folder,
+`make signoff SIGNOFF_OPTIONS=--record` rebuilt releases 1.0 to 1.3 to their recorded checksums,
+built release 1.4 bit for bit as the working build, and gave SIGNOFF PASS for all five configurations
+(28, 29, 29, 29 and 29 passed) with every own check passing on all five layouts. The first such run
+stopped when the machine's disk filled during release 1.2's sign-off; the second, in the same clone
+and build folder, rebuilt nothing and ran all five sign-offs again. `signoff run
+signoff/kde_engine_spares.toml --release` then gave SIGNOFF PASS (30 passed, 22 recorded figures
+compared) at commit 5a965e9, which adds only the recorded figures (`runs/spares.rst`).
+The views of release 1.4 come from `make handoff`. Not run for this release: a metal-only change
+that moves a spare gate's enable or adds a hold buffer from a group, and any check of the SRAMs
+beyond their fakeram views.
 
 `build/` is a link to a folder outside the checkout, kept out of version control.
