@@ -261,7 +261,7 @@ are in the files named in the last column.
      - 0
      - cell area 10,246 um2 (spares 115), 56,591 cells (spares 864), 1,564 hold buffers; 67.69 mW
      - spares.rst
-   * - release 1.4, clean clone of commit 021b236, 01:48 to 03:14 (a first run stopped on a full disk); release run at 5a965e9
+   * - release 1.4, clean clone of commit 021b236, 01:48 to 03:11 (a first run stopped on a full disk); release run at 5a965e9
      - GDS, whole sign-off: SIGNOFF PASS, 29 passed; release run SIGNOFF PASS, 30 passed
      - 0 (+24.8)
      - 0

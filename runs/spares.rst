@@ -271,7 +271,7 @@ From a clean clone of commit 021b236 with an empty build folder and an empty HOM
 to their recorded checksums, built release 1.4 and passed the sign-off and own checks of releases
 1.0 and 1.1. It then stopped inside release 1.2's sign-off with an OSError, because the machine's disk
 had filled with old build folders. Those were removed, and make signoff ran again in the same clone
-and build folder from 01:48 to 03:14. It rebuilt nothing and gave::
+and build folder from 01:48 to 03:11. It rebuilt nothing and gave::
 
     build/fast/flow/final/kde_engine.v: OK
     build/fast/flow/final/kde_engine.def: OK
