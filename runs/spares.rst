@@ -260,8 +260,9 @@ Checks, views and CI
   (EQUIVALENT, scan_en held at 0).
 * CI keeps release 1.3's checks that read only its RTL and constraints, and runs release 1.4's flow
   through placement, the equivalence of its placed netlist, ``--early`` on it, and the floorplan,
-  scan and spare checks in place of release 1.3's (``make spares-ci``). CI passed on a fresh clone of commit 021b236 with an empty HOME in 1,442 s (24.0 min),
-  beside the clean-clone release build. Release 1.3's CI took 1,055 s on an idle machine.
+  scan and spare checks in place of release 1.3's (``make spares-ci``). CI passed on a fresh clone
+  with an empty HOME at commit 021b236 in 1,442 s beside the clean-clone release build, and at
+  commit 42ecc38 in 1,158 s (19.3 min) on an otherwise idle machine, against release 1.3's 1,055 s.
 
 Release runs
 ------------
