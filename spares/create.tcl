@@ -1,7 +1,3 @@
-# SPARE GROUPS
-# Places by query of the macros and the core, and the cells of every group with their connections,
-# unplaced. Sourced with the database open (block, dbu, core set); leaves spare_groups as
-# {group x y cells} for each group.
 # LOGIC REGIONS
 # The macros and their halos cover columns of the core. The spans between them, west to east, are
 # the west band, the update channel, the lookup channel and the east strip.
