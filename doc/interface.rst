@@ -135,12 +135,28 @@ A frame is FRAME_PAIRS pairs (register, 1 to 16,384, reset value 16,384).
 * A pair that is transferred while no frame is open and does not carry acc_first is discarded and sets
   ERROR.acc_discard. After a frame closed early or by count, the rest of the source frame is therefore
   discarded up to the next first marker, so the frame count stays aligned with the frame buffer.
-* A pair with acc_first inside an open frame sets ERROR.acc_length and belongs to the open frame.
+* A pair with acc_first inside an open frame closes the open frame as its last pair (release 1.5),
+  exactly as an acc_last on that pair would: it is counted in the closing frame, sets
+  ERROR.acc_length, moves FRAMES[15:0] at the edge that ends cycle c + 1, and the frame is smoothed,
+  granted and replayed like any closed frame. This holds at any pair of the open frame, its
+  FRAME_PAIRS-th pair and a pair that also carries acc_last included. Up to release 1.4 such a pair
+  set ERROR.acc_length and belonged to the open frame.
+* Such a closing pair sets one state bit, first pending (release 1.5). While it is set, the next
+  transferred pair opens the next frame as if it carried acc_first, whether or not it does, under the
+  usual conditions for opening below, and acc_ready stays low until they hold, as after an acc_last.
+  A pair without acc_first is therefore not discarded while first pending is set. First pending is
+  cleared only when a frame opens and by the core reset. It is kept while CTRL.enable is 0, so across
+  a reconfiguration the pair that opens the next frame is still the one that follows the closing pair
+  in the stream. No frame is open while it is set. It is not readable.
+* The cost of this rule, after a marker fault only: the pair with acc_first (two pixels of the next
+  source frame) is counted in the closing frame's histogram and SEG_PIXELS, and is missing from those
+  of the next frame. The frame buffer replays it with the next frame, in whose replay it is looked up
+  like every other beat. Only the faulty frame and the one after it differ, each by that one pair.
 
 acc_ready is high only when the engine is out of reset and has swept its count banks, every update unit
 has room for the pairs in flight, and either a frame is open or a new frame may open. A new frame may
 open only while CTRL.enable is 1, the count set of that frame is clear, and at most one earlier frame
-has not yet finished its replay. acc_ready falls for one cycle after a frame that opens and closes on
+has not yet finished its replay. This holds for the pair that opens a frame by first pending too. acc_ready falls for one cycle after a frame that opens and closes on
 one pair. Because acc_ready is registered, a pair with acc_first can still open a frame in the cycle
 after CTRL.enable is cleared; that frame is then completed and replayed like any other.
 
@@ -205,6 +221,15 @@ Where requests meet
        the copies), and lkp_open rises only after smoothing has written both copies
    * - a replay started while lkp_open is low
      - dropped as a whole (see Replays and grants); lkp_open does not rise before its last beat
+   * - acc_first inside an open frame (release 1.5)
+     - the pair closes the open frame, with a length error, and the next transferred pair opens the
+       next frame (first pending, section Frames), also across CTRL.enable cleared and set again
+   * - acc_first on two pairs in a row inside an open frame (release 1.5)
+     - the first closes the open frame, and the second opens the next frame; the frame buffer stores
+       a frame of one pair between them, so the frame count is left one behind (D = 1, integration
+       notes, section Recovery from marker faults)
+   * - a core reset while first pending is set
+     - first pending is cleared; after the reset a pair without acc_first is discarded again
    * - acc_last or lkp_last before the FRAME_PAIRS-th pair
      - the frame or replay closes at the marker, with a length error
    * - no acc_last or lkp_last by the FRAME_PAIRS-th pair
@@ -240,7 +265,8 @@ accepted at any time. The engine is idle when CTRL.enable is 0, no accumulate fr
 accumulated frame has been replayed and its last beat has read the lookup copies, the update units are
 empty and the reset sweep is done. A dropped replay in progress does not hold off idle. Software clears enable, polls
 STATUS.idle, writes the new configuration and sets enable again. The next frame opens at the next
-transferred pair with acc_first.
+transferred pair with acc_first, or at the next transferred pair if first pending (section Frames)
+was set when enable was cleared (release 1.5).
 
 If the frame buffer never replays an accumulated frame, acc_ready stays low from the third frame on
 and the engine never becomes idle. The same holds when the aligner stops inside a frame after enable
@@ -348,8 +374,8 @@ beat named.
    * - event
      - FRAMES[15:0]
      - FRAMES[31:16]
-   * - a pair in cycle c closes a frame, by acc_last or as its FRAME_PAIRS-th pair (a frame of one pair
-       included)
+   * - a pair in cycle c closes a frame, by acc_last, by acc_first inside the open frame (release 1.5)
+       or as its FRAME_PAIRS-th pair (a frame of one pair included)
      - +1 at the edge that ends cycle c + 1
      - unchanged
    * - a beat in cycle c ends an accepted replay, by lkp_last or as its FRAME_PAIRS-th beat
@@ -383,6 +409,12 @@ beat named.
   either count.
 * A write to FRAMES answers ERROR and changes nothing, as for every read-only register.
 * Scan shift changes the counts like every other register, and a core reset after test clears them.
+* From release 1.5 the frame count also stays aligned after a source frame that lost its last pairs
+  together with acc_last, and after a spurious acc_first inside an open frame (section Frames). A lost
+  acc_first, an acc_last on a pair after the frame has closed, and acc_first on two pairs in a row
+  inside an open frame still leave the frame buffer one frame ahead (D = 1), and a replay that loses
+  its last beats together with lkp_last still leaves E = 1 (integration notes, section Recovery from
+  marker faults). The software check is the same for releases 1.1 to 1.5.
 * ID does not change in release 1.1. Software tells the releases apart by a read of 0x018, which is
   answered OKAY in release 1.1 and ERROR in release 1.0.
 

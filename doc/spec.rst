@@ -285,6 +285,16 @@ frame is pending. The frame buffer holds two frames, so this keeps accumulation 
 frames ahead of the replay (see the design review). The rules seen at the ports are in the interface
 specification.
 
+From release 1.5 the sequencer ends a frame where the frame buffer ends it. A transferred pair with
+acc_first while a frame is open closes that frame as its last pair, exactly as an acc_last on it
+would, and sets one state bit, first pending. While the bit is set the next transferred pair opens
+the next frame as if it carried acc_first, under the usual conditions for opening, and acc_ready is
+low until they hold. The bit is cleared when a frame opens and by the core reset, and CTRL.enable
+does not clear it. No frame is open while it is set, so the bit is ORed into acc_first wherever the
+sequencer reads the port bit, and acc_last takes acc_open AND that term. The pair with acc_first is
+counted in the closing frame's histogram and SEG_PIXELS and looked up in the next frame's replay.
+Release 1.5 builds this in metal from release 1.4's spare cells (section Spare cells).
+
 Sizes
 -----
 
@@ -544,6 +554,18 @@ The plan's estimates for 40 groups, which release 1.4's run record sets beside t
      - 0.1 to 0.15 mW, most of it the gates' clock pins (about 2.3 uW for each ICGx1 at 1.1 GHz)
    * - largest distance from a functional cell to a spare of each kind
      - about 18.5 um (bound 20 um)
+
+Release 1.5 is the first ECO on the spares. It uses 11 logic cells and one flop from three groups for
+the frame-alignment change of section Frame sequencing, and adds, moves, removes and resizes no cell.
+The ECO takes the nearest groups by query: the one nearest the middle of acc_first's loads builds the
+start term, the one nearest the acc_valid input buffer the transfer term, and the one nearest the
+acc_open register the end term and the new bit, which is that group's first flop. The flop stays on
+its scan link and its group's gate, whose enable stays on the tie-high. A group holds one AOI22,
+OAI22, XOR2 and gate and two of each other kind, so an ECO of this size uses up some kinds in a group,
+and that place is then farther than 20 um from the next spare of the kind. The bound therefore holds
+for every kind that no used group has run out of. For a used-up kind the spare check reports the
+largest distance, and release 1.5's run record names the group and kind as the reserve that is gone.
+A group whose gate enable is moved counts both its flops as used.
 
 RTL freeze
 ----------
