@@ -8,7 +8,8 @@ endif
 
 ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# The patches of release 1.5 (eco/align_*.patch) apply on release 1.4's sources, in align/align.mk
+ECO_PATCHES := $(filter-out eco/align_%,$(sort $(wildcard eco/*.patch)))
 ECO_FROZEN_SOURCES := $(shell git ls-files rtl tb model tests 2>/dev/null || find rtl tb model tests -type f)
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
