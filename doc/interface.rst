@@ -228,6 +228,9 @@ Where requests meet
      - the first closes the open frame, and the second opens the next frame; the frame buffer stores
        a frame of one pair between them, so the frame count is left one behind (D = 1, integration
        notes, section Recovery from marker faults)
+   * - acc_first and acc_last on one pair inside an open frame (release 1.5)
+     - the pair closes the open frame, and the next transferred pair opens the next frame; the frame
+       buffer stores that pair as a frame of its own, so the frame count is left one behind (D = 1)
    * - a core reset while first pending is set
      - first pending is cleared; after the reset a pair without acc_first is discarded again
    * - acc_last or lkp_last before the FRAME_PAIRS-th pair
@@ -411,8 +414,9 @@ beat named.
 * Scan shift changes the counts like every other register, and a core reset after test clears them.
 * From release 1.5 the frame count also stays aligned after a source frame that lost its last pairs
   together with acc_last, and after a spurious acc_first inside an open frame (section Frames). A lost
-  acc_first, an acc_last on a pair after the frame has closed, and acc_first on two pairs in a row
-  inside an open frame still leave the frame buffer one frame ahead (D = 1), and a replay that loses
+  acc_first, an acc_last on a pair after the frame has closed, acc_first on two pairs in a row
+  inside an open frame, and acc_first with acc_last on one pair inside an open frame still leave the
+  frame buffer one frame ahead (D = 1), and a replay that loses
   its last beats together with lkp_last still leaves E = 1 (integration notes, section Recovery from
   marker faults). The software check is the same for releases 1.1 to 1.5.
 * ID does not change in release 1.1. Software tells the releases apart by a read of 0x018, which is
