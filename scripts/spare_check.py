@@ -472,13 +472,22 @@ class Check:
             return
 
         self.find_spares()
+        self.used = None
+        if args.used and not self.read_used():
+            return
         self.count()
-        self.check_distances()
+        if self.used is None:
+            self.check_distances()
         self.check_groups()
         if args.chains:
             self.check_chains()
         else:
             self.check_unstitched()
+
+        # The distances leave out the gates whose enable was moved, which the groups find
+        if self.used is not None:
+            self.report_used()
+            self.check_reserve()
 
     # SPARES
     def find_spares(self):
@@ -498,6 +507,48 @@ class Check:
             group = self.prefix + match.group(1)
             self.groups.setdefault(group, {})[match.group(2)] = instance
             self.spares[instance] = (group, match.group(2))
+
+    # USED SPARES
+    def read_used(self):
+        path = self.args.used
+        try:
+            lines = open(path).read().splitlines()
+        except OSError as error:
+            self.fail(f"cannot read the list of used spares {path}: {error.strerror}")
+            return False
+        self.used = {}
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if not words:
+                continue
+            try:
+                instance, master, x, y = words[0], words[1], float(words[2]), float(words[3])
+            except (IndexError, ValueError):
+                self.fail(f"{path} line {number}: not understood, expected instance, master, x and y in um, role")
+                continue
+            if instance not in self.spares:
+                self.fail(f"{path} line {number}: {instance} is not a spare of the layout")
+                continue
+            placed, location = self.layout.components[instance]
+            origin = (location[0] / self.layout.dbu, location[1] / self.layout.dbu) if location else (None, None)
+            # The list gives the placement origin rounded to 0.01 um
+            if master != placed or location is None or abs(x - origin[0]) > 0.006 or abs(y - origin[1]) > 0.006:
+                where = f"{origin[0]:.2f} {origin[1]:.2f} um" if location else "no place"
+                self.fail(f"{path} line {number}: {instance} listed as {master} at {x:.2f} {y:.2f} um, "
+                          f"the layout holds {placed} at {where}")
+            self.used[instance] = " ".join(words[4:])
+        return True
+
+    def listed(self, instance):
+        return self.used is not None and instance in self.used
+
+    def expect_listed(self, instance, before):
+        """With a list of used spares, a spare that broke a rule of unused spares since before must be listed."""
+        if self.used is None or len(self.failures) == before or instance in self.unlisted:
+            return
+        self.unlisted.add(instance)
+        self.fail(f"{instance}: used spare missing from the list {self.args.used} (its connections break the "
+                  "rules of an unused spare)")
 
     def count(self):
         layout, masters = self.layout, self.masters
@@ -564,7 +615,7 @@ class Check:
         return bool(PHYSICAL_MASTER.match(master) or PHYSICAL_CLASS.match(self.masters[master]["class"]))
 
     # DISTANCES
-    def check_distances(self):
+    def functional_cells(self):
         layout, masters = self.layout, self.masters
         cells = [instance for instance, (master, location) in layout.components.items()
                  if instance not in self.spares and self.prefix not in instance
@@ -572,8 +623,14 @@ class Check:
         unplaced = [instance for instance in cells if layout.components[instance][1] is None]
         if unplaced:
             self.fail(f"{len(unplaced)} functional cells are not placed, such as {unplaced[0]}")
+            return None, None
+        return cells, np.array([centre(layout, masters, instance) for instance in cells])
+
+    def check_distances(self):
+        layout, masters = self.layout, self.masters
+        cells, points = self.functional_cells()
+        if cells is None:
             return
-        points = np.array([centre(layout, masters, instance) for instance in cells])
         self.say()
         self.say(f"Distance from a functional cell to the nearest spare of each kind ({len(cells)} cells, "
                  f"bound {self.args.bound:g} um)")
@@ -592,6 +649,64 @@ class Check:
                 self.fail(f"{kind}: {cell} at {x:.1f} {y:.1f} um is {distance:.2f} um from the nearest spare "
                           f"{kind} ({spares[nearest]}), over {self.args.bound:g} um ({over} cells over)")
 
+    # RESERVE AFTER AN ECO
+    def report_used(self):
+        layout = self.layout
+        self.say()
+        groups = sorted({self.spares[instance][0] for instance in self.used})
+        self.say(f"Used spares in {self.args.used}: {len(self.used)} in {len(groups)} groups ({', '.join(groups)})")
+        self.say(f"{'instance':<18}{'kind':<8}{'master':<22}{'x um':>8}{'y um':>8}  role")
+        for instance in sorted(self.used):
+            master, location = layout.components[instance]
+            x, y = (location[0] / layout.dbu, location[1] / layout.dbu) if location else (float("nan"),) * 2
+            kind = self.kinds[self.spares[instance][1]]
+            self.say(f"{instance:<18}{kind:<8}{master:<22}{x:>8.2f}{y:>8.2f}  {self.used[instance]}")
+        self.say("Clock gates with their enable moved off the tie-high net: "
+                 + (", ".join(sorted(self.moved_gates)) if self.moved_gates else "none"))
+
+    def check_reserve(self):
+        """Distance to the nearest unused spare of each kind. A kind that a group has used up has no bound."""
+        layout, masters = self.layout, self.masters
+        cells, points = self.functional_cells()
+        if cells is None:
+            return
+        taken = set(self.used) | self.moved_gates
+        self.say()
+        self.say(f"Distance from a functional cell to the nearest spare of each kind, with the used spares and "
+                 f"without them ({len(cells)} cells, bound {self.args.bound:g} um)")
+        self.say(f"{'kind':<8}{'spares':>7}{'unused':>7}{'with':>8}{'without':>9}{'over':>6}  "
+                 f"{'nearest unused spare':<22}{'x um':>7}{'y um':>7}  cell")
+        gone_lines = []
+        for kind in dict.fromkeys(self.kinds.values()):
+            spares = [instance for instance, (group, suffix) in self.spares.items()
+                      if self.kinds[suffix] == kind and layout.components[instance][1]]
+            unused = [instance for instance in spares if instance not in taken]
+            if not unused:
+                self.fail(f"{kind}: no unused spare of this kind")
+                continue
+            spare_points = np.array([centre(layout, masters, spare) for spare in spares])
+            every = farthest_cell(cells, points, spare_points, self.args.bound)[0]
+            spare_points = np.array([centre(layout, masters, spare) for spare in unused])
+            distance, cell, nearest, over = farthest_cell(cells, points, spare_points, self.args.bound)
+            x, y = centre(layout, masters, cell)
+            self.say(f"{kind:<8}{len(spares):>7}{len(unused):>7}{every:>8.2f}{distance:>9.2f}{over:>6}  "
+                     f"{unused[nearest]:<22}{x:>7.1f}{y:>7.1f}  {cell}")
+
+            # groups whose every cell of the kind is used
+            gone = [group for group, members in sorted(self.groups.items())
+                    if all(instance in taken for suffix, instance in members.items() if self.kinds[suffix] == kind)
+                    and any(self.kinds[suffix] == kind for suffix in members)]
+            for group in gone:
+                gone_lines.append(f"RESERVE GONE {group} {kind}: largest distance {distance:.2f} um to the next "
+                                  f"unused {kind}, the bound is not applied ({over} cells over {self.args.bound:g} um)")
+            if not gone and distance > self.args.bound:
+                self.fail(f"{kind}: {cell} at {x:.1f} {y:.1f} um is {distance:.2f} um from the nearest unused spare "
+                          f"{kind} ({unused[nearest]}), over {self.args.bound:g} um ({over} cells over)")
+        self.say()
+        self.say(f"Kinds used up in a group: {len(gone_lines)}")
+        for text in gone_lines:
+            self.say(text)
+
     # GROUPS AND PINS
     def check_groups(self):
         netlist = self.netlist
@@ -609,6 +724,8 @@ class Check:
                 self.trees.setdefault(tree_net, (port, inversions))
         self.group_clocks = {}
         self.resized = []
+        self.moved_gates = set()
+        self.unlisted = set()
         for index in range(self.args.groups):
             group = f"{self.prefix}{index:02d}"
             cells = self.groups.get(group)
@@ -668,12 +785,19 @@ class Check:
             allowed.update((instance, pin) for pin in signal_pins(masters[netlist.master(instance)], "INPUT"))
         allowed.update((instance, "D") for instance in roles.get("flop", []))
         strangers = [key for key in self.layout.nets.get(low, ()) if key not in allowed]
-        if strangers:
+        if strangers and not any(self.listed(instance) for instance in roles.get("tielo", [])):
+            before = len(self.failures)
             self.fail(f"{low}: holds {listing(strangers)}, which {'is' if len(strangers) == 1 else 'are'} "
                       f"not a spare input of {group}")
+            for instance in roles.get("tielo", []):
+                self.expect_listed(instance, before)
 
         # logic and ties
         for instance in roles.get("logic", []):
+            if self.listed(instance):
+                self.expect_used_logic(instance, low)
+                continue
+            before = len(self.failures)
             macro = masters[netlist.master(instance)]
             for pin in signal_pins(macro):
                 if macro["pins"][pin]["direction"] == "INPUT":
@@ -682,6 +806,7 @@ class Check:
                     self.expect_open(instance, pin)
                 else:
                     self.fail(f"{instance}/{pin}: no rule for a {macro['pins'][pin]['direction']} pin")
+            self.expect_listed(instance, before)
         # the tie-high drives the gate's enable alone
         high_name = f"{group}_high"
         high = high_name
@@ -698,8 +823,10 @@ class Check:
                 self.fail(f"{instance}/{outputs[0]}: drives {high}, expected {high_name}")
             strangers = [key for key in netlist.others(high, instance, outputs[0])
                          if key[0] not in roles.get("icg", []) or key[1] != "ENA"]
-            if strangers:
+            if strangers and not self.listed(instance):
+                before = len(self.failures)
                 self.fail(f"{high}: holds {listing(strangers)} besides the ENA pin of {group}'s gate")
+                self.expect_listed(instance, before)
 
         # clock gate
         clock_name = f"{group}_clock"
@@ -708,7 +835,16 @@ class Check:
         for instance in roles.get("icg", []):
             if not self.expect_pins(instance, GATE_PINS):
                 continue
-            self.expect_net(instance, "ENA", high, "the tie-high net")
+            enable = netlist.net(instance, "ENA")
+            if self.used is not None and enable not in (None, high):
+                self.moved_gates.add(instance)
+                missing = [flop for flop in flops if not self.listed(flop)]
+                if missing:
+                    self.fail(f"{instance}/ENA: on {enable}, not on the tie-high net {high}, so both flops of "
+                              f"{group} must be in the list of used spares ({' and '.join(missing)} "
+                              f"{'is' if len(missing) == 1 else 'are'} not)")
+            else:
+                self.expect_net(instance, "ENA", high, "the tie-high net")
             self.expect_scan_enable(instance)
             tree = self.expect_tree(instance)
             if tree:
@@ -730,12 +866,36 @@ class Check:
                 self.fail(f"{clock}: holds {listing(strangers)} besides the CLK pins of {group}'s flops")
 
         # flops
+        gated = any(instance in self.moved_gates for instance in roles.get("icg", []))
         for instance in flops:
             if not self.expect_pins(instance, FLOP_PINS):
                 continue
-            self.expect_net(instance, "D", low, "the tie-low net")
+            data = netlist.net(instance, "D")
+            if not self.listed(instance):
+                before = len(self.failures)
+                self.expect_net(instance, "D", low, "the tie-low net")
+                self.expect_listed(instance, before)
+            elif data is None:
+                self.fail(f"{instance}/D: input open on a used spare")
+            elif data == low and not gated:
+                self.fail(f"{instance}: in the list of used spares, but D is still on the tie-low net {low} and "
+                          f"the gate's enable on the tie-high net {high}")
             self.expect_scan_enable(instance)
             self.expect_net(instance, "CLK", clock, "the gated clock net")
+
+    def expect_used_logic(self, instance, low):
+        netlist = self.netlist
+        macro = self.masters[netlist.master(instance)]
+        inputs = signal_pins(macro, "INPUT")
+        for pin in inputs:
+            if netlist.net(instance, pin) is None:
+                self.fail(f"{instance}/{pin}: input open on a used spare")
+        if all(netlist.net(instance, pin) == low for pin in inputs):
+            self.fail(f"{instance}: in the list of used spares, but every input is still on the tie-low net {low}")
+        for pin in signal_pins(macro, "OUTPUT"):
+            net = netlist.net(instance, pin)
+            if net is None or not netlist.others(net, instance, pin):
+                self.fail(f"{instance}/{pin}: output of a used spare drives nothing")
 
     def expect_pins(self, instance, pins):
         found = set(signal_pins(self.masters[self.netlist.master(instance)]))
@@ -854,9 +1014,17 @@ class Check:
                 wanted = (chain["flops"][position + 1]["name"], "SI")
             else:
                 wanted = ("PIN", chain["scan_out"])
-            end, buffers, problem = self.scan_path(instance)
-            if problem:
+            used = self.listed(instance)
+            end, buffers, problem = self.scan_path(instance, wanted if used else None)
+            if problem and used:
+                self.fail(f"{instance}/QN: {problem}, expected one of them on the way to {pin_text(wanted)}")
+            elif problem:
+                before = len(self.failures)
                 self.fail(f"{instance}/QN: {problem}, expected exactly one load on the way to {pin_text(wanted)}")
+                output = self.netlist.net(instance, "QN")
+                loads = self.netlist.others(output, instance, "QN") if output else []
+                if len([load for load in loads if self.netlist.direction(*load) == "INPUT"]) > 1:
+                    self.expect_listed(instance, before)
             elif end != wanted:
                 self.fail(f"{instance}/QN: leads to {pin_text(end)}, expected {pin_text(wanted)}, "
                           f"the next in the chain to {chain['scan_out']}")
@@ -868,7 +1036,7 @@ class Check:
         for text in buffered:
             self.say(f"  {text}")
 
-    def scan_path(self, instance):
+    def scan_path(self, instance, target=None):
         """Follow QN through single-load buffers to the first pin that is not a buffer input."""
         netlist = self.netlist
         key = (instance, "QN")
@@ -876,6 +1044,14 @@ class Check:
         while len(buffers) <= MAX_SCAN_BUFFERS:
             net = netlist.net(*key)
             loads = [load for load in netlist.others(net, *key) if netlist.direction(*load) == "INPUT"] if net else []
+            # A used flop's QN drives its logic as well. Its scan path is then the target itself or the one
+            # buffer among the loads, as repair puts hold buffers there.
+            if target and not buffers and len(loads) > 1:
+                buffered = [load for load in loads
+                            if load[0] != "PIN" and BUFFER_MASTER.match(netlist.master(load[0]) or "")]
+                way = [load for load in loads if load == target] or buffered
+                if len(way) == 1:
+                    loads = way
             if len(loads) != 1:
                 where = f" on {pin_text(key)}" if buffers else ""
                 return None, buffers, f"{len(loads)} loads{where} ({listing(loads) or 'open'})"
@@ -918,7 +1094,10 @@ def main():
     parser.add_argument("--bound", type=float, default=20.0, help="um from any functional cell to a spare of each kind")
     parser.add_argument("--chains", help="chain record of a stitched layout; without it SI must be on its own QN")
     parser.add_argument("--table", help="report file")
+    parser.add_argument("--used", help="list of the spares that an ECO used: instance, master, x and y in um, role")
     args = parser.parse_args()
+    if args.used and not args.chains:
+        parser.error("--used needs --chains")
 
     check = Check(args)
     try:

@@ -5,8 +5,12 @@ import re
 import sys
 
 LAYOUT_DAMAGES = ["group-removed", "input-untied", "output-connected", "gate-off-tree", "enable-low",
-                  "flop-clock-on-tree", "se-off", "qn-extra-load", "gate-inverted"]
+                  "flop-clock-on-tree", "se-off", "qn-extra-load", "gate-inverted", "enable-moved", "output-open"]
 CHAIN_DAMAGES = ["chain-clock", "chain-swapped"]
+# Damages of an ECO's list of used spares
+LIST_DAMAGES = ["list-missing", "list-tied", "list-resized", "list-renamed"]
+# Damages that leave the pin open
+OPENED = {"input-untied", "output-open"}
 PIN = re.compile(r"\(\s+(\S+)\s+(\S+)\s+\)")
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED)\s+\(\s+(-?\d+)\s+(-?\d+)\s+\)\s+(\w+)")
 
@@ -118,6 +122,8 @@ def plan_layout(args):
         "se-off": [((f"{prefix}flop1", "SE"), low)],
         "qn-extra-load": [((f"{prefix}inv0", "A"), pin_net.get((f"{prefix}flop0", "QN")))],
         "gate-inverted": [((gate, "CLK"), INVERTED_NET)],
+        "enable-moved": [((gate, "ENA"), functional)],
+        "output-open": [((f"{prefix}nand1", "Y"), None)],
     }[args.damage]
 
     if args.damage == "gate-inverted":
@@ -133,7 +139,7 @@ def plan_layout(args):
     for key, target in moves:
         if args.damage != "output-connected" and key not in pin_net:
             return plan, f"{key[0]}/{key[1]} is on no net"
-        if args.damage != "input-untied" and target is None:
+        if args.damage not in OPENED and target is None:
             return plan, f"no net to move {key[0]}/{key[1]} to"
         source = pin_net.get(key)
         if source is not None:
@@ -202,12 +208,68 @@ def damage_chains(args):
     return None
 
 
+# USED LIST DAMAGES
+def find_component(path, instance):
+    """Master and placement origin in um of one component of the DEF."""
+    dbu = None
+    for section, lines in statements(path):
+        if section is None:
+            words = lines[0].split()
+            if words[:1] == ["UNITS"]:
+                dbu = int(words[3])
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            continue
+        words = lines[0].split()
+        if section == "COMPONENTS" and words[1] == instance:
+            placement = PLACEMENT.search("".join(lines))
+            if placement is None or dbu is None:
+                return None
+            return words[2], int(placement.group(2)) / dbu, int(placement.group(3)) / dbu
+    return None
+
+
+def damage_list(args):
+    instance = f"spare_g{args.group:02d}_{args.cell}"
+    lines = open(args.used).read().splitlines(keepends=True)
+    places = [index for index, line in enumerate(lines) if line.split()[:1] == [instance]]
+    if args.damage == "list-tied":
+        if places:
+            return f"{instance} is in the list already"
+        found = find_component(args.def_file, instance)
+        if found is None:
+            return f"{instance} is not placed in {args.def_file}"
+        master, x, y = found
+        lines.append(f"{instance} {master} {x:.2f} {y:.2f} still tied\n")
+        text = f"{instance} added, which is still tied as an unused spare"
+    elif not places:
+        return f"{instance} is not in the list"
+    elif args.damage == "list-missing":
+        del lines[places[0]]
+        text = f"the line of {instance} left out"
+    else:
+        words = lines[places[0]].split(" ")
+        if args.damage == "list-resized":
+            words[1] = re.sub(r"x(\d+)_", lambda match: f"x{int(match.group(1)) + 1}_", words[1], count=1)
+            text = f"{instance} given as {words[1]}"
+        else:
+            words[0] += "_eco"
+            text = f"{instance} named {words[0]}, which the layout does not hold"
+        lines[places[0]] = " ".join(words)
+    with open(args.out, "w") as out:
+        out.writelines(lines)
+    print(f"{args.out}: {args.damage}: {text}")
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", help="final DEF, for the damages of the layout")
     parser.add_argument("--chains", help="chain record, for the damages of the record")
-    parser.add_argument("--damage", required=True, choices=LAYOUT_DAMAGES + CHAIN_DAMAGES)
+    parser.add_argument("--used", help="an ECO's list of used spares, for the damages of the list")
+    parser.add_argument("--damage", required=True, choices=LAYOUT_DAMAGES + CHAIN_DAMAGES + LIST_DAMAGES)
     parser.add_argument("--group", type=int, default=17)
+    parser.add_argument("--cell", default="nor0", help="suffix of the spare that a damage of the list names")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -216,6 +278,11 @@ def main():
             parser.error(f"{args.damage} needs --chains")
         problem = damage_chains(args)
         source = args.chains
+    elif args.damage in LIST_DAMAGES:
+        if not args.used or args.damage == "list-tied" and not args.def_file:
+            parser.error(f"{args.damage} needs --used" + (" and --def" if args.damage == "list-tied" else ""))
+        problem = damage_list(args)
+        source = args.used
     else:
         if not args.def_file:
             parser.error(f"{args.damage} needs --def")
