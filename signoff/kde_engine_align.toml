@@ -1,0 +1,178 @@
+include = "signoff/kde_engine_align.limits.toml"
+design = "align/design.json"
+
+# Release 1.5: the frame-alignment change, built in metal from spare cells on release 1.4's routed
+# database. The reference of the equivalence check is the synthesized patched RTL with the spares
+# that the ECO left unused.
+[vars]
+synth_v = "build/align/layout/netlist_reference.v"
+layout_def = "build/align/layout/final/kde_engine.def"
+layout_gds = "build/align/layout/final/kde_engine.gds"
+
+[files]
+synth = "$synth_v"
+def = "$layout_def"
+gds = "$layout_gds"
+
+[frozen]
+start = "build/spares/flow/final/kde_engine.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "release 1.5 is a metal-only ECO on release 1.4 that drops in for it: the same cells in the same places and the same ports, pin shapes and places, pin order and outline"
+
+# ECO SIZE
+# A metal-only change adds, moves, removes and resizes no cell. The estimate is 20 to 25 rerouted
+# nets, and the bound twice its upper end.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 50
+
+# POWER OVER THE STEADY STATE
+# Release 1.3's window and goal: from the grant that opens the replay of frame 0 to that of frame 2
+# in release 1.3's workload run at 0.909 ns (make fast-grants). The testbench's 1 ps steps round the half
+# period, so the run's clock is 0.910 ns. The spare groups' share comes out of the same goal.
+[power]
+from_ns = 20866
+to_ns = 51711
+
+# The part that scales with the clock may grow by the clock ratio and 5 %. Release 1.2 drew 63.841 mW
+# over its own window, of which 30 mW are specified for the ten SRAMs and 1.289 mW is the fakeram
+# views' leakage. At the clock that the run measures, 31.289 + 1.05 x (1.0 / 0.910) x 32.552 =
+# 68.849 mW, slightly under the 68.890 mW of a 0.909 ns clock.
+[[goal]]
+figure = "power_mw"
+max = 68.849
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kde_engine_fast.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kde_engine.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# PORT BUDGETS OUTSIDE THE SPECIFIED MODES
+# The functional ports keep their functional budgets in the shift mode, and the scan ports take a
+# core-port budget in the functional mode, so that every port is timed in both modes.
+[[timing.port]]
+name = "acc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "lkp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "flg_*"
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.250]
+output_ns = [0.0, 1.250]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "rst_fab_n"
+modes = ["shift"]
+input_ns = [0.0, 1.250]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# In the shift mode the tester drives rst_core_n through the scan bypass like a scan input
+[[timing.port]]
+name = "rst_core_n"
+modes = ["shift"]
+input_ns = [0.0, 3.000]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, and the slave has no burst state, so it treats both alike"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync.u_stage1", "u_reset_sync.u_stage2"]
+modes = ["func"]
+reason = "the asynchronous core reset enters only its two-flop synchronizer, which releases it on clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "in scan mode the tester drives the core reset straight from the port, in step with its own shift clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_handshake.c_ack", "u_handshake.f_req"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.reset_sync"]
+reason = "level of the core reset, synchronized into clk_fab so that the slave answers ERROR while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake.hold_addr", "u_handshake.hold_wdata", "u_handshake.hold_write"]
+reason = "held while the request is high; the core loads them only after its synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake.resp_rdata_q", "u_handshake.resp_error_q"]
+reason = "held while the acknowledge is high; the fabric side loads them only after its synchronized acknowledge has risen"
