@@ -44,7 +44,8 @@ OWN_FAILURE_TESTS := $(addsuffix -fails,$(OWN_CHECKS))
 
 # SIGN-OFF
 # Releases 1.0 to 1.4 are rebuilt as far as their inputs changed, and their final netlists and DEFs
-# must equal the released ones. Each layout is then judged by the
+# must equal the released ones. Release 1.5 is then built from release 1.4's database, inside the
+# recipe, so that a failure of its ECO still leaves the earlier releases judged. Each layout is then judged by the
 # sign-off command and by the project's own checks. Every step always runs, and any one failing
 # fails the target. The commands stay on lines of their own, because make -n runs every line that
 # calls make.
@@ -52,6 +53,7 @@ SIGNOFF_FAILED := $(CHECKS_DIR)/signoff.failed
 signoff: final eco-final eco-synth lp-final fast-final spares-final
 	@mkdir -p $(CHECKS_DIR) && rm -f $(SIGNOFF_FAILED)
 	sha256sum -c runs/release_checksums.sha256 || echo "release 1.0, 1.1, 1.2, 1.3 or 1.4 differs from its release" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) align-final || echo "ECO of release 1.5" >> $(SIGNOFF_FAILED)
 	signoff run signoff/kde_engine.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks || echo "own checks of release 1.0" >> $(SIGNOFF_FAILED)
 	signoff run signoff/kde_engine_frames.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine_frames" >> $(SIGNOFF_FAILED)
@@ -62,8 +64,10 @@ signoff: final eco-final eco-synth lp-final fast-final spares-final
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) fast-own-checks || echo "own checks of release 1.3" >> $(SIGNOFF_FAILED)
 	signoff run signoff/kde_engine_spares.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine_spares" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) spares-own-checks || echo "own checks of release 1.4" >> $(SIGNOFF_FAILED)
+	signoff run signoff/kde_engine_align.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine_align" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) align-own-checks || echo "own checks of release 1.5" >> $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "SIGN-OFF FAILED:"; cat $(SIGNOFF_FAILED); exit 1; fi
-	@echo "releases 1.0 to 1.4 signed off as released, and every own check passed on all five layouts"
+	@echo "releases 1.0 to 1.5 signed off, 1.0 to 1.4 as released, and every own check passed on all six layouts"
 
 # The checks judge the layout as it stands and never start the flow; a missing input fails them
 own-checks:

@@ -183,9 +183,10 @@ fast-sram-gating-fails: fast-sources $(LP_GATING_MODELS)
 
 # CHECKS OF RELEASE 1.3 IN CI
 # The sign-off configuration's function groups and the SRAM gating and reset-length checks, which
-# depend only on release 1.3's RTL and constraints and so serve release 1.4 too. Release 1.4's flow
-# through placement and its checks stand in CI for those of release 1.3 (fast-layout-checks), which
-# make runs on request.
+# depend only on release 1.3's RTL and constraints and so serve release 1.4 too. In CI the function
+# groups of release 1.5's patched RTL take the place of these function groups, and the SRAM gating
+# and reset-length checks stay. Release 1.4's flow through placement and its checks stand in CI for
+# those of release 1.3 (fast-layout-checks), which make runs on request.
 .PHONY: signoff-function-fast fast-equivalence fast-early fast-check-floorplan fast-ci fast-layout-checks
 signoff-function-fast: fast-sources
 	signoff run signoff/kde_engine_fast.toml --only lock,design,bench,mutants,coverage

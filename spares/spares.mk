@@ -104,9 +104,10 @@ spares-own-checks-fail:
 include spares/check.mk
 
 # CHECKS OF RELEASE 1.4 IN CI
-# Release 1.4 has release 1.3's RTL and constraints, whose checks run once, in release 1.3's CI
-# targets. Release 1.4's flow through placement, equivalence of its placed netlist, the early
-# sign-off run on it, and the floorplan, scan and spare checks take the place of release 1.3's.
+# Release 1.4 has release 1.3's RTL and constraints, whose SRAM gating and reset-length checks run
+# once, in release 1.3's targets. Release 1.4's flow through placement, equivalence of its placed
+# netlist, the early sign-off run on it, and the floorplan, scan and spare checks take the place of
+# release 1.3's, and serve release 1.5 as well, which changes this layout in metal alone.
 .PHONY: signoff-lock-spares spares-equivalence spares-early spares-check-floorplan spares-ci
 signoff-lock-spares:
 	signoff run signoff/kde_engine_spares.toml --only lock
