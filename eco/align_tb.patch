@@ -1,5 +1,5 @@
 diff --git a/tb/kde_engine_tb.sv b/tb/kde_engine_tb.sv
-index 45ac71f..30a4bf0 100644
+index 45ac71f..1c16a46 100644
 --- a/tb/kde_engine_tb.sv
 +++ b/tb/kde_engine_tb.sv
 @@ -386,9 +386,11 @@ module kde_engine_tb;
@@ -121,7 +121,29 @@ index 45ac71f..30a4bf0 100644
              || flg_seg !== expected[23:18] || flg_tag !== expected[39:24] || flg_first !== expected[40]
              || flg_last !== expected[41])
            fail($sformatf("flag beat %0d: flag %b code %h seg %h tag %h first %b last %b, expected flag %b code %h seg %h tag %h first %b last %b",
-@@ -1603,12 +1620,12 @@ module kde_engine_tb;
+@@ -1079,8 +1096,11 @@ module kde_engine_tb;
+         enable_on_sure = 1'b1;
+       if (ahb_req_addr[slot] == REG_FRAME_PAIRS)
+         frame_pairs = ahb_req_wdata[slot][14:0];
+-      if (ahb_req_addr[slot] == REG_ERROR)
++      if (ahb_req_addr[slot] == REG_ERROR) begin
+         expect_error &= ~ahb_req_wdata[slot][4:0];
++        for (int i = 0; i < 32; i++)
++          error_history[i] &= ~ahb_req_wdata[slot][4:0];
++      end
+     end
+     return ahb_res_status[slot];
+   endfunction
+@@ -1488,6 +1508,8 @@ module kde_engine_tb;
+       read_reg(REG_ERROR, status, rdata);
+       if (phase != phase_id || status == ABORTED)
+         continue;
++      // A clear that was served ahead of this read takes its bits out of the lower bound
++      settled &= expect_error;
+       if (status != OKAY)
+         fail("ERROR read answered ERROR");
+       else if ((settled & ~rdata[4:0]) != 0 || (rdata[4:0] & ~expect_error) != 0 || rdata[31:5] != 0)
+@@ -1603,12 +1625,12 @@ module kde_engine_tb;
      if (grants != frames_closed || replays_accepted != frames_closed || frames_opened != frames_closed)
        fail($sformatf("%0d frames opened, %0d closed, %0d grants, %0d replays accepted",
                       frames_opened, frames_closed, grants, replays_accepted));
@@ -137,7 +159,7 @@ index 45ac71f..30a4bf0 100644
                      $sformatf("%s last THRESHOLD[%0d]", case_name, s));
        end
      acc_run = 1'b0;
-@@ -1689,13 +1706,13 @@ module kde_engine_tb;
+@@ -1689,13 +1711,13 @@ module kde_engine_tb;
    logic alignment_busy = 1'b0;
  
    // The check is repeated back to back until the last frame has been granted
@@ -153,7 +175,7 @@ index 45ac71f..30a4bf0 100644
        alignment_checks++;
        if (loss)
          alignment_losses++;
-@@ -1710,7 +1727,7 @@ module kde_engine_tb;
+@@ -1710,7 +1732,7 @@ module kde_engine_tb;
      start_case("workload");
      alignment_busy = 1'b1;
      fork
@@ -162,7 +184,7 @@ index 45ac71f..30a4bf0 100644
      join_none
      step = "workload frame 2";
      while (grants < 3)
-@@ -1936,13 +1953,12 @@ module kde_engine_tb;
+@@ -1936,13 +1958,12 @@ module kde_engine_tb;
      step = "markers streaming";
    endtask
  
@@ -182,7 +204,7 @@ index 45ac71f..30a4bf0 100644
    logic merged_busy = 1'b0;
    logic merged_loss = 1'b0;
    alignment_t merged_first;
-@@ -1954,24 +1970,13 @@ module kde_engine_tb;
+@@ -1954,24 +1975,13 @@ module kde_engine_tb;
    endtask
  
    task automatic run_merged_frame();
@@ -208,7 +230,7 @@ index 45ac71f..30a4bf0 100644
      fork
        frames_watch(phase_id);
      join_none
-@@ -1981,21 +1986,19 @@ module kde_engine_tb;
+@@ -1981,21 +1991,19 @@ module kde_engine_tb;
      fork
        merged_check();
      join_none
@@ -240,7 +262,7 @@ index 45ac71f..30a4bf0 100644
    endtask
  
    task automatic run_hot();
-@@ -2593,6 +2596,292 @@ module kde_engine_tb;
+@@ -2593,6 +2601,325 @@ module kde_engine_tb;
      close_case(1'b0);
    endtask
  
@@ -328,8 +350,32 @@ index 45ac71f..30a4bf0 100644
 +  // frame buffer holds the replay of frame 3, so that the next pair waits for an unreplayed frame.
 +  localparam int REPLAY_HOLD = 300;
 +
++  // ERROR is sticky and already holds acc_length from earlier closes. The source is held at the
++  // closing pair until every closed frame is replayed, ERROR is cleared while the frame is open,
++  // and the next pair is held back, so that acc_length can come from the closing pair alone.
++  task automatic length_at_first(int closing, string what);
++    step = {what, " acc_length"};
++    while (!(acc_index == closing && acc_open && replays_ended == frames_closed))
++      @(negedge clk_core);
++    wait_core(32);
++    expect_write(REG_ERROR, 32'h1F, OKAY, {what, " ERROR clear in the open frame"});
++    expect_read(REG_ERROR, 32'h0, {what, " ERROR after the clear"});
++    acc_hold_index = closing + 1;
++    acc_release_edge = -1;
++    while (acc_index <= closing)
++      @(negedge clk_core);
++    wait_core(32);
++    if (acc_open || !first_pending)
++      fail($sformatf("%s: pair %0d did not close the frame at acc_first", what, closing));
++    expect_read(REG_ERROR, {27'h0, ERR_ACC_LENGTH}, {what, " ERROR after acc_first closed the frame"});
++    $display("%s: ERROR cleared in frame %0d, acc_length set by its closing pair %0d at edge %0d", what,
++             frames_closed - 1, closing, close_edge[frames_closed - 1]);
++    acc_hold_index = -1;
++  endtask
++
 +  task automatic run_align_inside();
 +    int middle;
++    int closing;
 +    start_case("inside_256");
 +    middle = inside_first(1);
 +    acc_hold_index = middle;
@@ -368,6 +414,11 @@ index 45ac71f..30a4bf0 100644
 +    if (open_edge[5] <= ended_edge[3])
 +      fail("inside_256: frame 5 opened before frame 3 was replayed");
 +
++    closing = inside_first(2);
++    acc_hold_index = closing;
++    acc_release_edge = -1;
++    length_at_first(closing, "inside_256 pair 256");
++
 +    step = "inside_256 streaming";
 +    wait_streams_done();
 +    alignment_expect("inside_256", 0);
@@ -376,6 +427,10 @@ index 45ac71f..30a4bf0 100644
 +    close_case(1'b1);
 +
 +    start_case("inside_2");
++    closing = inside_first(0);
++    acc_hold_index = closing;
++    acc_release_edge = -1;
++    length_at_first(closing, "inside_2 pair 2");
 +    step = "inside_2 streaming";
 +    wait_streams_done();
 +    alignment_expect("inside_2", 0);
@@ -533,7 +588,7 @@ index 45ac71f..30a4bf0 100644
    // RUN SELECTION
    // Every run has a process of its own, which keeps each generated function to a moderate size.
    string stage = "";
-@@ -2602,6 +2891,35 @@ module kde_engine_tb;
+@@ -2602,6 +2929,35 @@ module kde_engine_tb;
        @(negedge clk_core);
    endtask
  
@@ -569,7 +624,7 @@ index 45ac71f..30a4bf0 100644
    initial begin
      wait_stage("workload");
      wait_idle("start");
-@@ -2637,7 +2955,7 @@ module kde_engine_tb;
+@@ -2637,7 +2993,7 @@ module kde_engine_tb;
    initial begin
      wait_stage("markers");
      run_markers();
@@ -578,7 +633,7 @@ index 45ac71f..30a4bf0 100644
    end
  
    initial begin
-@@ -2682,6 +3000,41 @@ module kde_engine_tb;
+@@ -2682,6 +3038,41 @@ module kde_engine_tb;
      stage = "done";
    end
  
@@ -620,7 +675,7 @@ index 45ac71f..30a4bf0 100644
    // MAIN
    initial begin
      real limit_ns;
-@@ -2694,9 +3047,14 @@ module kde_engine_tb;
+@@ -2694,9 +3085,14 @@ module kde_engine_tb;
      void'(random_word());
      for (int i = 0; i < 32; i++)
        error_history[i] = '0;
