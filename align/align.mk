@@ -52,8 +52,9 @@ align-reference: $(ALIGN_LAYOUT)/netlist_reference.v
 $(ALIGN_DIR)/stamps/layout.hash: $(SPARES_FLOW)/eco.odb FORCE
 	$(call stamp,$(SPARES_FLOW)/eco.odb $(SPARES_FLOW)/scan_chains.json align/eco.tcl $(SPARES_BACK_SCRIPTS) $(FAST_SDC_FILES) tools/tools.mk,)
 
+# The stage starts from an empty folder, so the finish stage always runs after it
 $(ALIGN_LAYOUT)/eco.odb: $(ALIGN_DIR)/stamps/layout.hash
-	rm -rf $(ALIGN_LAYOUT) && mkdir -p $(ALIGN_LAYOUT)
+	rm -rf $(ALIGN_LAYOUT) $(ALIGN_DIR)/stamps/final.hash && mkdir -p $(ALIGN_LAYOUT)
 	cp $(SPARES_FLOW)/scan_chains.json $(ALIGN_LAYOUT)/
 	$(ALIGN_ENV) START_DB=$(SPARES_FLOW)/eco.odb /usr/bin/time -f "align eco %e s" $(PNR) align/eco.tcl \
 	  > $(ALIGN_DIR)/layout.log 2>&1 || { tail -20 $(ALIGN_DIR)/layout.log; exit 1; }
@@ -81,7 +82,7 @@ ALIGN_CHECK_VARS = FINAL_DEF=$(ALIGN_LAYOUT)/final/kde_engine.def FINAL_DB=$(ALI
                    FINAL_NETLIST=$(ALIGN_LAYOUT)/final/kde_engine.v SCAN_CHAINS=$(ALIGN_LAYOUT)/scan_chains.json \
                    CHECKS_DIR=$(ALIGN_CHECKS_DIR) CHECK_RTL='$(ALIGN_RTL)' CHECK_SDC_FUNC=$(FAST_SDC_FUNC) \
                    CHECK_MODELS='$(wildcard tb/macros/*.v) tb/cells/asap7_cells.v $(ALIGN_KIT_CELLS)' \
-                   OWN_CHECKS='$(OWN_CHECKS) hold-buffer-limit sram-lead-floor align-spare-check align-gatesim'
+                   OWN_CHECKS='$(OWN_CHECKS) hold-buffer-limit sram-lead-floor align-spare-check align-gatesim align-mutants'
 
 .PHONY: align-own-checks align-own-checks-fail
 align-own-checks: align-sources
@@ -134,6 +135,29 @@ align-gatesim-fails: $(ALIGN_SRC)/applied $(ALIGN_KIT_CELLS)
 .PHONY: align-gatesim-netlist
 align-gatesim-netlist:
 	$(call align_gatesim,$(ALIGN_GATESIM_NETLIST),$(ALIGN_GATESIM_OUT))
+
+# MUTANTS OF THE NEW LOGIC
+# The sign-off draw holds no mutant of the frame-alignment logic, so each change of align/mutants.txt
+# is built into the bench on its own and must fail the markers run, which ends with every case of the
+# new rule
+ALIGN_MUTANTS_DIR := $(ALIGN_CHECKS_DIR)/mutants
+ALIGN_MUTANT_RUNS := markers
+ALIGN_MUTANTS = python3 scripts/align_mutants.py --target $(ALIGN_SRC)/rtl/kde_frame_ctrl.sv --rtl $(ALIGN_RTL) \
+  --models $(wildcard tb/macros/*.v) tb/cells/asap7_cells.v $(LP_GATING_MODELS) --bench $(ALIGN_GATESIM_BENCH) \
+  --runs $(foreach run,$(ALIGN_MUTANT_RUNS),'+test=$(run) +case_dir=$(ALIGN_SRC)/tests/cases') --jobs 3
+
+.PHONY: align-mutants align-mutants-fails
+align-mutants: $(ALIGN_SRC)/applied $(LP_GATING_MODELS)
+	$(ALIGN_MUTANTS) --table align/mutants.txt --out $(ALIGN_MUTANTS_DIR)
+
+# A change that leaves the line as it is must survive
+align-mutants-fails: FAIL_DIR := $(ALIGN_MUTANTS_DIR)/fail
+align-mutants-fails: $(ALIGN_SRC)/applied $(LP_GATING_MODELS)
+	@mkdir -p $(FAIL_DIR)
+	echo "unchanged :: assign acc_start     = acc_first | first_pending; :: assign acc_start     = acc_first | first_pending;" \
+	  > $(FAIL_DIR)/unchanged.txt
+	$(call expect_failure,$@,$(FAIL_DIR)/unchanged.log,MUTANT SURVIVED unchanged,$(ALIGN_MUTANTS) --table $(FAIL_DIR)/unchanged.txt \
+	  --out $(FAIL_DIR)/run)
 
 # HAND-OFF VIEWS OF RELEASE 1.5
 # The release's view targets on the ECO layout, with release 1.3's constraints. With RELEASE at 1.5,

@@ -132,10 +132,32 @@ set groups [lsort -unique [list $start_group $transfer_group $east_group]]
 if {[llength $groups] != 3} {
   error "the three roles need three groups, found $groups"
 }
+# The clock is traced from the gate's clock pin up the tree, through its buffers and inverters, to a
+# port
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "[$net getName] has no driver"
+    }
+    set inputs {}
+    foreach pin [[$driver getInst] getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend inputs $pin
+      }
+    }
+    if {[llength $inputs] != 1} {
+      error "clock net [$net getName] is driven by [[$driver getInst] getName], which is not a buffer or inverter"
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
 foreach group $groups {
-  set clock_net [[[$block findInst ${group}_[lindex $spare_gate 0]] findITerm CLK] getNet]
-  if {[string match *fab* [$clock_net getName]]} {
-    error "$group is a clk_fab group"
+  set port [clock_port [[$block findInst ${group}_[lindex $spare_gate 0]] findITerm CLK]]
+  if {$port ne "clk_core"} {
+    error "$group is clocked from $port"
   }
 }
 puts [format "start group %s, %.1f um from the centre of acc_first's loads" $start_group $start_distance]
@@ -186,6 +208,11 @@ global_route -start_incremental
 # $(1) group, $(2) cell suffix, $(3) output net name, $(4) pin and net pairs of the inputs
 proc use_spare {group cell output inputs role} {
   set inst [$::block findInst ${group}_$cell]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getNet] getName] ne "${group}_low"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not on the tie-low, so the spare is in use"
+    }
+  }
   $inst setDoNotTouch 0
   set net [$::block findNet $output]
   if {$net eq "NULL"} {
@@ -232,6 +259,9 @@ use_spare $east_group aoi22 align_pending_next [list A1 $transfer A2 $closing_n 
 use_spare $east_group inv1 align_pending_next_n [list A $next] "first_pending next state before the reset"
 use_spare $east_group nor0 align_pending_d [list A $next_n B $reset_net] "first_pending next state"
 
+if {[[[$flop findITerm D] getNet] getName] ne "${east_group}_low"} {
+  error "[$flop getName]/D is not on the tie-low, so the flop is in use"
+}
 [$flop findITerm D] disconnect
 [$flop findITerm D] connect $pending_d
 lappend used [list $east_group [lindex $spare_flops 0] [[$flop getMaster] getName] "first_pending"]
