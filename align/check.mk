@@ -1,7 +1,7 @@
 # SPARE CELL CHECK OF RELEASE 1.5
 # Release 1.4's spare check on the ECO layout, with the spares that the ECO used taken from its own
-# list. A kind that the ECO used up in a group is reported with its largest distance instead of
-# failing the bound.
+# list. A cell whose nearest spare of a kind lies in a group that the ECO used up of that kind is
+# reported with its distance to the next unused one. Every other cell keeps the bound.
 ALIGN_SPARE_DEF = $(ALIGN_LAYOUT)/final/kde_engine.def
 ALIGN_SPARE_CHAINS = $(ALIGN_LAYOUT)/scan_chains.json
 ALIGN_SPARE_USED = $(ALIGN_LAYOUT)/align_spares.txt
@@ -94,10 +94,24 @@ align-spare-check-fails-output-open:
 align-spare-check-fails-flop-clock:
 	$(call align_layout_failure,flop-clock,flop-clock-on-tree,$(ALIGN_SPARE_GROUP),FAIL $(ALIGN_SPARE_DAMAGED)_flop0/CLK: input on [^ ]+ .on the clk_core tree.* expected the gated clock net)
 
-# The neighbour group taken out. A kind that no group used up must still fail the bound, while the
-# kinds used up in group 20 are reported.
+# Kinds that the ECO used up in group 20
+ALIGN_SPARE_USED_UP := inv nand aoi22
+
+# $(1) log name, $(2) the failure it must cause. The blank line ends each call's recipe lines.
+define align_neighbour_expect
+	$(call align_spare_expect,neighbour-removed_$(1),$(2),$(FAIL_DIR)/neighbour-removed.def,$(ALIGN_SPARE_CHAINS),$(ALIGN_SPARE_USED))
+
+endef
+
+# The neighbour group taken out. The cells that had their nearest spare there must fail the bound
+# also for the kinds used up in group 20, while the cells nearest to group 20 are only reported.
 align-spare-check-fails-neighbour-removed:
-	$(call align_layout_failure,neighbour-removed,group-removed,$(ALIGN_SPARE_NEIGHBOUR),FAIL [a-z0-9]+: .* um from the nearest unused spare [a-z0-9]+ .* over $(SPARE_BOUND) um,RESERVE GONE $(ALIGN_SPARE_DAMAGED) [a-z0-9]+: largest distance)
+	@mkdir -p $(FAIL_DIR)
+	python3 scripts/spare_damage.py --def $(ALIGN_SPARE_DEF) --damage group-removed --group $(ALIGN_SPARE_NEIGHBOUR) \
+	  --out $(FAIL_DIR)/neighbour-removed.def
+	$(foreach kind,$(ALIGN_SPARE_USED_UP),$(call align_neighbour_expect,$(kind),FAIL $(kind): .* um from the nearest unused spare $(kind) .* over $(SPARE_BOUND) um))
+	$(call align_neighbour_expect,reserve,RESERVE GONE $(ALIGN_SPARE_DAMAGED) [a-z0-9]+: largest distance)
+	@rm -f $(FAIL_DIR)/neighbour-removed.def
 
 # The group's two flops swapped in the chain record, so the used flop's QN no longer reaches its successor
 align-spare-check-fails-chain-swapped:

@@ -416,20 +416,23 @@ def region_of(x, columns):
     return REGION_NAMES[len(columns)]
 
 
-def farthest_cell(cells, points, spares, bound):
-    """Largest distance from a cell to its nearest spare, the cell, that spare's index and the cells over bound."""
-    best = (-1.0, -1, -1)
-    over = 0
+def nearest_spares(points, spares):
+    """Index of the nearest spare to each point and its distance."""
+    nearest = np.empty(len(points), dtype=int)
+    shortest = np.empty(len(points))
     for start in range(0, len(points), 8192):
         block = points[start:start + 8192]
         distance = np.hypot(block[:, None, 0] - spares[None, :, 0], block[:, None, 1] - spares[None, :, 1])
-        nearest = distance.argmin(axis=1)
-        shortest = distance[np.arange(len(block)), nearest]
-        over += int((shortest > bound).sum())
-        worst = int(shortest.argmax())
-        if shortest[worst] > best[0]:
-            best = (float(shortest[worst]), start + worst, int(nearest[worst]))
-    return best[0], cells[best[1]], best[2], over
+        nearest[start:start + len(block)] = distance.argmin(axis=1)
+        shortest[start:start + len(block)] = distance.min(axis=1)
+    return nearest, shortest
+
+
+def farthest_cell(cells, points, spares, bound):
+    """Largest distance from a cell to its nearest spare, the cell, that spare's index and the cells over bound."""
+    nearest, shortest = nearest_spares(points, spares)
+    worst = int(shortest.argmax())
+    return float(shortest[worst]), cells[worst], int(nearest[worst]), int((shortest > bound).sum())
 
 
 # CHECK
@@ -665,18 +668,23 @@ class Check:
                  + (", ".join(sorted(self.moved_gates)) if self.moved_gates else "none"))
 
     def check_reserve(self):
-        """Distance to the nearest unused spare of each kind. A kind that a group has used up has no bound."""
+        """Distance to the nearest unused spare of each kind, bounded at every cell but those whose nearest spare
+        of the kind, used ones included, is in a group that has used the kind up."""
         layout, masters = self.layout, self.masters
         cells, points = self.functional_cells()
         if cells is None:
             return
         taken = set(self.used) | self.moved_gates
+        bound = self.args.bound
         self.say()
         self.say(f"Distance from a functional cell to the nearest spare of each kind, with the used spares and "
-                 f"without them ({len(cells)} cells, bound {self.args.bound:g} um)")
-        self.say(f"{'kind':<8}{'spares':>7}{'unused':>7}{'with':>8}{'without':>9}{'over':>6}  "
-                 f"{'nearest unused spare':<22}{'x um':>7}{'y um':>7}  cell")
+                 f"without them ({len(cells)} cells, bound {bound:g} um)")
+        self.say("The bound holds at every cell but the exempt ones, whose nearest spare of the kind is in a group "
+                 "that has used the kind up (checked: largest distance without the used spares at the other cells)")
+        self.say(f"{'kind':<8}{'spares':>7}{'unused':>7}{'with':>8}{'without':>9}{'exempt':>7}{'checked':>9}"
+                 f"{'over':>6}  {'nearest unused spare':<22}{'x um':>7}{'y um':>7}  cell")
         gone_lines = []
+        exempt_counts = {}
         for kind in dict.fromkeys(self.kinds.values()):
             spares = [instance for instance, (group, suffix) in self.spares.items()
                       if self.kinds[suffix] == kind and layout.components[instance][1]]
@@ -684,28 +692,48 @@ class Check:
             if not unused:
                 self.fail(f"{kind}: no unused spare of this kind")
                 continue
-            spare_points = np.array([centre(layout, masters, spare) for spare in spares])
-            every = farthest_cell(cells, points, spare_points, self.args.bound)[0]
-            spare_points = np.array([centre(layout, masters, spare) for spare in unused])
-            distance, cell, nearest, over = farthest_cell(cells, points, spare_points, self.args.bound)
-            x, y = centre(layout, masters, cell)
-            self.say(f"{kind:<8}{len(spares):>7}{len(unused):>7}{every:>8.2f}{distance:>9.2f}{over:>6}  "
-                     f"{unused[nearest]:<22}{x:>7.1f}{y:>7.1f}  {cell}")
+            owner, every = nearest_spares(points, np.array([centre(layout, masters, spare) for spare in spares]))
+            nearest, shortest = nearest_spares(points, np.array([centre(layout, masters, spare) for spare in unused]))
 
-            # groups whose every cell of the kind is used
+            # groups whose every cell of the kind is used, and the cells whose nearest spare of the kind is there
             gone = [group for group, members in sorted(self.groups.items())
                     if all(instance in taken for suffix, instance in members.items() if self.kinds[suffix] == kind)
                     and any(self.kinds[suffix] == kind for suffix in members)]
+            owner_groups = np.array([self.spares[spare][0] for spare in spares])[owner]
+            exempt = np.isin(owner_groups, gone)
+            exempt_counts[kind] = int(exempt.sum())
             for group in gone:
-                gone_lines.append(f"RESERVE GONE {group} {kind}: largest distance {distance:.2f} um to the next "
-                                  f"unused {kind}, the bound is not applied ({over} cells over {self.args.bound:g} um)")
-            if not gone and distance > self.args.bound:
-                self.fail(f"{kind}: {cell} at {x:.1f} {y:.1f} um is {distance:.2f} um from the nearest unused spare "
-                          f"{kind} ({unused[nearest]}), over {self.args.bound:g} um ({over} cells over)")
+                members = np.flatnonzero(owner_groups == group)
+                if not len(members):
+                    gone_lines.append(f"RESERVE GONE {group} {kind}: no functional cell has its nearest {kind} there")
+                    continue
+                worst = members[shortest[members].argmax()]
+                gone_lines.append(f"RESERVE GONE {group} {kind}: largest distance {shortest[worst]:.2f} um to the next "
+                                  f"unused {kind} ({unused[nearest[worst]]} from {cells[worst]}) at the {len(members)} "
+                                  f"cells whose nearest {kind} is in {group}, where the bound is not applied "
+                                  f"({int((shortest[members] > bound).sum())} over {bound:g} um)")
+
+            # every other cell keeps the bound
+            checked = np.flatnonzero(~exempt)
+            prefix = (f"{kind:<8}{len(spares):>7}{len(unused):>7}{every.max():>8.2f}{shortest.max():>9.2f}"
+                      f"{len(cells) - len(checked):>7}")
+            if not len(checked):
+                self.say(prefix + f"{'-':>9}{0:>6}")
+                continue
+            worst = checked[shortest[checked].argmax()]
+            over = int((shortest[checked] > bound).sum())
+            x, y = centre(layout, masters, cells[worst])
+            self.say(prefix + f"{shortest[worst]:>9.2f}{over:>6}  {unused[nearest[worst]]:<22}{x:>7.1f}{y:>7.1f}  "
+                     f"{cells[worst]}")
+            if shortest[worst] > bound:
+                self.fail(f"{kind}: {cells[worst]} at {x:.1f} {y:.1f} um is {shortest[worst]:.2f} um from the nearest "
+                          f"unused spare {kind} ({unused[nearest[worst]]}), over {bound:g} um ({over} cells over)")
         self.say()
         self.say(f"Kinds used up in a group: {len(gone_lines)}")
         for text in gone_lines:
             self.say(text)
+        self.say("Cells exempt from the bound: " + (", ".join(f"{kind} {count}" for kind, count in exempt_counts.items()
+                                                              if count) or "none"))
 
     # GROUPS AND PINS
     def check_groups(self):
