@@ -196,15 +196,19 @@ specification.
      - high
      - A source frame that loses its last pairs and its acc_last merges with the next frame, so the
        engine runs one frame behind the buffer and either deadlocks or misaligns every later replay.
-     - None yet. No marker rule survives every single fault; the frame number of T1 is the robust fix.
+     - Closed by release 1.5 (below). Before it: no marker rule survives every single fault; the
+       frame number of T1 is the robust fix.
        The interface lists the marker faults that keep alignment. Release 1.1 detects the fault: the
        frame buffer's count of frames stored then stays exactly one above FRAMES[15:0], which the
        software check reports as a loss of alignment (kde_engine integration notes, section Recovery
-       from marker faults). The engine still does not recover by itself, the streams still carry no
-       frame number, and recovery is still the core reset with the flush of T1.
-     - open; bench run markers covers the faults that keep alignment; release 1.1: the reference
+       from marker faults). Up to release 1.4 the engine does not recover by itself, and recovery is
+       the core reset with the flush of T1.
+     - closed in release 1.5; bench run markers covers the faults that keep alignment; release 1.1: the reference
        model's FRAMES test of a merged frame, and the T3 case of bench run markers, where the
-       software check reports the loss
+       software check reports the loss; release 1.5: the engine ends the frame at that acc_first,
+       so the fault keeps alignment (D = 0; review of the frame-alignment ECO, rows AL1 to AL4),
+       covered by the T3 case and the alignment cases of bench run markers. A lost acc_first and two
+       acc_first pairs in a row (AL4) still leave D = 1.
    * - T4
      - medium
      - If the aligner stops inside a frame after enable is cleared, the engine never becomes idle and
@@ -913,3 +917,187 @@ clocked, the power against its goal, the rehearsal's change being metal-only, an
 logic. Not checked by the reviewer: the rehearsal's sign-off verdict and simulations, release 1.4's
 hand-off views and abstract, and whether a group's BUFx2 can stand in for the flow's HB cells in a
 hold ECO.
+
+Review of the frame-alignment ECO (release 1.5)
+-----------------------------------------------
+
+Release 1.5 makes the engine end a frame where the frame buffer ends it, as a metal-only ECO on
+release 1.4's routed database (row T3). The plan's section on frame alignment was reviewed before
+design work by one reviewer who had no part in it, with the requirements, the whole plan and the
+released interface, integration notes, frame control and sign-off configuration. That reviewer
+worked the rule cycle by cycle by reading and arithmetic and ran no flow (rows AL1 to AL4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 20 8
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+     - status
+   * - AL1
+     - medium
+     - A frame closes at acc_first with first pending set while an earlier replay still runs, and
+       software clears CTRL.enable to reconfigure. If clearing enable cleared the bit, the rest of
+       the source frame would arrive with no frame open and be discarded, while the frame buffer
+       stored it (D = 1 for good).
+     - The bit is cleared only when a frame opens and by the core reset. While the opening is
+       refused acc_ready is low, so the pair that opens the frame is the one after the closing pair,
+       across a reconfiguration too.
+     - bench case align_enable (in run markers, and alone as +test=align_enable): enable cleared
+       with the bit set, new configuration, enable set again, D = 0 and flags against the model;
+       the model's test of the same case
+     - closed
+   * - AL2
+     - medium
+     - The change uses up some kinds in a group, whose place is then farther than 20 um from the
+       next spare of that kind, and the spare check's bound fails on the ECO layout.
+     - The spare check reads the ECO's list of used spares. The bound holds at every cell whose
+       nearest spare of a kind is not in a group that used that kind up; at the others the check
+       reports the largest distance (review row R15-10). A moved gate enable lists both flops.
+       Release 1.5 used up INV, NAND2 and AOI22 in group 20 (largest distances 21.17, 21.09 and
+       24.12 um, at about 1,230 cells whose nearest spare of the kind was there).
+     - make align-spare-check; make align-spare-check-fails (eleven damages, a used spare missing
+       from the list among them)
+     - closed
+   * - AL3
+     - medium
+     - The markers case has a source frame with acc_first at pairs 0 and 50, replayed as one frame.
+       Under the new rule the engine closes a 51-pair frame and opens a 205-pair frame, and the
+       bench's tracker and replays expect one.
+     - The markers case's lookup stream replays that source frame as the frame buffer stores it, as
+       two frames, with expected files from the patched model, and the bench's accumulate tracker
+       follows the new rule.
+     - bench run markers
+     - closed
+   * - AL4
+     - low
+     - Pairs j and j+1 both carry acc_first inside an open frame. The frame buffer ends a frame at j
+       and a frame of one pair at j+1, while the engine closes at j and opens at j+1, so D = 1. The
+       same holds for acc_first with acc_last on one pair inside an open frame.
+     - None in metal: it needs a frame number on the streams. The interface and the integration
+       notes give D = 1 for both.
+     - bench case align_twice (D = 1); the model's tests of both cases
+     - open
+
+The changed design (the patches, the ECO stage, the spare check, the mutant and gate-level targets,
+make, CI and the documents) was then reviewed by one engineer who had no part in the change, with the
+requirements, the plan and the working build's results. That reviewer worked by reading and
+arithmetic and ran no flow, sign-off or simulation (rows R15-1 to R15-13). It found the ECO's gate
+equations equal to the RTL patch in every state, the unreachable ones included, and the rule, the
+model and the bench's tracker in agreement at every case it worked through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 20 8
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+     - status
+   * - R15-1
+     - medium
+     - One own mutant survived: without the length error's acc_first term, a pair with acc_first on
+       the FRAME_PAIRS-th pair sets no error, but the sticky bit was already set.
+     - The bench clears ERROR before that pair and expects acc_length from it alone, at FRAME_PAIRS
+       256 and 2.
+     - make align-mutants (12 of 12 killed)
+     - closed
+   * - R15-2
+     - medium
+     - The whole sign-off run had not yet seen the final bench, with the alignment cases in the
+       markers run.
+     - Release 1.5's release build runs the whole sign-off on the final sources.
+     - make signoff, release run
+     - closed
+   * - R15-3
+     - low
+     - acc_first's setup slack fell from about 123 ps to 19 ps at SS, and the block's worst path is
+       now this port path; the new nets are long and driven by x1 cells, and no crosstalk analysis
+       was run.
+     - Accepted and stated: the run record and the integration notes give the margin, and the
+       hand-off timing views carry it.
+     - run record; integration notes, section Timing models and their limits
+     - open (no crosstalk analysis)
+   * - R15-4
+     - low
+     - The sign-off DRC deck runs on a sample of windows, which need not hold the rerouted nets.
+     - Stated in the run record; the router's check of the whole layout and LVS cover the new wires.
+     - run record
+     - open (documented)
+   * - R15-5
+     - low
+     - Row T3 still read open, and the integration notes gave T3's signature and the engine's old
+       behaviour as current.
+     - T3 is closed by release 1.5; the notes give the release 1.5 signature (acc_length, then
+       lkp_length) and mark the old behaviour as up to release 1.4.
+     - this review; integration notes
+     - closed
+   * - R15-6
+     - low
+     - The interface said that only a pair with acc_first can open a frame in the cycle after enable
+       is cleared, and the specification's wording of acc_end was ambiguous.
+     - Both sentences are corrected.
+     - interface, section Frames; specification, section Frame sequencing
+     - closed
+   * - R15-7
+     - low
+     - The run record miscounted the rerouted nets, gave no mutant result and left out what went
+       unchecked.
+     - Corrected.
+     - run record
+     - closed
+   * - R15-8
+     - low
+     - The README described the old CI and make signoff and had no release 1.5 column.
+     - Updated with the release figures.
+     - README
+     - closed
+   * - R15-9
+     - low
+     - No hand-off views of release 1.5 had been built, and the changed acc_first timing needs new
+       timing models.
+     - make handoff (release 1.5 by default) built and read back all eleven views, and the abstract
+       equals release 1.4's. The integration notes tell the chip team to take the new timing models,
+       and that ID does not change.
+     - make handoff, make handoff-fails, make align-abstract-compare
+     - closed
+   * - R15-10
+     - low
+     - Once a group used up a kind, the spare check dropped that kind's bound over the whole die.
+     - Only cells whose nearest spare of the kind is in the used-up group are exempt; the bound holds
+       everywhere else. The nearest spare is found on the layout under check, so a group removed
+       next to group 20 would move some of its cells' nearest spare into group 20 and exempt them;
+       in an ECO layout no spare can be removed, because the sign-off's frozen check holds the base
+       layers to release 1.4's.
+     - make align-spare-check; make align-spare-check-fails (a removed neighbour group fails the bound
+       for the used-up kinds too); frozen of kde_engine_align
+     - closed
+   * - R15-11
+     - low
+     - The own mutants had none for review row AL1, and ran every alignment case twice.
+     - A mutant that clears the bit while CTRL.enable is 0 is added, and the mutants run the markers
+       run alone, which holds every case.
+     - make align-mutants
+     - closed
+   * - R15-12
+     - low
+     - The ECO stage told a clk_fab group by its clock net's name, and did not check that a spare was
+       still free.
+     - It traces each group's clock to its port, and refuses a spare whose inputs or D are off the
+       tie-low.
+     - ECO stage of release 1.5
+     - closed
+   * - R15-13
+     - low
+     - CI dropped the function groups of release 1.3's RTL, and its time with release 1.5's targets
+       was not measured.
+     - Release 1.5's RTL is release 1.4's with the frame-control change, and CI runs the function
+       groups on the newest RTL; the SRAM gating and reset-length checks of release 1.3's RTL stay.
+       The CI time is recorded in the README.
+     - CI
+     - closed

@@ -157,8 +157,9 @@ acc_ready is high only when the engine is out of reset and has swept its count b
 has room for the pairs in flight, and either a frame is open or a new frame may open. A new frame may
 open only while CTRL.enable is 1, the count set of that frame is clear, and at most one earlier frame
 has not yet finished its replay. This holds for the pair that opens a frame by first pending too. acc_ready falls for one cycle after a frame that opens and closes on
-one pair. Because acc_ready is registered, a pair with acc_first can still open a frame in the cycle
-after CTRL.enable is cleared; that frame is then completed and replayed like any other.
+one pair. Because acc_ready is registered, a pair with acc_first (from release 1.5 any pair while
+first pending is set) can still open a frame in the cycle after CTRL.enable is cleared; that frame is
+then completed and replayed like any other.
 
 Replays and grants
 ~~~~~~~~~~~~~~~~~~

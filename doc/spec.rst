@@ -291,7 +291,8 @@ would, and sets one state bit, first pending. While the bit is set the next tran
 the next frame as if it carried acc_first, under the usual conditions for opening, and acc_ready is
 low until they hold. The bit is cleared when a frame opens and by the core reset, and CTRL.enable
 does not clear it. No frame is open while it is set, so the bit is ORed into acc_first wherever the
-sequencer reads the port bit, and acc_last takes acc_open AND that term. The pair with acc_first is
+sequencer reads the port bit (start = acc_first OR first pending), and the frame ends at
+end = acc_last OR (acc_open AND start). The pair with acc_first is
 counted in the closing frame's histogram and SEG_PIXELS and looked up in the next frame's replay.
 Release 1.5 builds this in metal from release 1.4's spare cells (section Spare cells).
 
@@ -563,8 +564,9 @@ acc_open register the end term and the new bit, which is that group's first flop
 its scan link and its group's gate, whose enable stays on the tie-high. A group holds one AOI22,
 OAI22, XOR2 and gate and two of each other kind, so an ECO of this size uses up some kinds in a group,
 and that place is then farther than 20 um from the next spare of the kind. The bound therefore holds
-for every kind that no used group has run out of. For a used-up kind the spare check reports the
-largest distance, and release 1.5's run record names the group and kind as the reserve that is gone.
+at every functional cell whose nearest spare of a kind is not in a group that used that kind up. For
+the others the spare check reports the largest distance, and release 1.5's run record names the
+group and kind as the reserve that is gone.
 A group whose gate enable is moved counts both its flops as used.
 
 RTL freeze
