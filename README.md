@@ -16,7 +16,9 @@ gates the clock of each SRAM and is laid out anew with the same outline and pins
 (`runs/lp_layout.png`). Release 1.3 is the 1.1 GHz speed grade of release 1.2, with the same RTL,
 outline and pins, laid out anew at a clk_core period of 0.909 ns (`runs/fast_layout.png`). Release 1.4
 is release 1.3 laid out again with 54 groups of spare cells for metal-only ECOs
-(`runs/spares_layout.png`, spares in red).
+(`runs/spares_layout.png`, spares in red). Release 1.5 ends a frame where the frame buffer ends it
+after a lost acc_last or a spurious acc_first (review row T3), built in metal alone from twelve of
+release 1.4's spares (`runs/align_layout.png`, used spares in yellow).
 
 The RTL is frozen at SMOOTH_WIDTH 8, a lookup latency of 5 and an outline of 170.262 x 204.314 um
 (kde_engine specification, section RTL freeze). The folder `doc/` holds the kde_engine
@@ -79,11 +81,13 @@ in a cycle without an access is not known from them, so the saving is an estimat
 ## Known limitations
 
 - The review of the changed frame protocol left rows T1, T3 and T4 open (`doc/design_review.rst`). A
-  core reset alone, or a source frame that loses its last pairs and its last marker, leaves the
-  engine and the frame buffer a frame apart. Release 1.1 makes both visible to software through
-  FRAMES (integration notes, section Recovery from marker faults), but the engine still does not
-  recover by itself, and recovery is a core reset with the frame-buffer flush. A frame number on
-  both streams is not built.
+  core reset alone, or up to release 1.4 a source frame that loses its last pairs and its last
+  marker, leaves the engine and the frame buffer a frame apart. Release 1.1 makes both visible to
+  software through FRAMES (integration notes, section Recovery from marker faults), and release 1.5
+  keeps alignment after the second (row T3 closed). A core reset alone (T1), a lost acc_first,
+  acc_first on two pairs in a row (AL4) or with acc_last on one pair inside an open frame, and a
+  replay that loses lkp_last still leave the two a frame apart, and recovery from them is a core
+  reset with the frame-buffer flush. A frame number on both streams is not built.
 - The review of the ECO leaves open a frame buffer that moves on after a dropped replay (row F4),
   and the bench never reaches a wrap of FRAMES, which only the reference model tests (row F9).
 - SMOOTH_WIDTH 16 is not built; the width is frozen at 8.
@@ -113,6 +117,18 @@ in a cycle without an access is not known from them, so the saving is an estimat
   No rehearsal moves a gate's enable, the change that a gated register needs (review row R14-4).
 - Release 1.4 has 54 spare groups rather than the plan's 40, because the plan's columns left cells
   in the gaps between stacked macros up to 25 um from a spare (`runs/spares.rst`).
+- Release 1.5 uses up group 20's INV, NAND2 and AOI22, so about 1,230 cells around the frame control
+  are up to 21.2, 21.1 and 24.1 um from an unused spare of those kinds, beyond the 20 um that holds
+  everywhere else (`runs/frame_alignment.rst`). It moves no gate enable (review row R14-4 stays
+  open) and took no hold buffer from a spare group.
+- Release 1.5's acc_first passes three spare cells before the frame control and keeps about 19 ps
+  of setup slack beyond its 400 ps budget at SS (about 120 ps in release 1.4); the block's worst
+  path is now this port path, and its hand-off timing models must be taken anew. No crosstalk
+  analysis of the rerouted nets was run, and the sign-off DRC deck samples windows that need not
+  hold them (the router's check of the whole layout and LVS do).
+- The sign-off mutant draw holds no mutant of release 1.5's new logic; `make align-mutants` stands in
+  with twelve changes of it, all killed by the markers run. The bench's twelve runs are the most the
+  sign-off allows, so the alignment cases run inside the markers run.
 - Every layout stamp hashes `tools/tools.mk`, so a change of any tool option there reruns every
   release's layout (review row R14-13); the checksums in make signoff show the result unchanged.
 - The hand-off timing models leave out the bounds and false hold paths between the two clocks,
@@ -139,24 +155,30 @@ the patched copy), the equivalence of the placed netlist with the RTL, the early
 the placed layout, and the floorplan and scan checks. For release 1.2 it adds the sign-off command's
 lock, design, bench, mutant and coverage checks on its RTL, the SRAM gating check, its flow through
 placement, the equivalence of that placed netlist, the early sign-off check and the floorplan and
-scan checks on it. For release 1.3 it adds the sign-off command's function checks, the SRAM gating
-check and the reset-length check on its RTL at the new period. Release 1.4 has release 1.3's RTL and
-constraints, so those run once; for release 1.4 CI adds the lock check of its configuration, its
-flow through placement with the spare groups, the equivalence of that placed netlist, the early
-sign-off check, and the floorplan, scan and spare checks on it (`make spares-ci`). Release 1.3's
-own layout checks are kept as `make fast-layout-checks` and are not in CI.
+scan checks on it. For release 1.3 it adds the SRAM gating check and the reset-length check on its
+RTL at the new period; release 1.4 has the same RTL. For release 1.5, the newest RTL, it adds the
+sign-off command's lock, design, bench, mutant and coverage checks on the patched sources and the
+patched model's tests with its case vectors written twice (`make align-ci`); these take the place
+of the function checks of release 1.3's RTL, which release 1.5's RTL contains but for the frame
+control. For release 1.4, whose layout release 1.5 changes in metal alone, CI adds the lock check of
+its configuration, its flow through placement with the spare groups, the equivalence of that placed
+netlist, the early sign-off check, and the floorplan, scan and spare checks on it
+(`make spares-ci`). Release 1.3's own layout checks are kept as `make fast-layout-checks` and are not
+in CI.
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS, applies the frame-count ECO to its
 routed database, checks both against the recorded checksums of their final netlist and DEF
 (`runs/release_checksums.sha256`), builds release 1.2 in its own folder and checks it against its
 checksums too, builds release 1.3 in its own folder and checks it against its checksums, builds
-release 1.4 in its own folder, and runs the whole sign-off and the project's own checks on all five
+release 1.4 in its own folder and checks it against its checksums too, builds release 1.5 from
+release 1.4's routed database, and runs the whole sign-off and the project's own checks on all six
 layouts (`signoff/kde_engine.toml` and `make own-checks`, `signoff/kde_engine_frames.toml` and
 `make eco-own-checks`, `signoff/kde_engine_lp.toml` and `make lp-own-checks`,
 `signoff/kde_engine_fast.toml` and `make fast-own-checks`, `signoff/kde_engine_spares.toml` and
-`make spares-own-checks`); it fails if any step fails. `make bench` runs the testbench alone, and
-`make own-checks-fail`, `make eco-own-checks-fail`, `make lp-own-checks-fail`,
-`make fast-own-checks-fail` and `make spares-own-checks-fail` show each own check failing on a
+`make spares-own-checks`, `signoff/kde_engine_align.toml` and `make align-own-checks`); it fails if
+any step fails. `make bench` runs the testbench alone, and `make own-checks-fail`,
+`make eco-own-checks-fail`, `make lp-own-checks-fail`, `make fast-own-checks-fail`,
+`make spares-own-checks-fail` and `make align-own-checks-fail` show each own check failing on a
 damaged copy.
 
 The ECO's sources are patches in `eco/`: `make eco-sources` applies them to a copy of the frozen
@@ -188,6 +210,16 @@ metal-only rehearsal on a copy of the routed database with its own sign-off conf
 (`signoff/kde_engine_spares_rehearsal.toml`) and its gate-level simulations, and
 `make spares-picture` writes `runs/spares_layout.png`.
 
+Release 1.5's RTL, model and testbench changes are the patches `eco/align_*.patch`, which
+`make align-sources` applies to a copy of release 1.4's sources in `build/align/src/`, where the
+patched model writes the case vectors. `make align-layout` runs the metal-only ECO stage
+(`align/eco.tcl`) on release 1.4's routed database, `make align-final` writes the netlist, DEF and
+GDS and the equivalence reference (`align/reference.py`: the synthesized patched RTL with the unused
+spares). `make align-spare-check` checks the spares with the ECO's list of used ones,
+`make align-gatesim` runs the alignment cases on the ECO's netlist (and `make align-gatesim-fails`
+on release 1.4's, where they must fail), `make align-mutants` runs the own mutants of the new logic,
+and `make align-picture` writes `runs/align_layout.png`.
+
 Required tools:
 
 - `signoff`, the machine's sign-off command, which is the project's sign-off; only SIGNOFF PASS is
@@ -199,14 +231,16 @@ Required tools:
 
 ## Hand-off views
 
-`make handoff` writes the views of release 1.4 into `build/spares/flow/handoff/` from its database,
+`make handoff` writes the views of release 1.5 into `build/align/layout/handoff/` from its ECO
+database, `make handoff RELEASE=1.4` those of release 1.4 into `build/spares/flow/handoff/`,
 `make handoff RELEASE=1.3` those of release 1.3 into `build/fast/flow/handoff/`, at the new period,
 `make handoff RELEASE=1.2` those of release 1.2 into `build/lp/flow/handoff/`,
 `make handoff RELEASE=1.1` those of release 1.1 into `build/eco/layout/handoff/` from the ECO
 database, and `make handoff RELEASE=1.0` those of release 1.0 into `build/flow/handoff/`.
 `make lp-abstract-compare` shows release 1.2's abstract equal to release 1.1's in size and pins, and
-`make fast-abstract-compare` release 1.3's equal to release 1.2's, and `make spares-abstract-compare`
-release 1.4's equal to release 1.3's. Each reads
+`make fast-abstract-compare` release 1.3's equal to release 1.2's, `make spares-abstract-compare`
+release 1.4's equal to release 1.3's, and `make align-abstract-compare` release 1.5's equal to
+release 1.4's. Each reads
 every view back and writes `manifest.txt`, and `make handoff-fails` (with the same choice of release)
 shows that check failing on a damaged copy.
 
@@ -222,7 +256,7 @@ shows that check failing on a damaged copy.
 The stage-balance table (`runs/stage_balance.txt`, `make stage-balance-table`) and the clone list
 (`runs/clone_list.rst`) go with the views of release 1.0. `doc/integration.rst` gives the pin map,
 clocks, resets, streams, scan, spare cells, power and the limits of the models, with the figures of
-releases 1.1 to 1.4 where they differ.
+releases 1.1 to 1.5 where they differ.
 
 ## Releases
 
