@@ -19,6 +19,26 @@ kde_engine,setup_slack_ns,0.031882
 kde_engine,synth_cells,48699
 kde_engine,timed_endpoints,77773
 kde_engine,wire_length_um,440420
+kde_engine_align,bench_acc_stall_cycles,524
+kde_engine_align,bench_frame_cycles,16949
+kde_engine_align,bench_lookup_latency,5
+kde_engine_align,bench_smooth_width,8
+kde_engine_align,bench_uniform_pixels_per_cycle,1.868
+kde_engine_align,bench_uniform_stall_cycles,577
+kde_engine_align,cell_area_um2,10246.2
+kde_engine_align,core_area_um2,31593.9
+kde_engine_align,die_area_um2,34786.9
+kde_engine_align,excepted_endpoints,718
+kde_engine_align,exceptions,8
+kde_engine_align,frame_overhead_cycles,53
+kde_engine_align,hold_slack_ns,0.009371
+kde_engine_align,max_delays_ns,10.909
+kde_engine_align,period_ns,0.909
+kde_engine_align,power_mw,67.6935
+kde_engine_align,setup_slack_ns,0.019485
+kde_engine_align,synth_cells,49903
+kde_engine_align,timed_endpoints,78037
+kde_engine_align,wire_length_um,432284
 kde_engine_fast,bench_acc_stall_cycles,524
 kde_engine_fast,bench_frame_cycles,16949
 kde_engine_fast,bench_lookup_latency,5
