@@ -270,3 +270,30 @@ are in the files named in the last column.
      - 0
      - same layout as run 6; all five configurations SIGNOFF PASS, every own check passed
      - spares.rst
+   * - release 1.5 attempt 1, start term in the group nearest the acc_first input buffer, 04:37
+     - metal-only ECO on release 1.4's routed database, flow's timing
+     - -10.5
+     - -38.4
+     - +10.0 (FF)
+     - not read
+     - 0 (router)
+     - 11 spares used; the x1 NAND of the start term drove 18.6 fF (258 ps slew); rejected
+     - frame_alignment.rst
+   * - release 1.5 attempt 2, start term in the group nearest acc_first's loads, buffered to the east loads, 04:38
+     - GDS, whole sign-off of the working build: 29 passed, record failed (no row yet)
+     - 0 (+19.5)
+     - 0
+     - +9.4 (FF)
+     - not read
+     - 0
+     - 12 spares used from 3 groups, 21 nets rerouted, no cell added, moved, removed or resized; 67.69 mW
+     - frame_alignment.rst
+   * - release 1.5, clean clone of commit c25e72d, 05:48 to 07:59; release run at 5d94ba5
+     - GDS, whole sign-off: SIGNOFF PASS, 29 passed; release run SIGNOFF PASS, 30 passed
+     - 0 (+19.5)
+     - 0
+     - +9.4 (FF)
+     - not read
+     - 0
+     - same layout as attempt 2; all six configurations SIGNOFF PASS, every own check passed
+     - frame_alignment.rst

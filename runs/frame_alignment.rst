@@ -201,6 +201,74 @@ block. acc_first keeps about 19 ps beyond its 400 ps input budget at SS, which t
 give the chip team, and the hand-off timing views of release 1.5 carry the new arcs. The new nets are
 up to 96 um long and driven by x1 cells; no crosstalk analysis was run on them.
 
+Release runs
+------------
+
+From a clean clone of commit c25e72d with an empty build folder and an empty HOME,
+``make signoff SIGNOFF_OPTIONS=--record THREADS=8`` ran from 05:48 to 07:59 without a stop, after the
+stale build folders of earlier releases had been removed. It rebuilt releases 1.0 to 1.4 to their
+recorded checksums (release 1.4's now among them), built release 1.5 from release 1.4's routed
+database, and gave SIGNOFF PASS for all six configurations (28, 29, 29, 29, 29 and 29 passed), with
+every own check passing on all six layouts. Release 1.5's final DEF and netlist (sha256
+ae746aa0... and 9dba5a43...) equal the working build's. ``signoff run
+signoff/kde_engine_align.toml --release`` at commit 5d94ba5, which adds only the recorded figures,
+gave SIGNOFF PASS with 30 checks passed and 22 of 22 recorded figures compared.
+
+.. list-table:: Release 1.5 against release 1.4
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - setup SS / TT / FF
+     - +24.8 / +141.7 / +192.0 ps
+     - +19.5 / +141.2 / +192.1 ps
+   * - hold SS / TT / FF, both modes
+     - +22.7 / +15.8 / +9.4 ps
+     - +22.7 / +15.8 / +9.4 ps
+   * - shift setup at SS
+     - +6,112.6 ps
+     - +6,062.2 ps
+   * - insertion delay SS / FF
+     - 303.2 / 186.1 ps
+     - 303.4 / 186.2 ps
+   * - clock-path slew clk_core / clk_fab at SS
+     - 71.5 / 35.5 ps
+     - 71.5 / 35.5 ps
+   * - SLVT share, hold buffers
+     - 10.9 %, 1,564
+     - 10.9 %, 1,564
+   * - SRAM clock leads
+     - 42.6 to 101.9 ps
+     - 42.6 to 101.9 ps
+   * - stage balance, spread
+     - 798.5 / 809.2 / 792.9 ps, 16.3 ps
+     - 798.5 / 809.2 / 792.9 ps, 16.2 ps
+   * - power on release 1.3's window, goal 68.849 mW
+     - 67.69 mW
+     - 67.69 mW
+   * - static IR drop
+     - 2.47 % (17.3 mV)
+     - 2.47 % (17.3 mV)
+   * - wire length
+     - 431,963 um
+     - 432,284 um
+   * - cells, utilization
+     - 56,591, 59.69 %
+     - 56,591, 59.69 %
+   * - lookup latency, frame overhead
+     - 5, 53 cycles
+     - 5, 53 cycles
+   * - coverage, sign-off mutants
+     - 99.6 / 99.5 %, 29 of 30 and 20 of 20
+     - 99.6 / 99.5 %, 29 of 30 and 20 of 20
+   * - scan shift, four-state check of the netlist
+     - pass (14,005 flops)
+     - pass (14,005 flops)
+   * - DRC, LVS
+     - clean
+     - clean
+
 Frozen figures and sign-off of the working build
 ------------------------------------------------
 

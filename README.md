@@ -41,36 +41,39 @@ commit b3022fd by the same command, its whole sign-off run against the limits of
 `runs/speed_grade.rst`). Release 1.4 figures come from its layout, built from a clean clone at commit
 021b236 by the same command, its whole sign-off run against the same limits
 (`signoff/kde_engine_spares.toml`), its release run at commit 5a965e9 and `make spares-own-checks` (record in
-`runs/spares.rst`).
+`runs/spares.rst`). Release 1.5 figures come from its ECO layout on release 1.4's routed database,
+built from a clean clone at commit c25e72d by the same command, its whole sign-off run against the
+same limits (`signoff/kde_engine_align.toml`), its release run at commit 5d94ba5 and
+`make align-own-checks` (record in `runs/frame_alignment.rst`).
 
-| target | limit | release 1.0 (ecb39c1) | release 1.1 (c876c9c) | release 1.2 (6a3e266) | release 1.3 (b3022fd) | release 1.4 (021b236) | check |
-|---|---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release run 29 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF PASS, 29 checks passed; release run 30 | sign-off command |
-| clock | 1.0 GHz at SS | setup +31.9 ps (SS), +189.7 (TT), +249.6 (FF) | +31.9 ps (SS), +189.4 (TT), +249.4 (FF) | +28.4 ps (SS), +185.2 (TT), +248.3 (FF) | +24.5 ps (SS), +126.4 (TT), +177.9 (FF) at 0.909 ns (1.1 GHz, limits of kde_engine_fast) | +24.8 ps (SS), +141.7 (TT), +192.0 (FF) at 0.909 ns | slack |
-| hold | at least 0 | +25.9 ps (SS), +13.6 (TT), +7.5 (FF) in func; +22.8 (SS) in shift | +26.0 (SS), +13.6 (TT), +7.4 (FF) in func; +22.7 (SS) in shift | +26.4 (SS), +15.3 (TT), +8.5 (FF) in func; +26.4 (SS), +8.5 (FF) in shift | +23.9 (SS), +15.5 (TT), +9.1 (FF) in both modes | +22.7 (SS), +15.8 (TT), +9.4 (FF) in both modes | slack |
-| shift mode | 100 MHz | setup +5,984.8 ps (SS) | +5,955.7 ps (SS) | +6,039.7 ps (SS) | +6,166.5 ps (SS) | +6,112.6 ps (SS) | slack |
-| frame rate | frame_cycles - 16384 - 4096/W <= 200 | 16,949 - 16,384 - 512 = 53 | 53 (bench on the patched RTL) | 53 (bench on the release 1.2 RTL) | 53 (bench at 0.909 ns); 2.13 Gpixel/s | 53 (bench at 0.909 ns) | bench workload |
-| lookup latency | <= 11, identical for every pixel | 5 on every beat | 5 on every beat | 5 on every beat | 5 on every beat (goal: exactly 5) | 5 on every beat (goal: exactly 5) | bench workload |
-| cells | about 50,000 | 48,699 synthesized, 56,779 placed | 57,015 placed (236 added by the ECO) | 48,691 synthesized, 55,656 placed | 48,914 synthesized, 56,086 placed | 56,591 placed, of which 864 spares (55,727 functional) | goals, eco-diff |
-| ECO size | cells added <= 2 x estimate (552), none moved or removed | - | 236 added, 0 moved, 0 removed, 0 resized | - | - | - | frozen |
-| outline | height 1.2 x width, 53 % at the start | 170.262 x 204.314 um, 52.88 % at the start, 59.52 % final | same outline, 59.61 % final | same outline and pins as release 1.1, 58.97 % final | same outline and pins as release 1.2, 59.45 % final | same outline and pins as release 1.3, 59.69 % final (59.33 % without the spares) | make check-outline |
-| routing layers | M1 to M7, M8/M9 power only | signals on M2 to M7, 0 router violations | same, 0 router violations | same, 0 router violations | same, 0 router violations | same, 0 router violations | routing |
-| insertion delay | <= 350 ps at SS | 305.8 ps at SS (184.8 at FF) | 309.6 ps at SS (184.9 at FF) | 317.6 ps at SS (196.0 at FF) | 319.1 ps at SS (195.5 at FF) | 303.2 ps at SS (186.1 at FF), spare flops included | make insertion-delay |
-| clock-path slew | 80 ps clk_core, 160 ps clk_fab | 68.2 / 34.3 ps at SS | 68.2 / 34.3 ps at SS | 73.2 / 33.5 ps at SS | 59.9 / 33.7 ps at SS | 71.5 / 35.5 ps at SS | make clock-slew |
-| SLVT share | <= 35 % of cells | 10.6 % | 10.6 % | 9.2 % | 16.5 % | 10.9 % | make check-slvt |
-| static IR drop | <= 3 % per rail, 3 mW per SRAM | 2.25 % (15.8 mV) | 2.25 % (15.7 mV) | 2.31 % (16.2 mV) | 2.41 % (16.9 mV) | 2.47 % (17.3 mV) | ir |
-| stage balance | within 150 ps of the slowest | 861.1 / 862.1 / 858.4 ps, spread 3.7 ps | 861.1 / 862.1 / 859.5 ps, spread 2.6 ps | 873.3 / 874.9 / 842.5 ps, spread 32.4 ps | 784.8 / 793.8 / 741.9 ps, spread 51.9 ps | 798.5 / 809.2 / 792.9 ps, spread 16.3 ps | make stage-balance |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | drc, lvs |
-| coverage | 90 % of lines and branches | 99.6 % lines, 99.5 % branches | 99.6 % lines, 99.5 % branches (patched RTL) | 99.6 % lines, 99.5 % branches (release 1.2 RTL) | 99.6 % lines, 99.5 % branches (release 1.3 RTL, that of 1.2) | 99.6 % lines, 99.5 % branches (release 1.3 RTL) | coverage |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | 29 of 30, 20 of 20 (one gate-enable mutant survives, see below) | 29 of 30, 20 of 20 (the same gate-enable mutant survives) | 29 of 30, 20 of 20 (the same survivor) | mutants |
-| scan | 8 chains, no chain ending on a synchronizer | 13,865 flops, shift simulation passes | 13,897 flops, shift simulation passes | 13,897 flops, shift simulation passes | 13,897 flops, shift simulation passes | 14,005 flops (108 spares), shift simulation passes | make scan-shift |
-| power, steady state | 11.0 mW below release 1.1 on the window (67.693 mW) | - | 78.69 mW on the window (estimate) | 63.84 mW on the window (estimate), 14.85 mW less, goal met by 3.85 mW | 67.63 mW on its window at 1.1 GHz (estimate), goal 68.849 mW | 67.69 mW on release 1.3's window (estimate), goal 68.849 mW; spares 0.25 mW | power, goals |
-| hold buffers | at most 2,000 (releases 1.2 to 1.4) | 2,628 | 2,631 | 1,732 | 1,634 | 1,564 | make hold-buffer-limit |
-| SRAM clock lead | at least 35 ps over the registers that drive the SRAM's inputs, at SS (releases 1.3 and 1.4) | - | - | 22.7 to 85.8 ps (not a target of release 1.2) | 39.8 to 98.0 ps | 42.6 to 101.9 ps | make sram-lead-floor |
-| reset lengths | 10 clk_core and 3 clk_fab cycles at 0.909 ns (releases 1.3 and 1.4) | - | - | - | passes on 4 seeds with synchronizers that resolve at random (see the limitations) | passes (release 1.3 RTL) | make fast-reset-length |
-| SRAM clock gating | every SRAM clocked only with ce_in high | - | - | passes at the workload | passes at the workload | passes at the workload | make sram-gating |
-| spare cells | every functional cell within 20 um of a spare of each kind (release 1.4) | - | - | - | - | 54 groups, 864 cells, 114.95 um2; largest distance 18.39 um (AOI22) | make spare-check |
-| power | (no limit) | 75.73 mW at the workload, 58.33 mW in the SRAMs (estimates) | 75.74 mW, 58.33 mW in the SRAMs (estimates) | 57.71 mW at the workload, 41.47 mW in the SRAMs (estimates) | - (taken on the window) | - (taken on the window) | power |
+| target | limit | release 1.0 (ecb39c1) | release 1.1 (c876c9c) | release 1.2 (6a3e266) | release 1.3 (b3022fd) | release 1.4 (021b236) | release 1.5 (c25e72d) | check |
+|---|---|---|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release run 29 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF PASS, 29 checks passed; release run 30 | sign-off command |
+| clock | 1.0 GHz at SS | setup +31.9 ps (SS), +189.7 (TT), +249.6 (FF) | +31.9 ps (SS), +189.4 (TT), +249.4 (FF) | +28.4 ps (SS), +185.2 (TT), +248.3 (FF) | +24.5 ps (SS), +126.4 (TT), +177.9 (FF) at 0.909 ns (1.1 GHz, limits of kde_engine_fast) | +24.8 ps (SS), +141.7 (TT), +192.0 (FF) at 0.909 ns | +19.5 ps (SS), +141.2 (TT), +192.1 (FF) at 0.909 ns | slack |
+| hold | at least 0 | +25.9 ps (SS), +13.6 (TT), +7.5 (FF) in func; +22.8 (SS) in shift | +26.0 (SS), +13.6 (TT), +7.4 (FF) in func; +22.7 (SS) in shift | +26.4 (SS), +15.3 (TT), +8.5 (FF) in func; +26.4 (SS), +8.5 (FF) in shift | +23.9 (SS), +15.5 (TT), +9.1 (FF) in both modes | +22.7 (SS), +15.8 (TT), +9.4 (FF) in both modes | +22.7 (SS), +15.8 (TT), +9.4 (FF) in both modes | slack |
+| shift mode | 100 MHz | setup +5,984.8 ps (SS) | +5,955.7 ps (SS) | +6,039.7 ps (SS) | +6,166.5 ps (SS) | +6,112.6 ps (SS) | +6,062.2 ps (SS) | slack |
+| frame rate | frame_cycles - 16384 - 4096/W <= 200 | 16,949 - 16,384 - 512 = 53 | 53 (bench on the patched RTL) | 53 (bench on the release 1.2 RTL) | 53 (bench at 0.909 ns); 2.13 Gpixel/s | 53 (bench at 0.909 ns) | 53 (bench at 0.909 ns) | bench workload |
+| lookup latency | <= 11, identical for every pixel | 5 on every beat | 5 on every beat | 5 on every beat | 5 on every beat (goal: exactly 5) | 5 on every beat (goal: exactly 5) | 5 on every beat (goal: exactly 5) | bench workload |
+| cells | about 50,000 | 48,699 synthesized, 56,779 placed | 57,015 placed (236 added by the ECO) | 48,691 synthesized, 55,656 placed | 48,914 synthesized, 56,086 placed | 56,591 placed, of which 864 spares (55,727 functional) | 56,591 placed, of which 864 spares, 12 of them used by the ECO | goals, eco-diff |
+| ECO size | cells added <= 2 x estimate (552), none moved or removed | - | 236 added, 0 moved, 0 removed, 0 resized | - | - | - | metal only: 0 added, 0 moved, 0 removed, 0 resized; 21 nets rerouted (goal at most 50) | frozen |
+| outline | height 1.2 x width, 53 % at the start | 170.262 x 204.314 um, 52.88 % at the start, 59.52 % final | same outline, 59.61 % final | same outline and pins as release 1.1, 58.97 % final | same outline and pins as release 1.2, 59.45 % final | same outline and pins as release 1.3, 59.69 % final (59.33 % without the spares) | same outline, pins and cells as release 1.4 (frozen base layers), 59.69 % final | make check-outline |
+| routing layers | M1 to M7, M8/M9 power only | signals on M2 to M7, 0 router violations | same, 0 router violations | same, 0 router violations | same, 0 router violations | same, 0 router violations | same, 0 router violations | routing |
+| insertion delay | <= 350 ps at SS | 305.8 ps at SS (184.8 at FF) | 309.6 ps at SS (184.9 at FF) | 317.6 ps at SS (196.0 at FF) | 319.1 ps at SS (195.5 at FF) | 303.2 ps at SS (186.1 at FF), spare flops included | 303.4 ps at SS (186.2 at FF), spare flops included | make insertion-delay |
+| clock-path slew | 80 ps clk_core, 160 ps clk_fab | 68.2 / 34.3 ps at SS | 68.2 / 34.3 ps at SS | 73.2 / 33.5 ps at SS | 59.9 / 33.7 ps at SS | 71.5 / 35.5 ps at SS | 71.5 / 35.5 ps at SS | make clock-slew |
+| SLVT share | <= 35 % of cells | 10.6 % | 10.6 % | 9.2 % | 16.5 % | 10.9 % | 10.9 % | make check-slvt |
+| static IR drop | <= 3 % per rail, 3 mW per SRAM | 2.25 % (15.8 mV) | 2.25 % (15.7 mV) | 2.31 % (16.2 mV) | 2.41 % (16.9 mV) | 2.47 % (17.3 mV) | 2.47 % (17.3 mV) | ir |
+| stage balance | within 150 ps of the slowest | 861.1 / 862.1 / 858.4 ps, spread 3.7 ps | 861.1 / 862.1 / 859.5 ps, spread 2.6 ps | 873.3 / 874.9 / 842.5 ps, spread 32.4 ps | 784.8 / 793.8 / 741.9 ps, spread 51.9 ps | 798.5 / 809.2 / 792.9 ps, spread 16.3 ps | 798.5 / 809.2 / 792.9 ps, spread 16.2 ps | make stage-balance |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | drc, lvs |
+| coverage | 90 % of lines and branches | 99.6 % lines, 99.5 % branches | 99.6 % lines, 99.5 % branches (patched RTL) | 99.6 % lines, 99.5 % branches (release 1.2 RTL) | 99.6 % lines, 99.5 % branches (release 1.3 RTL, that of 1.2) | 99.6 % lines, 99.5 % branches (release 1.3 RTL) | 99.6 % lines, 99.5 % branches (release 1.5 RTL) | coverage |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | 29 of 30, 20 of 20 (one gate-enable mutant survives, see below) | 29 of 30, 20 of 20 (the same gate-enable mutant survives) | 29 of 30, 20 of 20 (the same survivor) | 29 of 30, 20 of 20 (the same survivor); 12 of 12 own mutants of the new logic (make align-mutants) | mutants |
+| scan | 8 chains, no chain ending on a synchronizer | 13,865 flops, shift simulation passes | 13,897 flops, shift simulation passes | 13,897 flops, shift simulation passes | 13,897 flops, shift simulation passes | 14,005 flops (108 spares), shift simulation passes | 14,005 flops (108 spares, one used), shift simulation passes | make scan-shift |
+| power, steady state | 11.0 mW below release 1.1 on the window (67.693 mW) | - | 78.69 mW on the window (estimate) | 63.84 mW on the window (estimate), 14.85 mW less, goal met by 3.85 mW | 67.63 mW on its window at 1.1 GHz (estimate), goal 68.849 mW | 67.69 mW on release 1.3's window (estimate), goal 68.849 mW; spares 0.25 mW | 67.69 mW on release 1.3's window (estimate), goal 68.849 mW | power, goals |
+| hold buffers | at most 2,000 (releases 1.2 to 1.5) | 2,628 | 2,631 | 1,732 | 1,634 | 1,564 | 1,564 | make hold-buffer-limit |
+| SRAM clock lead | at least 35 ps over the registers that drive the SRAM's inputs, at SS (releases 1.3 to 1.5) | - | - | 22.7 to 85.8 ps (not a target of release 1.2) | 39.8 to 98.0 ps | 42.6 to 101.9 ps | 42.6 to 101.9 ps | make sram-lead-floor |
+| reset lengths | 10 clk_core and 3 clk_fab cycles at 0.909 ns (releases 1.3 and 1.4) | - | - | - | passes on 4 seeds with synchronizers that resolve at random (see the limitations) | passes (release 1.3 RTL) | not run on release 1.5's RTL, which changes only the frame control (release 1.3 RTL passes) | make fast-reset-length |
+| SRAM clock gating | every SRAM clocked only with ce_in high | - | - | passes at the workload | passes at the workload | passes at the workload | not run on release 1.5's RTL, which changes only the frame control (release 1.3 RTL passes) | make sram-gating |
+| spare cells | every functional cell within 20 um of a spare of each kind (release 1.4); from release 1.5 not at the cells whose nearest spare of a kind is in a group that used it up | - | - | - | - | 54 groups, 864 cells, 114.95 um2; largest distance 18.39 um (AOI22) | 12 used from 3 groups; group 20's INV, NAND2 and AOI22 used up (21.17, 21.09 and 24.12 um at the cells nearest them), elsewhere within 18.39 um | make spare-check |
+| power | (no limit) | 75.73 mW at the workload, 58.33 mW in the SRAMs (estimates) | 75.74 mW, 58.33 mW in the SRAMs (estimates) | 57.71 mW at the workload, 41.47 mW in the SRAMs (estimates) | - (taken on the window) | - (taken on the window) | - (taken on the window) | power |
 
 The SRAM views are the kit's fakeram models, with a typical-only Liberty and no GDS, so every figure
 that rests on the SRAMs (their timing, power and the IR drop they add) is an estimate. The SRAM power
@@ -316,5 +319,20 @@ compared) at commit 5a965e9, which adds only the recorded figures (`runs/spares.
 The views of release 1.4 come from `make handoff`. Not run for this release: a metal-only change
 that moves a spare gate's enable or adds a hold buffer from a group, and any check of the SRAMs
 beyond their fakeram views.
+
+Release 1.5 is the layout of commit c25e72d: release 1.4's routed database with the frame-alignment
+change built in metal from twelve of its spares (eleven logic cells and one flop of groups 03, 04 and
+20), 21 nets rerouted and no cell added, moved, removed or resized; its abstract equals release 1.4's
+in size and pins. From a clean clone with an empty build folder, `make signoff
+SIGNOFF_OPTIONS=--record` ran from 05:48 to 07:59 without a stop, rebuilt releases 1.0 to 1.4 to their
+recorded checksums, built release 1.5, and gave SIGNOFF PASS for all six configurations (28, 29, 29,
+29, 29 and 29 passed) with every own check passing on all six layouts. `signoff run
+signoff/kde_engine_align.toml --release` then gave SIGNOFF PASS (30 passed, 22 recorded figures
+compared) at commit 5d94ba5, which adds only the recorded figures (`runs/frame_alignment.rst`). The
+views of release 1.5 come from `make handoff`; in the same clean clone they were built and read back,
+`make handoff-fails` failed as it should, and the abstract compared equal to release 1.4's. Not run
+for this release: a metal-only change that moves a spare gate's enable or adds a hold buffer from a
+group, a crosstalk analysis of the rerouted nets, and any check of the SRAMs beyond their fakeram
+views.
 
 `build/` is a link to a folder outside the checkout, kept out of version control.
