@@ -1098,6 +1098,6 @@ model and the bench's tracker in agreement at every case it worked through.
        was not measured.
      - Release 1.5's RTL is release 1.4's with the frame-control change, and CI runs the function
        groups on the newest RTL; the SRAM gating and reset-length checks of release 1.3's RTL stay.
-       The CI time is recorded in the README.
+       CI passed in 1,364 s (release 1.5's run record).
      - CI
      - closed

@@ -214,6 +214,13 @@ ae746aa0... and 9dba5a43...) equal the working build's. ``signoff run
 signoff/kde_engine_align.toml --release`` at commit 5d94ba5, which adds only the recorded figures,
 gave SIGNOFF PASS with 30 checks passed and 22 of 22 recorded figures compared.
 
+In the same clean clone, ``make handoff`` (release 1.5 by default) built and read back all eleven
+views from the ECO database, ``make handoff-fails`` failed on the damaged views as it should, and
+``make align-abstract-compare`` found the abstract equal to release 1.4's in size, pin names, layers
+and shapes. CI (.ci/run on a fresh clone with an empty HOME) passed at commit 5d94ba5 in 1,364 s
+(22.7 min) on an otherwise idle machine, against release 1.4's 1,158 s; release 1.5's function
+groups take the place of release 1.3's, and its markers run is longer by the alignment cases.
+
 .. list-table:: Release 1.5 against release 1.4
    :header-rows: 1
 
