@@ -20,6 +20,13 @@ read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+# Further memory views of the kit that a release builds on, named without their extension
+if {[info exists ::env(SYNTH_MACROS)]} {
+  foreach macro $::env(SYNTH_MACROS) {
+    read_liberty $lib_dir/$macro.lib
+    read_lef $::env(FLOW_HOME)/platforms/asap7/lef/$macro.lef
+  }
+}
 
 # CELLS
 # Only rising flops with a scan twin (DFFHQN to SDFH) are mapped; the layout swaps them after the
