@@ -18,9 +18,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM models are characterized at the typical corner only, so their delays get 10%
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x*]
+# The SRAM models (both families) are characterized at the typical corner only, so their delays get 10%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # TEST MODE
 # scan_mode is 0 in functional operation and 1 in shift, where it takes the core reset from the

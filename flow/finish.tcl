@@ -31,8 +31,11 @@ write_verilog -remove_cells [concat $tap_cell $fill_cells] $final_dir/kde_engine
 
 # GDS
 # The fakeram macros have no layout in the platform and stay empty cells, read as black boxes
+if {![info exists empty_cells]} {
+  set empty_cells fakeram_.*
+}
 exec klayout -zz -rd def_file=$final_dir/kde_engine.def -rd gds_file=$final_dir/kde_engine.gds -rd tech_file=$layer_tech \
-  -rd lefs=[join $lef_files] -rd cells=[join $cell_gds] -rd empty=fakeram_.* \
+  -rd lefs=[join $lef_files] -rd cells=[join $cell_gds] -rd empty=$empty_cells \
   -r [file join [file dirname [info script]] back_stream.py] >@ stdout 2>@ stderr
 
 # REPORTS

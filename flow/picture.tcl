@@ -5,6 +5,8 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram7_128x64.lef
+read_lef $platform/lef/fakeram7_256x32.lef
 read_def $out_dir/placed.def
 
 # Cells, macros and pins, without the supply wires and rows that would hide them

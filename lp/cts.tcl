@@ -28,8 +28,9 @@ foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
   $gate_pin disconnect
 }
-if {[llength $sram_gates] != 10} {
-  error "expected 10 SRAM clock gates, found [llength $sram_gates]"
+set sram_gate_count [expr {[info exists sram_gate_total] ? $sram_gate_total : 10}]
+if {[llength $sram_gates] != $sram_gate_count} {
+  error "expected $sram_gate_count SRAM clock gates, found [llength $sram_gates]"
 }
 
 # TREE

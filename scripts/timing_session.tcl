@@ -14,8 +14,9 @@ foreach corner $corners {
     }
   }
   # The macros have a typical view only, which serves both corners
-  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
-  read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+  foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeram7_256x32} {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
 }
 
 # LAYOUT AND CONSTRAINTS
