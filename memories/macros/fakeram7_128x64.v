@@ -1,0 +1,45 @@
+// Behavioural model of the 128 x 64 single-port SRAM macro (fakeram7 family) for simulation.
+// Written like the models of the 256 x 64 and 256 x 128 macros: rd_out is unknown after a clock edge
+// with ce_in low, a write returns the old word, and an unknown write enable or address spoils the
+// whole memory.
+module fakeram7_128x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  parameter BITS = 64;
+  parameter WORD_DEPTH = 128;
+  parameter ADDR_WIDTH = 7;
+  parameter corrupt_mem_on_X_p = 1;
+
+  output reg [BITS-1:0]   rd_out;
+  input  [ADDR_WIDTH-1:0] addr_in;
+  input                   we_in;
+  input  [BITS-1:0]       wd_in;
+  input                   clk;
+  input                   ce_in;
+
+  reg [BITS-1:0] mem [0:WORD_DEPTH-1];
+
+  integer j;
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (corrupt_mem_on_X_p && ((^we_in === 1'bx) || (^addr_in === 1'bx))) begin
+        for (j = 0; j < WORD_DEPTH; j = j + 1) begin
+          mem[j] <= {BITS{1'bx}};
+        end
+      end else if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {BITS{1'bx}};
+    end
+  end
+
+endmodule

@@ -1,0 +1,154 @@
+include = "signoff/kde_engine_memories.limits.toml"
+design = "memories/design.json"
+
+# Release 1.7: release 1.5's function on the fakeram7 memories (each count bank two 128 x 64 macros,
+# each lookup copy four 256 x 32 macros), synthesized at 1.0 ns and laid out in release 1.5's outline
+# with release 1.5's pins and supply stripes, with spare groups, in a build folder of its own. The
+# reference of the equivalence check is the floorplan's netlist with the spare groups added.
+[vars]
+synth_v = "build/memories/flow/netlist_spares.v"
+layout_def = "build/memories/flow/final/kde_engine.def"
+layout_gds = "build/memories/flow/final/kde_engine.gds"
+
+[files]
+synth = "$synth_v"
+def = "$layout_def"
+gds = "$layout_gds"
+
+[frozen]
+start = "build/align/layout/final/kde_engine.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.7 is a drop-in for release 1.5's abstract: the same ports, pin shapes and places, pin order and outline"
+
+# POWER OVER THE STEADY STATE
+# Release 1.2's window: from the grant that opens the replay of frame 0 to that of frame 2 in the
+# workload run at 1.0 ns; the grants fall at the same times on release 1.7's RTL (make memories-grants).
+[power]
+from_ns = 22409
+to_ns = 56305
+
+# Release 1.6's 64.7 mW, 42.0 mW for the 14 added macros at 3 mW each, their 1.80 mW of leakage, about
+# 0.25 mW of line writes into four quarters, about 0.25 mW of 14 more gates and branches, and about
+# 0.5 mW of the split's fan-out, read multiplexers and longer wires
+[[goal]]
+figure = "power_mw"
+max = 109.5
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kde_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kde_engine.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["memories/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["memories/macros/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# PORT BUDGETS OUTSIDE THE SPECIFIED MODES
+# The functional ports keep their functional budgets in the shift mode, and the scan ports take a
+# core-port budget in the functional mode, so that every port is timed in both modes.
+[[timing.port]]
+name = "acc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "lkp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "flg_*"
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.250]
+output_ns = [0.0, 1.250]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "rst_fab_n"
+modes = ["shift"]
+input_ns = [0.0, 1.250]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# In the shift mode the tester drives rst_core_n through the scan bypass like a scan input
+[[timing.port]]
+name = "rst_core_n"
+modes = ["shift"]
+input_ns = [0.0, 3.000]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, and the slave has no burst state, so it treats both alike"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync.u_stage1", "u_reset_sync.u_stage2"]
+modes = ["func"]
+reason = "the asynchronous core reset enters only its two-flop synchronizer, which releases it on clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "in scan mode the tester drives the core reset straight from the port, in step with its own shift clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_handshake.c_ack", "u_handshake.f_req"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.reset_sync"]
+reason = "level of the core reset, synchronized into clk_fab so that the slave answers ERROR while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake.hold_addr", "u_handshake.hold_wdata", "u_handshake.hold_write"]
+reason = "held while the request is high; the core loads them only after its synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake.resp_rdata_q", "u_handshake.resp_error_q"]
+reason = "held while the acknowledge is high; the fabric side loads them only after its synchronized acknowledge has risen"
