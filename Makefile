@@ -58,3 +58,4 @@ placement-checks: place equivalence early check-floorplan spares-place spares-eq
 layout-picture: $(FLOW_DIR)/final/kde_engine.def
 	QT_QPA_PLATFORM=offscreen FLOW_OUT=$(FLOW_DIR) PICTURE_RESOLUTION=0.2 PICTURE_OUT=runs/layout.png \
 	  openroad -exit flow/back_picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/layout_picture.log; exit 1; }
+include memories/memories.mk

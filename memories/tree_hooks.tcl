@@ -1,0 +1,1 @@
+source compact/tree_hooks.tcl
