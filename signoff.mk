@@ -39,7 +39,9 @@ OUTLINE_UTILIZATION := 0.53
 SLVT_MAX_SHARE := 0.35
 
 OWN_CHECKS := check-outline check-slvt insertion-delay stage-balance clock-slew xcheck xcheck-netlist scan-shift
-OWN_FAILURE_TESTS := $(addsuffix -fails,$(OWN_CHECKS))
+# Further failure tests of these checks, which a release names with its own variables
+OWN_EXTRA_FAILURE_TESTS ?=
+OWN_FAILURE_TESTS := $(addsuffix -fails,$(OWN_CHECKS)) $(OWN_EXTRA_FAILURE_TESTS)
 
 .PHONY: signoff own-checks own-checks-fail $(OWN_CHECKS) $(OWN_FAILURE_TESTS)
 
@@ -130,6 +132,16 @@ exception-count:
 	$(call timing_check,scripts/exception_endpoints.tcl,$(FINAL_DB),$(CHECK_SDC_FUNC),$(CHECKS_DIR)/exceptions_func.txt,MODE=func CORNERS=ss)
 	$(call timing_check,scripts/exception_endpoints.tcl,$(FINAL_DB),constraints/kde_engine.shift.sdc,$(CHECKS_DIR)/exceptions_shift.txt,MODE=shift CORNERS=ss)
 
+# WORST PATHS
+# A report for the run records: in both modes, the worst setup paths at SS and hold paths at FF, and
+# the worst path of each class (register to register, each port group against its budget, SRAM
+# reads and inputs, bounded crossings)
+.PHONY: worst-paths
+worst-paths:
+	$(call timing_check,scripts/worst_paths.tcl,$(FINAL_DB),$(CHECK_SDC_FUNC),$(CHECKS_DIR)/worst_paths_func.txt,MODE=func)
+	$(call timing_check,scripts/worst_paths.tcl,$(FINAL_DB),constraints/kde_engine.shift.sdc,$(CHECKS_DIR)/worst_paths_shift.txt,MODE=shift)
+	cat $(CHECKS_DIR)/worst_paths_func.txt $(CHECKS_DIR)/worst_paths_shift.txt > $(CHECKS_DIR)/worst_paths.txt
+
 # HOLD BUFFERS BY CAUSE AND SCAN PORT DISTANCES
 # A report for the run records, read from the final netlist, DEF and chain record
 .PHONY: hold-buffers
@@ -207,6 +219,21 @@ check-outline-fails:
 	@mkdir -p $(FAIL_DIR)
 	awk '/^DIEAREA/ { $$8 = $$8 + 2 } { print }' $(FAIL_DEF) > $(FAIL_DIR)/outline.def
 	$(call expect_failure,$@,$(FAIL_DIR)/outline.log,FAIL die height,python3 scripts/check_outline.py --def $(FAIL_DIR)/outline.def --lef $(CHECK_LEFS))
+
+# Starting utilization: the synthesized netlist with every tenth standard cell left out, and the
+# true files held to a target three points above the release's own
+OUTLINE_CHECK_START = python3 scripts/check_outline.py --def $(FINAL_DEF) --start-def $(START_DEF) --lef $(CHECK_LEFS) --aspect $(OUTLINE_ASPECT)
+OUTLINE_WRONG_UTILIZATION = $(shell awk 'BEGIN { print $(OUTLINE_UTILIZATION) + 0.03 }')
+
+.PHONY: check-outline-start-fails
+check-outline-start-fails:
+	@mkdir -p $(FAIL_DIR)
+	awk '/^ *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ / { cells++; skip = cells % 10 == 0 } !skip { print } skip && /;/ { skip = 0 }' \
+	  $(START_NETLIST) > $(FAIL_DIR)/outline_start.v
+	$(call expect_failure,$@,$(FAIL_DIR)/outline_start_cells.log,FAIL starting utilization .* is not,$(OUTLINE_CHECK_START) \
+	  --start-netlist $(FAIL_DIR)/outline_start.v --utilization $(OUTLINE_UTILIZATION))
+	$(call expect_failure,$@,$(FAIL_DIR)/outline_start_target.log,FAIL starting utilization .* is not,$(OUTLINE_CHECK_START) \
+	  --start-netlist $(START_NETLIST) --utilization $(OUTLINE_WRONG_UTILIZATION))
 
 # Every LVT cell turned into its SLVT twin
 check-slvt-fails:

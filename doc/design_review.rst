@@ -1259,10 +1259,12 @@ lead rule as specified, and every figure of release 1.6 in the documents equal t
        rule were never shown failing.
      - Release 1.6's own checks of hold buffers and leads fail on its own renamed netlist and
        delayed database. The floorplan check's failure test also moves a copy off the core's edge,
-       narrows the window and widens the routing layers. The outline check's failure test still
-       damages the die height alone, so the starting utilization is not shown failing.
+       narrows the window and widens the routing layers. The outline check's failure tests now also
+       fail on the starting utilization: a synthesized netlist with every tenth standard cell left
+       out gives 59.88 % against 63 %, and the true files held to 66 % give 62.95 %. The test takes
+       a release's own starting files and utilization, so a later release can name it too.
      - make compact-own-checks-fail
-     - closed in part
+     - closed
    * - R16-8
      - low
      - compact-floorplan-final and compact-sram-lead-cts took their files from the own-check run, and

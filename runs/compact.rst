@@ -293,6 +293,242 @@ commit d1c99d2 the two targets ran from end to end on the release layout (10:19 
   The outline check's damage is the die height alone, so the starting utilization is not shown
   failing (review row R16-7).
 
+The outline check's failure tests later gained the starting utilization (check-outline-start-fails,
+which release 1.6 names in its own-check variables). On release 1.6's files the outline check passes
+(``OUTLINE PASS``, 62.95 % at the start against 63 +- 1 %), and both damages fail on the starting
+utilization alone:
+
+* the synthesized netlist with every tenth standard cell left out (43,855 of 48,727 cells):
+  ``FAIL starting utilization 59.88 % is not 63 +- 1 %``
+* the true files held to a target three points higher: ``FAIL starting utilization 62.95 % is not
+  66 +- 1 %``
+
+The die-height damage still fails as before. These were run through own-checks-fail with release
+1.6's variables and the outline check alone, so the other failure tests were not repeated.
+
+Worst paths of the final layout
+-------------------------------
+
+``make compact-worst-paths`` times the final database (eco.odb) in both modes and writes
+build/compact/checks/worst_paths.txt: the five worst setup paths at SS and hold paths at FF, one per
+endpoint, and the worst path of each class (register to register, each port group against its
+budget, SRAM reads and inputs, bounded crossings). Port budgets count from the mean clock arrival,
+as the SDC sets them. The script (scripts/worst_paths.tcl) takes DATABASE, SDC and TABLE with the
+parasitics of the other timing checks, so a later release can call the target worst-paths with its
+own database.
+
+The table was read at 7bd01e6, with the script and targets not yet committed, and with the sign-off
+run's parasitics. The sign-off run was started at 0c990d7. The commits between them change nothing
+that release 1.6's timing reads, except that the SRAM derate now names both macro families, which
+gives the same ten macros here.
+
+::
+
+  signoff run signoff/kde_engine_compact.toml --only timing --out build/compact/checks/signoff_timing
+  make compact-worst-paths COMPACT_CHECKS_DIR=build/compact/checks/signoff_parasitics \
+    FINAL_SPEF_SS=build/compact/checks/signoff_timing/parasitics/SS.spef \
+    FINAL_SPEF_FF=build/compact/checks/signoff_timing/parasitics/FF.spef
+
+The sign-off run passed all eight timing groups (SIGNOFF PARTIAL, as --only gives) with the
+release's figures, setup +30.2 ps at SS and hold +9.2 ps at FF. The sign-off figures below come from
+its path reports and endpoint table (timing/MODE/CORNER), and they are authoritative. The session's
+figures stand beside them. Register names are given without their cell suffix (such as
+``$_DFF_P_``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, check
+     - start
+     - end
+     - class
+     - sign-off (ps)
+     - session (ps)
+   * - func, setup SS
+     - u_smooth.pct_level[7]
+     - u_pctl.merge_count[31]/D
+     - register to register (percentile merge)
+     - +30.2
+     - +28.8
+   * - func, setup SS
+     - u_smooth.pct_level[7]
+     - u_pctl.merge_count[15]/D
+     - register to register
+     - +30.4
+     - +30.1
+   * - func, setup SS
+     - u_smooth.pct_level[7]
+     - u_pctl.merge_count[14]/D
+     - register to register
+     - +37.6
+     - +37.3
+   * - func, setup SS
+     - u_smooth.pct_level[34]
+     - u_pctl.merge_count[47]/D
+     - register to register
+     - +42.2
+     - +41.8
+   * - func, setup SS
+     - u_smooth.pct_level[34]
+     - u_pctl.merge_count[46]/D
+     - register to register
+     - +48.0
+     - +47.8
+   * - func, hold FF
+     - u_pctl.mul_bits[2]
+     - u_smooth.copy_wdata[99]/SI
+     - scan input
+     - +9.2
+     - +9.2
+   * - func, hold FF
+     - u_pctl.total_work[10]
+     - u_pctl.stage_high[5]/SI
+     - scan input
+     - +9.2
+     - +9.3
+   * - func, hold FF
+     - u_smooth.raw[3][59]
+     - u_smooth.raw[4][59]/D
+     - register to register
+     - +9.3
+     - +9.3
+   * - func, hold FF
+     - u_accum.g_unit[1].u_unit.g_queue[1].slot[18]
+     - u_accum.g_unit[1].u_unit.g_queue[1].slot[2]/SI
+     - scan input
+     - +9.3
+     - +9.3
+   * - func, hold FF
+     - u_accum.g_unit[1].u_unit.issue_entry[5]
+     - u_accum.g_unit[1].u_unit.return_entry[5]/D
+     - register to register
+     - +9.3
+     - +9.4
+   * - shift, setup SS
+     - rst_core_n
+     - acc_ready
+     - input rst_core_n (3,000 ps budget) to output acc_ready (400 ps)
+     - +6,133.0
+     - +6,088.1
+   * - shift, setup SS
+     - rst_core_n
+     - lkp_open
+     - input rst_core_n to output lkp_open (500 ps)
+     - +6,172.8
+     - +6,127.7
+   * - shift, setup SS
+     - rst_core_n
+     - u_accum.empty/D
+     - input rst_core_n, 3,000 ps budget
+     - +6,241.7
+     - +6,242.5
+   * - shift, setup SS
+     - rst_core_n
+     - u_accum.seg_pixels[27]/D
+     - input rst_core_n, 3,000 ps budget
+     - +6,248.7
+     - +6,249.1
+   * - shift, setup SS
+     - rst_core_n
+     - u_accum.seg_pixels[13]/D
+     - input rst_core_n, 3,000 ps budget
+     - +6,250.0
+     - +6,250.3
+
+In the shift mode the five worst hold paths at FF are the functional ones above at the same slacks,
+and the removal check from rst_core_n to the reset synchronizer's first flop follows at +10.0 ps.
+The lookup pipeline's worst stage path (lkp_test_r0[48] to u_lkp_norm.r1_sum[11] of g_pixel[1],
+g_detector[1]) is the sixth setup path at +48.1 ps.
+
+The worst path of each class in the functional mode, from the same session, gives what is left of
+each port budget. The sign-off figure is given where the sign-off's endpoint table holds the same
+path, and the session's otherwise (marked s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst setup at SS
+     - slack (ps)
+     - worst hold at FF
+     - slack (ps)
+   * - register to register
+     - u_smooth.pct_level[7] to u_pctl.merge_count[31]
+     - +30.2
+     - u_pctl.mul_bits[2] to u_smooth.copy_wdata[99]/SI
+     - +9.2
+   * - input lkp_*, 500 ps
+     - lkp_valid to u_frame_ctrl.pending[1]
+     - +115.1
+     - lkp_test[5] to lkp_test_r0[5]
+     - +16.9
+   * - input acc_*, 400 ps
+     - acc_valid to u_frame_ctrl.acc_left[7]
+     - +163.8
+     - acc_ref[42] to acc_ref_r0[42]
+     - +17.9
+   * - output acc_ready, 400 ps
+     - u_reset_sync.reset_sync to acc_ready
+     - +167.3
+     - u_frame_ctrl.acc_ready_q to acc_ready
+     - +137.0
+   * - output lkp_open, 500 ps
+     - u_reset_sync.reset_sync to lkp_open
+     - +207.4
+     - u_frame_ctrl.lkp_open_q to lkp_open
+     - +62.2
+   * - output flg_*, 450 ps
+     - u_lookup.flg_tag[15] to flg_tag[15]
+     - +314.3
+     - u_lookup.flg_code[2] to flg_code[2]
+     - +44.9
+   * - SRAM read
+     - g_copy[0] rd_out[3] to u_lookup.flg_flag[0]
+     - +232.3 s
+     - g_set[0].g_bank[1] rd_out[2] to u_accum.g_unit[1].u_unit.read_data[2]
+     - +131.3 s
+   * - SRAM input
+     - u_frame_ctrl.sweep_active to g_set[1].g_bank[3] addr_in[1]
+     - +331.8
+     - u_smooth.copy_wdata[10] to g_copy[0] wd_in[10]
+     - +11.0
+   * - scan ports, 400 ps
+     - scan_in[6] to u_lookup.flg_flag[0]/SI
+     - +375.0
+     - scan_in[3] to u_lookup.read_tag[0]/SI
+     - +19.1
+   * - input ahb_*, 1,250 ps
+     - ahb_haddr[0] to u_ahb.req_start
+     - +940.2
+     - ahb_haddr[7] to u_ahb.req_addr[7]
+     - +10.6
+   * - output ahb_*, 1,250 ps
+     - u_ahb.ahb_hrdata[1] to ahb_hrdata[1]
+     - +1,001.6
+     - u_ahb.ahb_hresp to ahb_hresp
+     - +42.4
+   * - crossings, 1,000 ps bound
+     - u_handshake.resp_error_q to f_error (clk_core to clk_fab)
+     - +844.9
+     - not checked (false hold paths)
+     - \-
+   * - rst_core_n, 1,000 ps bound
+     - rst_core_n to u_reset_sync.u_stage2 (recovery)
+     - +868.6
+     - not checked (false hold path)
+     - \-
+
+With the same parasitics the session agrees with the sign-off within 1.4 ps on register paths,
+crossings and SRAM inputs, and within 1 ps on the input ports but for rst_fab_n (3.8 ps). It reads
+every path that ends at an output port 7 to 45 ps lower than the sign-off. The cause was not traced,
+and the session errs to the safe side there. Without the sign-off run's parasitics, ``make
+compact-worst-paths`` extracts its own, as the other timing checks do (FINAL_SPEF_SS and
+FINAL_SPEF_FF are empty for release 1.6). Its five worst setup paths then read +22.5 to +35.9 ps,
+5 to 12 ps under the sign-off's figures for the same endpoints, and its worst hold path reads
++10.0 ps (u_acc_norm.r1_sum[22] scan input of g_pixel[1], g_detector[0]) against +9.2 ps at
+sign-off. The flow's own figures are therefore estimates, pessimistic for setup and up to 0.8 ps
+optimistic for hold.
+
 CI time
 -------
 
