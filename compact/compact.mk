@@ -268,7 +268,7 @@ COMPACT_START_UTILIZATION := 0.63
 COMPACT_CHECK_VARS = FINAL_DEF=$(COMPACT_FLOW)/final/kde_engine.def FINAL_DB=$(COMPACT_FLOW)/eco.odb \
                      FINAL_NETLIST=$(COMPACT_FLOW)/final/kde_engine.v SCAN_CHAINS=$(COMPACT_FLOW)/scan_chains.json \
                      START_DEF=$(COMPACT_FLOW)/floorplan.def START_NETLIST=$(COMPACT_FLOW)/synth/kde_engine.v \
-                     OUTLINE_UTILIZATION=$(COMPACT_START_UTILIZATION) \
+                     OUTLINE_UTILIZATION=$(COMPACT_START_UTILIZATION) OWN_EXTRA_FAILURE_TESTS=check-outline-start-fails \
                      CHECKS_DIR=$(COMPACT_CHECKS_DIR) CHECK_RTL='$(ALIGN_RTL)' CHECK_SDC_FUNC=$(SDC_FUNC) \
                      CHECK_MODELS='$(wildcard tb/macros/*.v) tb/cells/asap7_cells.v $(COMPACT_KIT_CELLS)' \
                      OWN_CHECKS='$(OWN_CHECKS) compact-hold-buffer-limit compact-sram-lead-floor compact-sram-lead-cts \
@@ -319,6 +319,15 @@ compact-sram-lead-floor-fails:
 	$(call expect_failure,$@,$(FAIL_DIR)/sram_leads_final.log,FAIL ss: .* leads its drivers by,DATABASE=$(FAIL_DIR)/sram_leads_final.odb \
 	  SDC=$(SDC_FUNC) TABLE=$(FAIL_DIR)/sram_leads_final.txt $(PNR) scripts/sram_leads.tcl)
 
+# WORST PATHS OF THE FINAL LAYOUT
+# A report for the run record, read from the final database with the parasitics of the other timing
+# checks (FINAL_SPEF_SS and FINAL_SPEF_FF, or else extracted in the session)
+.PHONY: compact-worst-paths
+compact-worst-paths: CHECKS_DIR = $(COMPACT_CHECKS_DIR)
+compact-worst-paths: FINAL_DB = $(COMPACT_FLOW)/eco.odb
+compact-worst-paths: CHECK_SDC_FUNC = $(SDC_FUNC)
+compact-worst-paths: worst-paths
+
 # SPARE CHECK
 COMPACT_SPARE_VARS = SPARE_DEF=$(COMPACT_FLOW)/final/kde_engine.def SPARE_CHAINS=$(COMPACT_FLOW)/scan_chains.json \
                      SPARE_CHECKS=$(COMPACT_CHECKS_DIR)/spares
@@ -335,13 +344,12 @@ compact-spare-check-placed: $(COMPACT_FLOW)/placed.def
 	$(SPARE_CHECK) --def $(COMPACT_FLOW)/placed.def --table $(COMPACT_CHECKS_DIR)/spares/placed.txt
 
 # CHECKS OF RELEASE 1.6 IN CI
-# Release 1.5's function groups serve release 1.6, which has the same RTL and testbench. The
-# derivative's flow through placement, equivalence of its placed netlist, the early sign-off run on
-# it, its floorplan, scan and spare checks, and the SRAM gating and reset lengths of its RTL take the
-# place of the placement flows of releases 1.0 and 1.4 and of release 1.3's RTL checks.
+# The derivative's flow through placement, equivalence of its placed netlist, the early sign-off run
+# on it, and its floorplan, scan and spare checks. The SRAM gating and reset lengths of release 1.5's
+# RTL left CI for release 1.7's and run in make signoff (rtl-checks).
 .PHONY: signoff-lock-compact compact-equivalence compact-early compact-ci
 signoff-lock-compact:
-	signoff run signoff/kde_engine_compact.toml --only lock
+	signoff run signoff/kde_engine_compact.toml --only lock --out $(COMPACT_DIR)/lock
 
 compact-equivalence: $(COMPACT_FLOW)/placed.def
 	$(call equivalence,$(COMPACT_FLOW)/equivalence,$(COMPACT_FLOW)/placed_noscan.v,$(COMPACT_FLOW)/synth/hints,$(abspath $(ALIGN_RTL)),$(SMOOTH_WIDTH),$(SS_LIBS))
@@ -350,7 +358,7 @@ compact-early: $(COMPACT_FLOW)/placed.def
 	signoff run signoff/kde_engine_compact.toml --early $(COMPACT_FLOW)/placed.def
 
 compact-ci: signoff-lock-compact compact-place compact-equivalence compact-early compact-check-floorplan \
-            compact-spare-check-placed compact-sram-gating compact-reset-length
+            compact-spare-check-placed
 
 # HAND-OFF VIEWS OF RELEASE 1.6
 # The release's view targets on the derivative's layout. With RELEASE at 1.6, the default, make
