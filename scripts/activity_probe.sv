@@ -41,6 +41,8 @@ endmodule
 // SRAM MACROS
 bind fakeram_256x64 activity_probe u_activity (.clk(clk), .enable(ce_in));
 bind fakeram_256x128 activity_probe u_activity (.clk(clk), .enable(ce_in));
+bind fakeram7_128x64 activity_probe u_activity (.clk(clk), .enable(ce_in));
+bind fakeram7_256x32 activity_probe u_activity (.clk(clk), .enable(ce_in));
 
 // CLOCK GATES OF THE NETLIST
 // The probe reads the gate's own latch, so that the share is that of the edges it lets through.

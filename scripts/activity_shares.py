@@ -11,6 +11,7 @@ from power_groups import (CLOCK_GATE, MACRO, REGISTER, attribute_units, connecti
 
 LINE = re.compile(r"^ACTIVITY (\S+(?: \S+)*?) cycles (\d+) enabled (\d+) window_cycles (\d+) "
                   r"window_enabled (\d+) unknown (\d+) window (\S+) (\S+)\s*$")
+SELECT_LINE = re.compile(r"^SELECT (\S+) macros (\d+) cycles (\d+) idle (\d+) single (\d+) whole (\d+) faults (\d+)\s*$")
 BANDS = ((0.0, 0.0, "0 %"), (0.0, 0.01, "up to 1 %"), (0.01, 0.10, "1 to 10 %"), (0.10, 0.50, "10 to 50 %"),
          (0.50, 0.90, "50 to 90 %"), (0.90, 0.999999, "90 to 100 %"), (0.999999, 1.0, "100 %"))
 
@@ -50,6 +51,29 @@ def read_log(path, top):
     return counts, window
 
 
+def read_select(path, top, macro_count):
+    """The select probe's counts of every wrapper: macros, cycles, idle, single, whole, faults."""
+    wrappers = {}
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        if not line.startswith("SELECT"):
+            continue
+        match = SELECT_LINE.match(line)
+        if not match:
+            fail(f"{path}:{number}: unparsed select line: {line[:120]}")
+        name = match.group(1).replace("\\", "")
+        if not name.startswith(top + "."):
+            fail(f"{path}:{number}: select probe outside {top}: {name}")
+        name = name[len(top) + 1:]
+        if name in wrappers:
+            fail(f"{path}:{number}: {name} reported twice")
+        wrappers[name] = [int(match.group(i)) for i in range(2, 8)]
+    if not wrappers:
+        fail(f"{path}: no select lines")
+    if sum(values[0] for values in wrappers.values()) != macro_count:
+        fail(f"the select probes found {sum(values[0] for values in wrappers.values())} macros, the log has {macro_count}")
+    return wrappers
+
+
 def share(enabled, cycles):
     return enabled / cycles if cycles else 0.0
 
@@ -65,6 +89,9 @@ def main():
     parser.add_argument("--largest", type=int, default=25, help="clock gates listed by driven registers")
     parser.add_argument("--gated", action="store_true",
                         help="fail unless every macro sees a clock edge only with ce_in high")
+    parser.add_argument("--macros", type=int, default=10, help="SRAM macros of the design")
+    parser.add_argument("--select", action="store_true",
+                        help="fail unless every access enabled the macros that the select probe expects")
     args = parser.parse_args()
 
     counts, window = read_log(args.log, args.top)
@@ -74,13 +101,14 @@ def main():
 
     # SRAM MACROS
     macros = sorted(name for name in counts if name.endswith("u_ram"))
-    if len(macros) != 10:
-        fail(f"{len(macros)} SRAM macros in the log, the design has ten")
+    if len(macros) != args.macros:
+        fail(f"{len(macros)} SRAM macros in the log, the design has {args.macros}")
+    width = max([36] + [len(name) + 2 for name in macros])
     print(f"SRAM ce_in share (clock edges with ce_in high); window {window[0]} to {window[1]} ns")
-    print(f"{'macro':<36}{'cycles':>8}{'ce_in':>8}{'share':>8}{'window':>9}{'ce_in':>8}{'share':>8}{'unknown':>9}")
+    print(f"{'macro':<{width}}{'cycles':>8}{'ce_in':>8}{'share':>8}{'window':>9}{'ce_in':>8}{'share':>8}{'unknown':>9}")
     for name in macros:
         cycles, enabled, window_cycles, window_enabled, unknown = counts[name]
-        print(f"{name:<36}{cycles:>8}{enabled:>8}{100 * share(enabled, cycles):>7.1f}%{window_cycles:>9}"
+        print(f"{name:<{width}}{cycles:>8}{enabled:>8}{100 * share(enabled, cycles):>7.1f}%{window_cycles:>9}"
               f"{window_enabled:>8}{100 * share(window_enabled, window_cycles):>7.1f}%{unknown:>9}")
     if args.gated:
         open_edges = {name: counts[name][0] - counts[name][1] for name in macros}
@@ -88,8 +116,35 @@ def main():
         for name in faults:
             print(f"FAIL {name}: {open_edges[name]} clock edges with ce_in low, {counts[name][4]} with ce_in unknown")
         if faults:
-            fail(f"SRAM GATING FAIL: {len(faults)} of 10 macros are clocked with ce_in low")
+            fail(f"SRAM GATING FAIL: {len(faults)} of {len(macros)} macros are clocked with ce_in low")
         print("SRAM GATING PASS: every macro is clocked only with ce_in high")
+
+    # MACRO SELECT
+    # A wrapper of two macros is a count bank, whose accesses each enable one; a wrapper of four is a
+    # lookup copy, whose reads each enable one quarter and whose line writes all four.
+    if args.select:
+        wrappers = read_select(args.log, args.top, len(macros))
+        print()
+        print("Macros enabled by each access (cycles of the wrapper's clock)")
+        print(f"{'wrapper':<{width}}{'macros':>7}{'cycles':>8}{'idle':>8}{'one':>8}{'all':>8}{'faults':>8}")
+        faults = []
+        for name, (count, cycles, idle, single, whole, wrong) in sorted(wrappers.items()):
+            print(f"{name:<{width}}{count:>7}{cycles:>8}{idle:>8}{single:>8}{whole:>8}{wrong:>8}")
+            if wrong or idle + single + whole != cycles or not single or (count == 4) != bool(whole) \
+                    or count not in (2, 4):
+                faults.append(name)
+        for name in faults:
+            count, cycles, idle, single, whole, wrong = wrappers[name]
+            print(f"FAIL {name}: {wrong} cycles enabled other macros than the access needs ({single} accesses of "
+                  f"one macro, {whole} of all, {idle} idle cycles in {cycles})")
+        if faults:
+            fail(f"MACRO SELECT FAIL: {len(faults)} of {len(wrappers)} wrappers")
+        banks = [values for values in wrappers.values() if values[0] == 2]
+        copies = [values for values in wrappers.values() if values[0] == 4]
+        print(f"MACRO SELECT PASS: {len(banks)} count banks enabled one macro in each of "
+              f"{sum(values[3] for values in banks)} accesses; {len(copies)} lookup copies one quarter in each of "
+              f"{sum(values[3] for values in copies)} reads and all four in each of {sum(values[4] for values in copies)} "
+              f"line writes")
     gates = {name: values for name, values in counts.items() if name not in macros}
     if not args.netlist:
         if gates:

@@ -8,7 +8,7 @@ from collections import Counter, defaultdict
 
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
-MACRO = re.compile(r"^fakeram_")
+MACRO = re.compile(r"^fakeram7?_")
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB|CKINV|INV)")
