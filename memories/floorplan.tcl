@@ -165,6 +165,36 @@ foreach inst [concat $count_banks $lookup_copies] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# The column of set 1 and lane 0's copy is 33 um wide with its halos, and the gaps between its macros
+# lie up to 20 um from the nearest logic region, where the spare groups stand: they hold no cells. The
+# rows that cross the column are cut at its edges, so that no tap or endcap stands in it.
+set merged_left [expr {int(round(($set1_x - $macro_halo) * $dbu))}]
+set merged_right [expr {int(round(($copy0_x + $copy_width + $macro_halo) * $dbu))}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $merged_left || [$box xMin] >= $merged_right} continue
+  set site [$row getSite]
+  set step [$row getSpacing]
+  lassign [$row getOrigin] row_x row_y
+  set orient [$row getOrient]
+  set name [$row getName]
+  set right_end [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($merged_left - $row_x) / $step}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_w $site $row_x $row_y $orient HORIZONTAL $west_sites $step
+  }
+  set east_x [expr {$row_x + (($merged_right - $row_x + $step - 1) / $step) * $step}]
+  set east_sites [expr {($right_end - $east_x) / $step}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_e $site $east_x $row_y $orient HORIZONTAL $east_sites $step
+  }
+  incr cut
+}
+odb::dbBlockage_create $block $merged_left [$core yMin] $merged_right [$core yMax]
+puts "rows cut at the column of set 1 and lane 0's copy: $cut"
+
 # PINS
 # Every port keeps release 1.5's shape and place, the scan ports too
 set placed 0

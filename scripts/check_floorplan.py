@@ -98,13 +98,6 @@ def parse_statement(design, section, text):
         design["blockages"].append(numbers[:4])
 
 
-def macro_index(name):
-    numbers = [int(value) for value in re.findall(r"\d+", name)]
-    if len(numbers) >= 2:
-        return numbers[-2] * 4 + numbers[-1]
-    return numbers[0]
-
-
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -116,8 +109,19 @@ def main():
     parser.add_argument("--pin-reference", help="an earlier release's floorplan copy, whose pin edges, layers and order must hold")
     parser.add_argument("--split-columns", action="store_true",
                         help="every macro column spans the core with one gap in its middle")
+    parser.add_argument("--column-gaps", type=int, default=0,
+                        help="every macro column spans the core with this many gaps wider than two rows")
+    parser.add_argument("--pairs", action="store_true",
+                        help="macros closer than two rows are the two halves of one memory")
+    parser.add_argument("--edge-tolerance", type=float, default=1e-3,
+                        help="how far (um) the end macros of a column may stand inside the core's edges")
+    parser.add_argument("--macros", type=int, default=10, help="number of macros")
+    parser.add_argument("--copy-orient", nargs="+", default=["N"],
+                        help="orientation of each lookup copy's macros, by copy index (the last one for the rest)")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
+    if args.split_columns:
+        args.column_gaps = 1
 
     settings = read_settings(args.settings)
     sizes = read_lef_sizes(args.lef)
@@ -139,6 +143,11 @@ def main():
         wanted = [float(value) for value in settings["die_size"].split()]
         if abs(width - wanted[0]) > 1e-3 or abs(height - wanted[1]) > 1e-3:
             fail(f"outline {width:.3f} x {height:.3f} um is not the derivative's {wanted[0]:.3f} x {wanted[1]:.3f} um")
+    elif args.pin_reference:
+        reference_die = [value / dbu for value in read_reference_pins(args.pin_reference)[0]]
+        if any(abs(a - b) > 1e-3 for a, b in zip(die, reference_die)):
+            fail(f"outline {width:.3f} x {height:.3f} um is not the reference's "
+                 f"{reference_die[2] - reference_die[0]:.3f} x {reference_die[3] - reference_die[1]:.3f} um")
     rows = []
     for row in design["rows"]:
         site = row[2]
@@ -164,17 +173,17 @@ def main():
     utilization = cell_area / core_area
     target = float(settings["utilization"])
     print(f"outline {width:.3f} x {height:.3f} um, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
-          f"utilization {100 * utilization:.1f}% (start {100 * target:.0f}%)")
+          f"utilization {100 * utilization:.1f}% (start {100 * target:.1f}%)")
     if not target <= utilization <= target + 0.15:
-        fail(f"placed utilization {100 * utilization:.1f}% is outside {100 * target:.0f}% to {100 * target + 15:.0f}%")
+        fail(f"placed utilization {100 * utilization:.1f}% is outside {100 * target:.1f}% to {100 * target + 15:.1f}%")
 
     # MACROS
     halo = float(settings["macro_halo"])
     bank_master = settings["count_bank_master"]
     copy_master = settings["lookup_copy_master"]
     macros = [c for c in design["components"] if c["master"] in (bank_master, copy_master)]
-    if len(macros) != 10:
-        fail(f"{len(macros)} macros instead of 10")
+    if len(macros) != args.macros:
+        fail(f"{len(macros)} macros instead of {args.macros}")
     cells = [c for c in design["components"] if c not in macros and "x" in c]
     for macro in macros:
         w, h = sizes[macro["master"]]
@@ -182,10 +191,11 @@ def main():
         keep_out = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
         if macro["orient"] not in ORIENTATIONS:
             fail(f"macro {macro['name']} is turned ({macro['orient']})")
+        first_index = int(re.search(r"\d+", macro["name"]).group())
         if macro["master"] == bank_master:
-            wanted = "FN" if macro_index(macro["name"]) < 4 else "N"
+            wanted = "FN" if first_index == 0 else "N"
         else:
-            wanted = "N"
+            wanted = args.copy_orient[min(first_index, len(args.copy_orient) - 1)]
         if macro["orient"] != wanted:
             fail(f"macro {macro['name']} is {ORIENTATIONS.get(macro['orient'], macro['orient'])}, "
                  f"not {ORIENTATIONS[wanted]}")
@@ -216,13 +226,17 @@ def main():
         for gap, lower, upper in gaps:
             if gap < row_height - 1e-3:
                 fail(f"macros {lower} and {upper} stand {gap:.3f} um apart, less than a row")
-        if args.split_columns:
-            if abs(stack[0][0] - core[1]) > 1e-3 or abs(stack[-1][1] - core[3]) > 1e-3:
+        if args.pairs:
+            for gap, lower, upper in gaps:
+                if gap <= 2 * row_height + 1e-3 and re.sub(r"\d+(?=\D*$)", "", lower) != re.sub(r"\d+(?=\D*$)", "", upper):
+                    fail(f"macros {lower} and {upper} stand {gap:.3f} um apart but are not halves of one memory")
+        if args.column_gaps:
+            if not (0 <= stack[0][0] - core[1] <= args.edge_tolerance and 0 <= core[3] - stack[-1][1] <= args.edge_tolerance):
                 fail(f"the macro column at x {x:.3f} um spans {stack[0][0]:.3f} to {stack[-1][1]:.3f} um, "
                      f"not the core's {core[1]:.3f} to {core[3]:.3f} um")
             wide = [gap for gap, _, _ in gaps if gap > 2 * row_height + 1e-3]
-            if len(wide) != 1:
-                fail(f"the macro column at x {x:.3f} um has {len(wide)} gaps wider than two rows, not one")
+            if len(wide) != args.column_gaps:
+                fail(f"the macro column at x {x:.3f} um has {len(wide)} gaps wider than two rows, not {args.column_gaps}")
             print(f"macro column at x {x:.3f} um: {len(stack)} macros, gaps "
                   + ", ".join(f"{gap:.3f}" for gap, _, _ in gaps) + " um")
 

@@ -388,7 +388,7 @@ def centre(layout, masters, instance):
     return location[0] / layout.dbu + width / 2, location[1] / layout.dbu + height / 2
 
 
-def macro_columns(layout, masters):
+def macro_columns(layout, masters, merge_gap=0.0):
     spans = []
     for instance, (master, location) in layout.components.items():
         macro = masters.get(master)
@@ -400,7 +400,7 @@ def macro_columns(layout, masters):
             spans.append((low, low + width))
     columns = []
     for low, high in sorted(spans):
-        if columns and low <= columns[-1][1]:
+        if columns and low <= columns[-1][1] + merge_gap:
             columns[-1][1] = max(columns[-1][1], high)
         else:
             columns.append([low, high])
@@ -555,7 +555,7 @@ class Check:
 
     def count(self):
         layout, masters = self.layout, self.masters
-        self.columns = macro_columns(layout, masters)
+        self.columns = macro_columns(layout, masters, self.args.merge_gap)
         self.say(f"Spare cells of {layout.path}")
         self.say()
         self.say("Macro columns (um): " + ", ".join(f"{low:.2f} to {high:.2f}" for low, high in self.columns))
@@ -1117,6 +1117,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="placed or final DEF of the block")
     parser.add_argument("--lef", nargs="+", required=True, help="tech, cell and macro LEFs")
+    parser.add_argument("--merge-gap", type=float, default=0.0,
+                        help="macro columns this close (um) count as one, as where two columns' halos meet")
     parser.add_argument("--groups-file", required=True, help="Tcl file with the group's mix")
     parser.add_argument("--groups", type=int, default=40)
     parser.add_argument("--bound", type=float, default=20.0, help="um from any functional cell to a spare of each kind")

@@ -7,8 +7,9 @@ SPARE_CHECKS = $(SPARES_DIR)/checks
 SPARE_GROUPS := 54
 # The specification's largest distance in um from a functional cell to a spare of each kind
 SPARE_BOUND := 20
+SPARE_MERGE_GAP ?= 0
 SPARE_CHECK = python3 scripts/spare_check.py --lef $(CHECK_LEFS) --groups-file spares/groups.tcl \
-  --groups $(SPARE_GROUPS) --bound $(SPARE_BOUND)
+  --groups $(SPARE_GROUPS) --bound $(SPARE_BOUND) --merge-gap $(SPARE_MERGE_GAP)
 
 .PHONY: spare-check spare-check-placed spare-check-fails
 spare-check:
