@@ -2,8 +2,11 @@ HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 # The views' constraints stay outside the pattern kde_engine.*.sdc, which every layout stage hashes
 SDC_VIEWS := constraints/kde_engine_views.sdc
-HANDOFF_SCRIPTS := flow/handoff.tcl flow/settings.tcl flow/settings_back.tcl flow/checks.tcl
-HANDOFF_ENV := FLOW_OUT=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) SDC_VIEWS=$(SDC_VIEWS) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
+# A release whose memories differ names its settings in HANDOFF_SETTINGS
+HANDOFF_SETTINGS ?=
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/settings.tcl flow/settings_back.tcl flow/checks.tcl $(HANDOFF_SETTINGS)
+HANDOFF_ENV := FLOW_OUT=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) SDC_VIEWS=$(SDC_VIEWS) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+               HANDOFF_SETTINGS=$(HANDOFF_SETTINGS)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/kde_engine.,lef ss.lib ff.lib shift_ss.lib shift_ff.lib ss.spef ff.spef \
                    func.sdc shift.sdc v gds)
 HANDOFF_COUNTS := $(HANDOFF_LOGS)/func.counts $(HANDOFF_LOGS)/shift.counts

@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_back.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+if {[info exists ::env(HANDOFF_SETTINGS)] && $::env(HANDOFF_SETTINGS) ne ""} {
+  source $::env(HANDOFF_SETTINGS)
+}
 set out_dir $::env(FLOW_OUT)
 set handoff_dir $::env(HANDOFF_DIR)
 set log_dir $handoff_dir/logs

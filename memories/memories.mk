@@ -185,3 +185,215 @@ memories-ir-estimate: $(MEMORIES_FLOW)/placed.def $(LP_FLOW)/placed.def
 	  $(MEMORIES_IR_DIR)/memories.txt $(MEMORIES_IR_DIR)/release_1_2.txt $(RELEASE_1_2_IR_PCT) | tee $(MEMORIES_IR_DIR)/estimate.txt
 
 include memories/rtl_checks.mk
+# FLOORPLAN CHECK
+# Release 1.5's outline, the derivative's starting utilization, four macro columns of pairs or
+# quarters spanning the core with their gaps and orientations, pin edges, layers and order against
+# release 1.5's, scan ports and routing layers
+MEMORIES_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings memories/settings.tcl flow/settings.tcl \
+  --pin-reference lp/release_1_1_floorplan.tcl --column-gaps 3 --pairs --edge-tolerance 0.144 --macros 24 --copy-orient FN N \
+  --lef $(MEMORIES_LEFS) $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+.PHONY: memories-check-floorplan memories-floorplan-final memories-floorplan-final-fails
+memories-floorplan-final memories-floorplan-final-fails: FINAL_DEF = $(MEMORIES_FLOW)/final/kde_engine.def
+memories-floorplan-final memories-sram-lead-cts: CHECKS_DIR = $(MEMORIES_CHECKS_DIR)
+memories-floorplan-final-fails: FAIL_DIR = $(MEMORIES_CHECKS_DIR)/fail
+memories-check-floorplan: $(MEMORIES_FLOW)/placed.def
+	$(MEMORIES_FLOORPLAN_CHECK) --def $(MEMORIES_FLOW)/placed.def
+
+memories-floorplan-final:
+	@mkdir -p $(CHECKS_DIR)
+	$(MEMORIES_FLOORPLAN_CHECK) --def $(FINAL_DEF) | tee $(CHECKS_DIR)/floorplan.txt; exit $${PIPESTATUS[0]}
+
+# The upper half of bank 2 in the set 1 column moved down onto its lower half, two halves of
+# different banks swapped by name, two pins of the west edge swapped, the south quarter of lane 0's
+# copy moved out of the core, a starting utilization 14 points low, and signal routing on M8
+memories-floorplan-final-fails:
+	@mkdir -p $(FAIL_DIR)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r"(- g_set\\\[1\\\]\.g_bank\\\[2\\\]\.u_bank\.g_half\\\[1\\\]\.u_ram fakeram\S+ .*?\( (\d+) )(\d+)", \
+	    lambda m: m.group(1) + str(int(m.group(3)) - 288), text, count=1, flags=re.S); open(sys.argv[2], "w").write(text)' \
+	  $(FINAL_DEF) $(FAIL_DIR)/macros.def
+	$(call expect_failure,$@,$(FAIL_DIR)/macros.log,FAIL macros .* stand 0.000 um apart,$(MEMORIES_FLOORPLAN_CHECK) --def $(FAIL_DIR)/macros.def)
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); \
+	  names = ["- g_set\\[0\\].g_bank\\[0\\].u_bank.g_half\\[1\\].u_ram ", "- g_set\\[0\\].g_bank\\[1\\].u_bank.g_half\\[1\\].u_ram "]; \
+	  assert all(name in text for name in names); \
+	  text = text.replace(names[0], "- SWAP_A ").replace(names[1], names[0]).replace("- SWAP_A ", names[1]); \
+	  open(sys.argv[2], "w").write(text)' $(FINAL_DEF) $(FAIL_DIR)/halves.def
+	$(call expect_failure,$@,$(FAIL_DIR)/halves.log,FAIL macros .* are not halves of one memory,$(MEMORIES_FLOORPLAN_CHECK) --def $(FAIL_DIR)/halves.def)
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); \
+	  text = text.replace("- lkp_ref[0] ", "- SWAP_A ").replace("- lkp_ref[1] ", "- lkp_ref[0] ").replace("- SWAP_A ", "- lkp_ref[1] "); \
+	  open(sys.argv[2], "w").write(text)' $(FINAL_DEF) $(FAIL_DIR)/pins.def
+	$(call expect_failure,$@,$(FAIL_DIR)/pins.log,FAIL pins on the west edge differ,$(MEMORIES_FLOORPLAN_CHECK) --def $(FAIL_DIR)/pins.def)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r"(- g_copy\\\[0\\\]\.u_copy\.g_quarter\\\[3\\\]\.u_ram fakeram\S+ .*?\( (\d+) )(\d+)", \
+	    lambda m: m.group(1) + str(int(m.group(3)) - 2016), text, count=1, flags=re.S); open(sys.argv[2], "w").write(text)' \
+	  $(FINAL_DEF) $(FAIL_DIR)/column.def
+	$(call expect_failure,$@,$(FAIL_DIR)/column.log,FAIL the macro column at x 115.830 um spans,$(MEMORIES_FLOORPLAN_CHECK) --def $(FAIL_DIR)/column.def)
+	sed -e 's/^set utilization .*/set utilization 0.40/' -e 's/^source .*//' memories/settings.tcl > $(FAIL_DIR)/utilization_settings.tcl
+	$(call expect_failure,$@,$(FAIL_DIR)/utilization.log,FAIL placed utilization,python3 scripts/check_floorplan.py \
+	  --settings $(FAIL_DIR)/utilization_settings.tcl $(wordlist 5,100,$(MEMORIES_FLOORPLAN_CHECK)) --def $(FINAL_DEF))
+	{ echo 'set signal_layers M2-M8'; sed 's/^source .*//' memories/settings.tcl; } > $(FAIL_DIR)/layers_settings.tcl
+	$(call expect_failure,$@,$(FAIL_DIR)/layers.log,FAIL signal_layers M2-M8 leave M1 to M7,python3 scripts/check_floorplan.py \
+	  --settings $(FAIL_DIR)/layers_settings.tcl $(wordlist 5,100,$(MEMORIES_FLOORPLAN_CHECK)) --def $(FINAL_DEF))
+
+# SRAM LEADS AFTER THE CLOCK TREE
+# The floor is held on the tree stage's database too, before routing and hold repair
+.PHONY: memories-sram-lead-cts
+memories-sram-lead-cts:
+	$(call timing_check,scripts/sram_leads.tcl,$(MEMORIES_FLOW)/cts.odb,$(SDC_FUNC),$(CHECKS_DIR)/sram_leads_cts.txt)
+
+# OWN CHECKS ON THE LAYOUT OF RELEASE 1.7
+# Release 1.4's own checks on the derivative's layout at 1.0 ns, with release 1.5's outline and the
+# derivative's starting utilization, the floorplan check of the final layout, the SRAM lead floor
+# after the clock tree as well as on the final layout, the spare check, and the wrapper test, SRAM
+# gating and reset lengths of its RTL
+MEMORIES_CHECKS_DIR := $(MEMORIES_DIR)/checks
+MEMORIES_KIT_CELLS := $(MEMORIES_CHECKS_DIR)/cells/kit_cells.v
+MEMORIES_START_UTILIZATION := 0.537
+MEMORIES_CHECK_VARS = FINAL_DEF=$(MEMORIES_FLOW)/final/kde_engine.def FINAL_DB=$(MEMORIES_FLOW)/eco.odb \
+                     FINAL_NETLIST=$(MEMORIES_FLOW)/final/kde_engine.v SCAN_CHAINS=$(MEMORIES_FLOW)/scan_chains.json \
+                     START_DEF=$(MEMORIES_FLOW)/floorplan.def START_NETLIST=$(MEMORIES_FLOW)/synth/kde_engine.v \
+                     OUTLINE_UTILIZATION=$(MEMORIES_START_UTILIZATION) OWN_EXTRA_FAILURE_TESTS=check-outline-start-fails \
+                     CHECKS_DIR=$(MEMORIES_CHECKS_DIR) CHECK_RTL='$(MEMORIES_RTL)' CHECK_SDC_FUNC=$(SDC_FUNC) \
+                     CHECK_MODELS='$(MEMORIES_MODELS) tb/cells/asap7_cells.v $(MEMORIES_KIT_CELLS)' \
+                     CHECK_LEFS='$(CHECK_LEFS) $(MEMORIES_LEFS)' \
+                     OWN_CHECKS='$(OWN_CHECKS) memories-hold-buffer-limit memories-sram-lead-floor memories-sram-lead-cts \
+                       memories-floorplan-final memories-spare-check memories-wrapper-test memories-sram-gating memories-reset-length'
+
+.PHONY: memories-own-checks memories-own-checks-fail
+memories-own-checks:
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(MEMORIES_KIT_CELLS) CHECKS_DIR=$(MEMORIES_CHECKS_DIR)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks $(MEMORIES_CHECK_VARS)
+
+memories-own-checks-fail:
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(MEMORIES_KIT_CELLS) CHECKS_DIR=$(MEMORIES_CHECKS_DIR)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks-fail $(MEMORIES_CHECK_VARS)
+
+# Thirty buffers in front of one count bank's clock pin on the tree stage's database
+.PHONY: memories-sram-lead-cts-fails
+memories-sram-lead-cts-fails: FAIL_DIR = $(MEMORIES_CHECKS_DIR)/fail
+memories-sram-lead-cts-fails:
+	$(call damage_database,$(MEMORIES_FLOW)/cts.odb,$(FAIL_DIR)/sram_leads_cts.odb,^g_set\[0\]\.g_bank\[0\]\.u_bank\.g_half\[1\]\.u_ram$$,clk)
+	$(call expect_failure,$@,$(FAIL_DIR)/sram_leads_cts.log,FAIL ss: .* leads its drivers by,DATABASE=$(FAIL_DIR)/sram_leads_cts.odb \
+	  SDC=$(SDC_FUNC) TABLE=$(FAIL_DIR)/sram_leads_cts.txt $(PNR) scripts/sram_leads.tcl)
+
+# HOLD BUFFERS AND SRAM LEADS ON THE FINAL LAYOUT
+# The checks of release 1.4 on the final netlist and database; their failure tests damage release
+# 1.7's own files
+.PHONY: memories-hold-buffer-limit memories-hold-buffer-limit-fails memories-sram-lead-floor memories-sram-lead-floor-fails
+memories-hold-buffer-limit memories-sram-lead-floor: CHECKS_DIR = $(MEMORIES_CHECKS_DIR)
+memories-hold-buffer-limit: FINAL_NETLIST = $(MEMORIES_FLOW)/final/kde_engine.v
+memories-hold-buffer-limit: hold-buffer-limit
+
+memories-sram-lead-floor: FINAL_DB = $(MEMORIES_FLOW)/eco.odb
+memories-sram-lead-floor: CHECK_SDC_FUNC = $(SDC_FUNC)
+memories-sram-lead-floor: sram-lead-floor
+
+memories-hold-buffer-limit-fails memories-sram-lead-floor-fails: FAIL_DIR = $(MEMORIES_CHECKS_DIR)/fail
+
+# The repair buffers of the final netlist renamed as hold buffers
+memories-hold-buffer-limit-fails:
+	@mkdir -p $(FAIL_DIR)
+	sed -E 's/^(\s*\S+ )rebuffer([0-9]+ \()/\1hold_rebuffer\2/' $(MEMORIES_FLOW)/final/kde_engine.v > $(FAIL_DIR)/hold_buffers.v
+	$(call expect_failure,$@,$(FAIL_DIR)/hold_buffers.log,FAIL hold buffers,python3 scripts/hold_buffers.py \
+	  $(FAIL_DIR)/hold_buffers.v --lef $(filter %_1x_220121a.lef,$(CHECK_LEFS)) $(MEMORIES_LEFS) \
+	  --max $(LP_HOLD_BUFFER_GOAL))
+
+# Thirty buffers in front of one lookup copy's clock pin on the final database
+memories-sram-lead-floor-fails:
+	$(call damage_database,$(MEMORIES_FLOW)/eco.odb,$(FAIL_DIR)/sram_leads_final.odb,^g_copy\[1\]\.u_copy\.g_quarter\[2\]\.u_ram$$,clk)
+	$(call expect_failure,$@,$(FAIL_DIR)/sram_leads_final.log,FAIL ss: .* leads its drivers by,DATABASE=$(FAIL_DIR)/sram_leads_final.odb \
+	  SDC=$(SDC_FUNC) TABLE=$(FAIL_DIR)/sram_leads_final.txt $(PNR) scripts/sram_leads.tcl)
+
+# WORST PATHS OF THE FINAL LAYOUT
+# A report for the run record, read from the final database with the parasitics of the other timing
+# checks (FINAL_SPEF_SS and FINAL_SPEF_FF, or else extracted in the session)
+.PHONY: memories-worst-paths
+memories-worst-paths: CHECKS_DIR = $(MEMORIES_CHECKS_DIR)
+memories-worst-paths: FINAL_DB = $(MEMORIES_FLOW)/eco.odb
+memories-worst-paths: CHECK_SDC_FUNC = $(SDC_FUNC)
+memories-worst-paths: worst-paths
+
+# SPARE CHECK
+MEMORIES_SPARE_VARS = SPARE_DEF=$(MEMORIES_FLOW)/final/kde_engine.def SPARE_CHAINS=$(MEMORIES_FLOW)/scan_chains.json \
+                     SPARE_CHECKS=$(MEMORIES_CHECKS_DIR)/spares CHECK_LEFS='$(CHECK_LEFS) $(MEMORIES_LEFS)' \
+                     SPARE_MERGE_GAP=$(MEMORIES_COLUMN_MERGE_GAP)
+# Set 1 and lane 0's copy, whose halos meet, count as one macro column
+MEMORIES_COLUMN_MERGE_GAP := 4.0
+memories-spare-check-placed: CHECK_LEFS += $(MEMORIES_LEFS)
+memories-spare-check-placed: SPARE_MERGE_GAP = $(MEMORIES_COLUMN_MERGE_GAP)
+
+.PHONY: memories-spare-check memories-spare-check-fails memories-spare-check-placed
+memories-spare-check:
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) spare-check $(MEMORIES_SPARE_VARS)
+
+memories-spare-check-fails:
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) spare-check-fails $(MEMORIES_SPARE_VARS)
+
+memories-spare-check-placed: $(MEMORIES_FLOW)/placed.def
+	@mkdir -p $(MEMORIES_CHECKS_DIR)/spares
+	$(SPARE_CHECK) --def $(MEMORIES_FLOW)/placed.def --table $(MEMORIES_CHECKS_DIR)/spares/placed.txt
+
+# CHECKS OF RELEASE 1.7 IN CI
+# Release 1.7's function groups, wrapper test, SRAM gating and reset lengths on its RTL, and its flow
+# through placement with the equivalence of its placed netlist, the early sign-off run on it, and its
+# floorplan, scan and spare checks take the place of release 1.5's RTL checks and of release 1.2's flow.
+.PHONY: signoff-lock-memories memories-equivalence memories-early memories-ci
+signoff-lock-memories:
+	signoff run signoff/kde_engine_memories.toml --only lock --out $(MEMORIES_DIR)/lock
+
+memories-equivalence: $(MEMORIES_FLOW)/placed.def
+	$(call equivalence,$(MEMORIES_FLOW)/equivalence,$(MEMORIES_FLOW)/placed_noscan.v,$(MEMORIES_FLOW)/synth/hints,$(abspath $(MEMORIES_RTL)),$(SMOOTH_WIDTH),$(MEMORIES_SS_LIBS))
+
+memories-early: $(MEMORIES_FLOW)/placed.def
+	signoff run signoff/kde_engine_memories.toml --early $(MEMORIES_FLOW)/placed.def
+
+memories-ci: signoff-lock-memories memories-function memories-place memories-equivalence memories-early memories-check-floorplan \
+             memories-spare-check-placed memories-wrapper-test memories-sram-gating memories-reset-length
+
+# HAND-OFF VIEWS OF RELEASE 1.7
+# The release's view targets on the derivative's layout. With RELEASE at 1.7, the default, make
+# handoff and handoff-fails come here.
+.PHONY: memories-handoff memories-handoff-fails
+memories-handoff: $(MEMORIES_FLOW)/final/kde_engine.gds
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff FLOW_DIR=$(MEMORIES_FLOW) HANDOFF_SUBMAKE=1 HANDOFF_SETTINGS=memories/settings.tcl \
+	  -o $(MEMORIES_FLOW)/eco.odb -o $(MEMORIES_FLOW)/final/kde_engine.gds
+
+memories-handoff-fails: memories-handoff
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff-fails FLOW_DIR=$(MEMORIES_FLOW) HANDOFF_SUBMAKE=1 HANDOFF_SETTINGS=memories/settings.tcl \
+	  -o $(MEMORIES_FLOW)/eco.odb -o $(MEMORIES_FLOW)/final/kde_engine.gds
+
+ifeq ($(RELEASE)-$(HANDOFF_DIR),1.7-)
+.PHONY: handoff handoff-fails
+handoff: memories-handoff
+handoff-fails: memories-handoff-fails
+endif
+
+# ABSTRACT AGAINST RELEASE 1.5
+# The abstract must equal release 1.5's in size, pin names, shapes, places, layers and order, supply
+# stripes included; a copy with two pins of one edge swapped must fail
+.PHONY: memories-abstract-compare memories-abstract-compare-fails
+memories-abstract-compare:
+	python3 scripts/compare_abstracts.py $(ALIGN_LAYOUT)/handoff/kde_engine.lef $(MEMORIES_FLOW)/handoff/kde_engine.lef
+
+memories-abstract-compare-fails:
+	@mkdir -p $(MEMORIES_CHECKS_DIR)/fail
+	python3 -c 'import sys; t=open(sys.argv[1]).read(); \
+	  t=t.replace("PIN lkp_ref[0]\n", "PIN SWAP_A\n").replace("PIN lkp_ref[1]\n", "PIN lkp_ref[0]\n").replace("PIN SWAP_A\n", "PIN lkp_ref[1]\n"); \
+	  t=t.replace("END lkp_ref[0]\n", "END SWAP_A\n").replace("END lkp_ref[1]\n", "END lkp_ref[0]\n").replace("END SWAP_A\n", "END lkp_ref[1]\n"); \
+	  open(sys.argv[2], "w").write(t)' $(MEMORIES_FLOW)/handoff/kde_engine.lef $(MEMORIES_CHECKS_DIR)/fail/abstract.lef
+	$(call expect_failure,$@,$(MEMORIES_CHECKS_DIR)/fail/abstract.log,FAIL,python3 scripts/compare_abstracts.py \
+	  $(ALIGN_LAYOUT)/handoff/kde_engine.lef $(MEMORIES_CHECKS_DIR)/fail/abstract.lef)
+
+# LAYOUT PICTURE FOR THE RUN RECORD AND THE README
+# runs/memories_layout.png is generated by this target from release 1.7's final layout, with the spare
+# cells in red
+.PHONY: memories-picture
+memories-picture: $(MEMORIES_FLOW)/final/kde_engine.gds
+	python3 scripts/spare_picture.py --def $(MEMORIES_FLOW)/final/kde_engine.def --lef $(CHECK_LEFS) --out runs/memories_layout.png
+
+# PIN MAP OF THE INTEGRATION NOTES
+# doc/integration_pins_memories.rst is generated by this target from release 1.7's final layout
+.PHONY: memories-pin-map
+memories-pin-map: $(MEMORIES_FLOW)/final/kde_engine.gds
+	python3 scripts/pin_map.py $(MEMORIES_FLOW)/final/kde_engine.def --lef $(PIN_MAP_LEF) --out doc/integration_pins_memories.rst

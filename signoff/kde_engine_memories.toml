@@ -50,6 +50,16 @@ model = ["memories/macros/fakeram7_128x64.v"]
 name = "fakeram7_256x32"
 model = ["memories/macros/fakeram7_256x32.v"]
 
+# Release 1.5's memory views, which release 1.7 does not instantiate: the frozen check reads release
+# 1.5's final layout, which holds them
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
