@@ -201,7 +201,7 @@ align-model-test: align-sources
 # stay in CI, because release 1.5 changes that layout in metal alone
 .PHONY: signoff-function-align align-ci
 signoff-function-align: align-sources
-	signoff run signoff/kde_engine_align.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/kde_engine_align.toml --only lock,design,bench,mutants,coverage --out $(ALIGN_DIR)/function
 
 align-ci: signoff-function-align align-model-test
 

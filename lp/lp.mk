@@ -152,7 +152,7 @@ hold-buffer-limit-fails:
 # run on it, and the floorplan and scan check
 .PHONY: signoff-function-lp lp-equivalence lp-early lp-check-floorplan lp-ci
 signoff-function-lp: lp-sources
-	signoff run signoff/kde_engine_lp.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/kde_engine_lp.toml --only lock,design,bench,mutants,coverage --out $(LP_DIR)/function
 
 lp-equivalence: $(LP_FLOW)/placed.def
 	$(call equivalence,$(LP_FLOW)/equivalence,$(LP_FLOW)/placed_noscan.v,$(LP_FLOW)/synth/hints,$(abspath $(LP_RTL)),$(SMOOTH_WIDTH),$(SS_LIBS))
