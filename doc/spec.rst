@@ -594,7 +594,7 @@ its width. The core is 2,743 sites (148.122 um) wide and 664 rows (179.28 um) ta
      - 8,427 um2
    * - standard cells of the synthesized netlist at 1.0 ns (48,727 cells, by their layout size)
      - 8,118 um2
-   * - 709 taps
+   * - 5,873 taps
      - 171 um2
    * - core
      - 26,555 um2
@@ -802,6 +802,238 @@ vertically, and at most 19.1 um horizontally from its group column where a colum
 reached from the lookup channel, which keeps every functional cell within 20 um of a spare of each
 kind. The two groups nearest the clk_fab pin take clk_fab.
 
+Memory derivative (release 1.7)
+-------------------------------
+
+Release 1.7 is release 1.5's function (release 1.5's patched sources, as in release 1.6) built on
+the kit's fakeram7 memory views, which offer neither the 256 x 64 count bank nor the 256 x 128
+lookup copy. It runs clk_core at 1.0 GHz in release 1.5's outline with release 1.5's ports, pin
+shapes and places, pin order and M9 supply stripes, so that it drops into release 1.5's abstract (not
+into its power), and it keeps release 1.2's SRAM clock gates, release 1.4's spare groups and release
+1.6's tree stage. Only the memories change. Releases 1.0 to 1.6 are built as before.
+
+Memories and wrappers
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macros
+     - split
+     - enabled by
+   * - count bank (8), 256 x 64
+     - two fakeram7_128x64 (16.72 x 21.6 um)
+     - lower macro words 0 to 127, upper macro words 128 to 255 (word address bit 7)
+     - an access: only the macro that holds its word
+   * - lookup copy (2), 256 x 128
+     - four fakeram7_256x32 (8.36 x 42 um)
+     - quarter q holds codes 4q to 4q + 3 of every line (bits 32q to 32q + 31)
+     - a lookup read: only the quarter that holds its code; a line write: all four
+
+The 24 macros take 8,587 um2 (16 x 361.15 + 8 x 351.12), 160 um2 more than release 1.5's ten. Both
+views have the old views' pins (clk, ce_in, we_in, addr_in, wd_in, rd_out), all on the west long side
+on M4, with M1 to M4 obstructed, and the old views' Liberty figures (218 ps access, 1.345 pJ a clock
+edge, 0.1289 mW leakage). The kit's Verilog views of this family are empty, so the project has a
+behavioural model of each, written like those of the old macros: rd_out is unknown after a clock edge
+with ce_in low, a write returns the old word, and an unknown write enable or address spoils the whole
+memory.
+
+kde_count_bank keeps its ports. Its ce_in term (sweep, smoothing owner or accumulator) is split by
+bit 7 of the word address into one enable a macro, and a register, loaded only in a cycle with
+ce_in high, keeps the half that answered the last access; it selects the read data from then on.
+Since each macro's clock is gated by its own enable, the read data holds between accesses as the
+gated 256 x 64 macro's did, and an access to the other half changes it only from the next cycle, as
+before. The 512 read multiplexers are the only logic on the read path.
+
+kde_lookup_bank gains one input, the read's quarter (bits 3 and 2 of the lane's bin), which
+kde_engine wires from the same bin register as the word address: the wrapper had only the word
+address, and the byte index reached only the byte select, one cycle later. A write still takes the
+port over a read in the same cycle. Each quarter drives its own 32 bits of the line, so the lookup
+wrapper needs no registered select: after a lookup read the quarter that was read holds the new data
+and the other three hold their last data, and the byte select reads only the quarter that was read.
+Only that quarter is defined after a lookup read; after a line write the whole line is.
+
+No cycle is added on any path: the lookup latency stays exactly 5 and the ports behave cycle for
+cycle as release 1.5's. One SRAM clock gate (ICGx8DC) stands in front of each of the 24 macros, gated
+by that macro's ce_in. The change is a patch on release 1.5's patched sources, applied to a copy by
+make; the frozen design and releases 1.1 to 1.6 keep their sources.
+
+Outline and budget
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - 24 macros
+     - 8,587 um2
+   * - standard cells of the synthesized netlist at 1.0 ns (49,100 cells, by their layout size)
+     - 8,189 um2
+   * - 6,392 taps
+     - 186 um2
+   * - core (release 1.5's, 161.622 x 195.480 um)
+     - 31,594 um2
+   * - starting utilization (cells, taps and macros over the core)
+     - 53.7 %
+   * - 54 spare groups, added at placement
+     - 115 um2
+
+The floorplan checks take 53.7 % as the derivative's own starting utilization. The die stays release
+1.5's, 170.262 x 204.314 um (34,787 um2).
+
+Cell area of each unit
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis that keeps the hierarchy (``make memories-units``) gives 52,056 cells and 8,309.9 um2 by
+layout size. Against release 1.6 (section Compact derivative) only the wrappers change: the count
+banks from 65.1 to 135.4 um2 (their read multiplexers and half registers), the lookup copies from
+3.5 to 8.7 um2; every other unit is within 1 % of release 1.6's.
+
+Band widths
+~~~~~~~~~~~
+
+The data flow is release 1.5's: west band, count-bank set 0 facing east, update channel, set 1
+facing west, lane 0's copy facing east with its back against set 1's, the lookup channel with both
+byte selects, lane 1's copy facing west, and the flag strip at the east edge. The four columns take
+2 x (16.72 + 4) + 2 x (8.36 + 4) = 66.16 um of the core's 161.622 um, and leave 95.46 um to the bands.
+The band loads are release 1.6's (release 1.2's measured split of its routed cells) applied to this
+netlist's expected routed area, 10,245 um2 (release 1.6's 10,035 um2 times the ratio of the unit
+totals, 8,309.9 / 8,232.3, and the spare groups). With the whole width given to the bands, the target
+density is the same in each, 10,245 / (95.46 x 195.48) = 54.9 %:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - share of release 1.2's routed cells
+     - area to hold (um2)
+     - target density
+     - width (um)
+   * - west band
+     - 39.7 %
+     - 4,067
+     - 54.9 %
+     - 37.9
+   * - update channel
+     - 31.6 %
+     - 3,237
+     - 54.9 %
+     - 30.2
+   * - lookup channel
+     - 19.9 %
+     - 2,039
+     - 54.9 %
+     - 19.0
+   * - flag strip
+     - 8.8 %
+     - 902
+     - 54.9 %
+     - 8.4
+
+The layout uses 37.9, 30.2 and 19.0 um between the halos, rounded to whole sites, which puts the
+columns at x = 44.226 (set 0), 95.148 (set 1), 115.830 (lane 0's copy) and 147.204 um (lane 1's
+copy) and leaves 8.38 um to the flag strip. Lane 0's copy stands one site closer to set 1 than the
+halos ask, so that the two halos meet and leave no strip between the columns. The gaps between the
+macros of a column add placeable area to the band west of it, which is margin on these densities.
+
+Macro columns
+~~~~~~~~~~~~~
+
+A count bank's two macros stand one row apart, never abutted (the pair-gap rule of release 1.6, since
+the fakeram7 views have no GDS either), the lower half south; with the y of each macro rounded to the
+M4 track pitch the pair is 43.488 um tall. A bank column holds four pairs, banks 0 to 3 from north to
+south, the north pair flush with the core's north edge and the south pair with its south edge, with
+7.15 um between pairs. A copy column holds four quarters, 0 to 3 from north to south, with 9.17 um
+between them. The halos and the pair gaps are placement blockages. The floorplan finds the macros by
+their masters and orders them by the indices in their names.
+
+Pins
+~~~~
+
+Every port keeps release 1.5's shape, layer and place, the scan ports too, taken from the same table
+as releases 1.2 to 1.5; the supply pins are release 1.5's M9 stripes (below).
+
+Power grid
+~~~~~~~~~~
+
+The block draws about 109 mW over release 1.2's window, 72 mW of it the 3 mW that sign-off assumes for
+each of the 24 macros, against 63.84 mW on release 1.2 (2.31 % drop). The macro current is denser:
+24 mW in a bank column, where release 1.5 had 12 mW. The grid was therefore designed on the placed
+layout before the first detailed route.
+
+Release 1.6's estimate (mean drop per milliwatt at a flat activity) never sees the macros' own power.
+The derivative's estimate (``make memories-ir-estimate``) runs the router's drop analysis on the
+placed layout with 3 mW set on each macro as its own power and the cells at one flat activity that
+gives the rest of the power goal (37.5 mW), and the same analysis on release 1.2's placed layout with
+its ten macros at 3 mW and its cells at 33.84 mW (its sign-off power less 30 mW). Release 1.2's
+sign-off drop (2.31 %) is scaled by the largest of three ratios: of the worst nodes, of the 99.9th
+percentiles of the nodes, and of the worst macro pin to release 1.2's 99.9th percentile. The worst
+node of both layouts is the same cell, the smoothing engine's datapath clock gate, whose flat-activity
+current dominates its own rail, so the other two ratios are the ones that see the grid and the
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid on release 1.7's placed layout
+     - worst node (mV)
+     - 99.9th percentile (mV)
+     - worst macro pin (mV)
+     - estimate
+   * - release 1.2's analysis, for reference
+     - 83.6
+     - 17.0
+     - 10.7
+     - 2.31 % (sign-off)
+   * - release 1.5's grid
+     - 82.6
+     - 23.1
+     - 34.6
+     - 4.7 %
+   * - M8 straps at 10.8 um
+     - 79.5
+     - 15.4
+     - 24.8
+     - 3.4 %
+   * - M8 straps at 10.8 um and M7 straps over the macro columns (chosen)
+     - 79.3
+     - 14.9
+     - 14.3
+     - 2.19 %
+
+The M9 stripes are the block's supply pins, where the chip's grid lands, so they stay exactly as in
+release 1.5 (1.6 um at 21.6 um, offset 5.4 um from the core's edge). M8 carries power alone, and the
+kit caps its width at 2.0 um, so it gets twice the straps (1.6 um at 10.8 um): that took the cells'
+drop below release 1.2's, but left the worst macro pin at 24.8 mV. The drop map put it over the bank
+columns, where each macro's M5 straps reach the M8 straps only through the core's M6 and M7 straps,
+and the M7 straps (21.6 um apart) miss some 16.72 um columns. M7 straps of 0.544 um every 5.4 um over
+each macro column, in the macro grid and joined to M6 and M8, halve the macro pins' drop. The M1, M2,
+M5 and M6 rails and straps and the 2.16 um M5 straps over each macro's M4 supply pins stay as in
+release 1.5. The macro grid finds its masters by query (the masters of the block instances), not by
+the old views' name pattern. The estimate is 2.19 % against the 3 % limit. The grid analysis of the
+floorplan leaves 16 M5-to-M6 vias out at the north pairs of the bank columns, where an M6 strap
+straddles the edge of the lower macro's grid; the other M6 straps join those M5 straps.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is release 1.6's stage at 1.0 ns: leaves balanced to 30 ps, a BUFx4f ahead of each of the 24
+SRAM gates' clock pins, spare gates enabled and the builder's copies of spare gates folded back, and
+each SRAM gate hung on the lowest tree net that clocks its macro at least 40 ps ahead of the mean late
+arrival of the registers that drive the macro's inputs at SS. The 35 ps floor is checked right after
+the tree stage and on the final layout, and the insertion delay of at most 350 ps at SS to every
+flop and macro clock pin.
+
+Spare groups
+~~~~~~~~~~~~
+
+The spare groups keep release 1.4's mix and release 1.6's six columns (two in the west band, two in
+the update channel, one in the lookup channel, one in the flag strip, each region's span taken halfway
+into the neighbouring macro columns) and nine rows spread evenly over the core. Set 1 and lane 0's
+copy count as one macro column, since their halos meet.
+
 RTL freeze
 ----------
 
@@ -845,5 +1077,8 @@ frame overhead of 53 cycles.
 Release 1.5 changes the RTL by the frame-alignment patch, built in metal from release 1.4's spares
 (section Spare cells). Release 1.6, the compact derivative, synthesizes release 1.5's patched
 sources without a further change and replaces the outline by its own, which its own sign-off limits
-fix at 29,488 to 29,490.5 um2 (section Compact derivative). Releases 1.0 to 1.5 keep the outline as
-given, and SMOOTH_WIDTH, L and the frame overhead of 53 cycles stay as given in every release.
+fix at 29,488 to 29,490.5 um2 (section Compact derivative). Release 1.7, the memory derivative,
+changes the RTL by one more patch on release 1.5's patched sources, which builds the count banks and
+lookup copies from the fakeram7 macros (section Memory derivative); its reason is the chip's memory
+family. Releases 1.0 to 1.5 and 1.7 keep the outline as given, and SMOOTH_WIDTH, L and the frame
+overhead of 53 cycles stay as given in every release.
