@@ -1,10 +1,11 @@
 source flow/back_session.tcl
-open_stage $out_dir/placed.odb func
+open_stage $out_dir/$::env(IR_STAGE).odb func
 
-# STATIC DROP ON THE PLACED LAYOUT, WITH THE MACROS' OWN POWER
-# The grid is fed over its M9 straps, which are the block's supply pins. Each macro draws the power
-# that sign-off assumes for it (IR_MACRO_MW), and the cells share IR_CELL_MW by the timer's powers at
-# one flat activity, found from two trial activities. M8 and M9 get the extraction rules' resistance.
+# STATIC DROP BEFORE DETAILED ROUTING, WITH THE MACROS' OWN POWER
+# IR_STAGE names the database (placed or cts). The grid is fed over its M9 straps, which are the
+# block's supply pins. Each macro draws the power that sign-off assumes for it (IR_MACRO_MW), and the
+# cells share IR_CELL_MW by the timer's powers at one flat activity, found from two trial activities.
+# M8 and M9 get the extraction rules' resistance.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set supply 0.7

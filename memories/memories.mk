@@ -150,25 +150,28 @@ $(MEMORIES_FLOW)/final/kde_engine.gds: $(MEMORIES_STAMPS)/final.hash
 	$(call memories_stage,final,flow/finish.tcl,$(MEMORIES_FLOW)/finish.log)
 
 
-# STATIC IR DROP ON THE PLACED LAYOUT
-# The router's drop analysis on the placed layout with 3 mW on each macro as its own power and the
-# cells at one flat activity that gives the rest of the power goal, and the same analysis on release
-# 1.2's placed layout with its 10 macros at 3 mW and its sign-off power (63.84 mW), whose sign-off drop
-# is known (2.31 %). The estimate scales that drop by the larger of the ratios of the worst nodes, of
-# the 99.9th percentiles, and of the worst macro pin to release 1.2's 99.9th percentile.
+# STATIC IR DROP BEFORE DETAILED ROUTING
+# The router's drop analysis on the tree stage's database with 3 mW on each macro as its own power and
+# the cells at one flat activity that gives the rest of the power goal, and the same analysis on
+# release 1.2's tree stage with its 10 macros at 3 mW and its sign-off power (63.84 mW), whose sign-off
+# drop is known (2.31 %). The estimate scales that drop by the larger of the ratios of the worst
+# nodes, of the 99.9th percentiles, and of the worst macro pin to release 1.2's 99.9th percentile.
+# MEMORIES_IR_STAGE=placed reads the placed layouts instead, where each clock gate's whole gated
+# tree, not yet built, draws its power at the gate.
 MEMORIES_IR_DIR := $(MEMORIES_DIR)/ir_estimate
+MEMORIES_IR_STAGE ?= cts
 MEMORIES_IR_MACRO_MW := 3
 MEMORIES_IR_CELL_MW := 37.5
 RELEASE_1_2_IR_CELL_MW := 33.84
 
 .PHONY: memories-ir-estimate
-memories-ir-estimate: $(MEMORIES_FLOW)/placed.def $(LP_FLOW)/placed.def
+memories-ir-estimate: $(MEMORIES_FLOW)/$(MEMORIES_IR_STAGE).odb $(LP_FLOW)/$(MEMORIES_IR_STAGE).odb
 	@mkdir -p $(MEMORIES_IR_DIR)/release_1_2/reports
-	cp $(LP_FLOW)/placed.odb $(MEMORIES_IR_DIR)/release_1_2/
-	$(MEMORIES_ENV) IR_MACRO_MW=$(MEMORIES_IR_MACRO_MW) IR_CELL_MW=$(MEMORIES_IR_CELL_MW) $(PNR) memories/ir_estimate.tcl \
+	cp $(LP_FLOW)/$(MEMORIES_IR_STAGE).odb $(MEMORIES_IR_DIR)/release_1_2/
+	$(MEMORIES_ENV) IR_STAGE=$(MEMORIES_IR_STAGE) IR_MACRO_MW=$(MEMORIES_IR_MACRO_MW) IR_CELL_MW=$(MEMORIES_IR_CELL_MW) $(PNR) memories/ir_estimate.tcl \
 	  > $(MEMORIES_IR_DIR)/memories.log 2>&1 || { tail -20 $(MEMORIES_IR_DIR)/memories.log; exit 1; }
 	FLOW_OUT=$(MEMORIES_IR_DIR)/release_1_2 SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) FLOW_SETTINGS=lp/settings.tcl \
-	  IR_MACRO_MW=$(MEMORIES_IR_MACRO_MW) IR_CELL_MW=$(RELEASE_1_2_IR_CELL_MW) $(PNR) memories/ir_estimate.tcl \
+	  IR_STAGE=$(MEMORIES_IR_STAGE) IR_MACRO_MW=$(MEMORIES_IR_MACRO_MW) IR_CELL_MW=$(RELEASE_1_2_IR_CELL_MW) $(PNR) memories/ir_estimate.tcl \
 	  > $(MEMORIES_IR_DIR)/release_1_2.log 2>&1 || { tail -20 $(MEMORIES_IR_DIR)/release_1_2.log; exit 1; }
 	python3 scripts/ir_nodes.py $(foreach net,VDD VSS,$(net)=$(MEMORIES_FLOW)/reports/ir_macros_$(net).csv) --map 10 \
 	  > $(MEMORIES_IR_DIR)/memories.txt

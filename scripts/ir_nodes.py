@@ -38,7 +38,7 @@ def main():
     parser.add_argument("files", nargs="+", help="NET=FILE")
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--ground", nargs="*", default=["VSS"])
-    parser.add_argument("--macro", default="u_ram", help="name ending of the macro instances")
+    parser.add_argument("--macro", default=".u_ram", help="name ending of the macro instances")
     parser.add_argument("--map", type=float, default=0.0, help="print the worst drop in bins of this size (um)")
     parser.add_argument("--prefix", default="", help="written before each figure's name")
     args = parser.parse_args()
