@@ -1281,3 +1281,79 @@ lead rule as specified, and every figure of release 1.6 in the documents equal t
        floorplan, and releases 1.2 to 1.6 and 1.3 to 1.6.
      - specification; runs/compact.rst; README
      - closed
+
+Review of the memory derivative (release 1.7)
+---------------------------------------------
+
+Release 1.7 builds release 1.5's function on the kit's fakeram7 memories in release 1.5's outline and
+pins (kde_engine specification, section Memory derivative). The plan's section on the derivative was
+reviewed before design work by reviewers who had no part in it, with the requirements and the whole
+plan (rows RV17-1 to RV17-6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 20 8
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+     - status
+   * - RV17-1
+     - medium
+     - The lookup wrapper got only the word address, so with its ports kept it would enable all four
+       quarters on every read: about 15.7 mW over the power goal, and the one-quarter gating rule
+       fails.
+     - kde_lookup_bank gains the read's quarter (bits 3 and 2 of the lane's bin), wired through
+       kde_engine from the same bin register as the word address. Only the quarter read is defined
+       after a lookup read; the wrapper test compares that quarter after a read and the whole line
+       after a line write.
+     - make memories-wrapper-test (and its failure test with two quarters swapped); make
+       memories-sram-gating (one quarter a read, all four a line write; its failure test enables all
+       quarters on a read); power in the sign-off run
+     - closed
+   * - RV17-2
+     - high
+     - Release 1.6's IR estimate never sees the 3 mW per macro and has no power ratio in it.
+     - The estimate sets 3 mW on each macro as its own power, gives the cells the rest of the power
+       goal at one flat activity, and scales release 1.2's sign-off drop by the ratio of the worst
+       nodes (and of the 99.9th percentiles and the worst macro pin) against the same analysis of
+       release 1.2. On the first placed layout it read 2.19 %, before the first detailed route. On
+       the placed layout of the released floorplan it read 3.55 %, driven by one clock gate whose
+       whole gated tree, not yet built, draws its power at the gate; on the tree stage's database,
+       still before detailed routing, it reads 2.36 %.
+     - make memories-ir-estimate; ir of kde_engine_memories
+     - closed
+   * - RV17-3
+     - high
+     - Adding or widening M9 straps would change the pin shapes that the drop-in keeps, and sign-off
+       treats every M9 stripe as an ideal source.
+     - M9 stays exactly as in release 1.5. M8 has twice the straps (1.6 um at 10.8 um), and M7
+       straps of 0.544 um every 5.4 um stand over each macro column, where the drop map put the worst
+       macro pins.
+     - frozen (pins, outline) in the sign-off run; make memories-abstract-compare; ir
+     - closed
+   * - RV17-4
+     - medium
+     - A release 1.7 on a chip built for release 1.5's share of the 3 % would see more than 3 %
+       while every check of the block passes.
+     - The integration notes name release 1.7 a drop-in for release 1.5's abstract, not for its
+       power, give its own drop and the share that it leaves to the chip's grid, and say that the
+       chip's grid must be checked for it.
+     - integration notes, section Memory derivative
+     - closed
+   * - RV17-5
+     - low
+     - A 109.0 mW goal would leave about 0.15 mW of the split's fan-out, multiplexers and longer
+       wires uncovered.
+     - The goal is 109.5 mW.
+     - power goal of kde_engine_memories
+     - closed
+   * - RV17-6
+     - low
+     - The shared grid stage builds the macro grid for masters matching fakeram_.*, which no fakeram7
+       master matches.
+     - Release 1.7's grid finds the masters of the block instances by query.
+     - grid in the sign-off run; the floorplan stage's count of macros in the grid
+     - closed
