@@ -400,3 +400,11 @@ memories-picture: $(MEMORIES_FLOW)/final/kde_engine.gds
 .PHONY: memories-pin-map
 memories-pin-map: $(MEMORIES_FLOW)/final/kde_engine.gds
 	python3 scripts/pin_map.py $(MEMORIES_FLOW)/final/kde_engine.def --lef $(PIN_MAP_LEF) --out doc/integration_pins_memories.rst
+
+# WORST PATHS OF THE FINAL LAYOUT
+# FINAL_SPEF_SS and FINAL_SPEF_FF may name the sign-off run's parasitics
+.PHONY: memories-worst-paths
+memories-worst-paths: CHECKS_DIR = $(MEMORIES_CHECKS_DIR)
+memories-worst-paths: FINAL_DB = $(MEMORIES_FLOW)/eco.odb
+memories-worst-paths: CHECK_SDC_FUNC = $(SDC_FUNC)
+memories-worst-paths: worst-paths
