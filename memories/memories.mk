@@ -360,11 +360,11 @@ memories-ci: signoff-lock-memories memories-function memories-place memories-equ
 .PHONY: memories-handoff memories-handoff-fails
 memories-handoff: $(MEMORIES_FLOW)/final/kde_engine.gds
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff FLOW_DIR=$(MEMORIES_FLOW) HANDOFF_SUBMAKE=1 HANDOFF_SETTINGS=memories/settings.tcl \
-	  -o $(MEMORIES_FLOW)/eco.odb -o $(MEMORIES_FLOW)/final/kde_engine.gds
+	  -o $(MEMORIES_FLOW)/eco.odb -o $(MEMORIES_FLOW)/final/kde_engine.gds -o $(MEMORIES_FLOW)/floorplan.odb -o $(MEMORIES_FLOW)/placed.def
 
 memories-handoff-fails: memories-handoff
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff-fails FLOW_DIR=$(MEMORIES_FLOW) HANDOFF_SUBMAKE=1 HANDOFF_SETTINGS=memories/settings.tcl \
-	  -o $(MEMORIES_FLOW)/eco.odb -o $(MEMORIES_FLOW)/final/kde_engine.gds
+	  -o $(MEMORIES_FLOW)/eco.odb -o $(MEMORIES_FLOW)/final/kde_engine.gds -o $(MEMORIES_FLOW)/floorplan.odb -o $(MEMORIES_FLOW)/placed.def
 
 ifeq ($(RELEASE)-$(HANDOFF_DIR),1.7-)
 .PHONY: handoff handoff-fails
