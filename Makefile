@@ -10,8 +10,9 @@ include flow/flow.mk
 include flow/route.mk
 include signoff.mk
 # HAND-OFF VIEWS
-# make handoff builds the views of the latest release, 1.6, from its own layout (compact/compact.mk
-# calls the view targets again on that layout). RELEASE=1.5 builds those of release 1.5 (align/align.mk),
+# make handoff builds the views of the latest release, 1.7, from its own layout (memories/memories.mk
+# calls the view targets again on that layout). RELEASE=1.6 builds those of release 1.6
+# (compact/compact.mk), RELEASE=1.5 those of release 1.5 (align/align.mk),
 # RELEASE=1.4 those of release 1.4 (spares/spares.mk),
 # RELEASE=1.3 those of release 1.3 (fast/fast.mk),
 # RELEASE=1.2 those of release 1.2 (lp/lp.mk), RELEASE=1.1

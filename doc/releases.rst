@@ -1,13 +1,15 @@
 kde_engine releases
 ===================
 
-kde_engine has seven releases. Release 1.0 is the frozen design, laid out from synthesis. Releases
+kde_engine has eight releases. Release 1.0 is the frozen design, laid out from synthesis. Releases
 1.1 and 1.5 change a routed database by an ECO, and releases 1.2, 1.3 and 1.4 lay the design out
 anew with the same outline, pins, macro placement and power grid. Releases 1.0 to 1.5 therefore
 have an abstract of the same size and pins, and the chip can take any of them in place of another.
 Release 1.3 is the 1.1 GHz speed grade (clk_core at 0.909 ns), which releases 1.4 and 1.5 keep.
 Release 1.6 is a compact derivative with release 1.5's function at 1.0 GHz on a smaller die of its
-own, with release 1.5's pin order.
+own, with release 1.5's pin order. Release 1.7 is a memory derivative with release 1.5's function at
+1.0 GHz on the kit's fakeram7 macros, in release 1.5's outline and with its pins and supply stripes:
+a drop-in for release 1.5's abstract, not for its power.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +63,12 @@ own, with release 1.5's pin order.
      - signoff/kde_engine_compact.toml
      - make compact-own-checks
      - Compact derivative (release 1.6)
+   * - 1.7
+     - 8242c36
+     - RELRUN17
+     - signoff/kde_engine_memories.toml
+     - make memories-own-checks
+     - Memory derivative (release 1.7)
 
 The run records named in the last column are kept in ``runs/``.
 
@@ -77,26 +85,29 @@ of them failing on a damaged copy: ``make own-checks-fail``, ``make eco-own-chec
 ``make lp-own-checks-fail``, ``make fast-own-checks-fail``, ``make spares-own-checks-fail`` and
 ``make align-own-checks-fail``.
 
-Results of releases 1.1 to 1.4
+Results of releases 1.1 to 1.5
 ------------------------------
 
 The figures come from each release's clean-clone build, its whole sign-off run, its release run and
 its own checks. Release 1.3 is judged against the limits of the speed grade
 (``signoff/kde_engine_fast.toml``) and release 1.4 against the same limits
-(``signoff/kde_engine_spares.toml``). The limit and the check of each row, and the figures of
-releases 1.0 and 1.5, are in the results table of the project overview (Kampar-KDE: kde_engine,
+(``signoff/kde_engine_spares.toml``). Release 1.5 is judged against its own limits
+(``signoff/kde_engine_align.toml``). The limit and the check of each row, and the figures of
+releases 1.0, 1.6 and 1.7, are in the results table of the project overview (Kampar-KDE: kde_engine,
 section Targets and results).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 16 17 17 17 17 16
 
    * - target
      - release 1.1 (c876c9c)
      - release 1.2 (6a3e266)
      - release 1.3 (b3022fd)
      - release 1.4 (021b236)
+     - release 1.5 (c25e72d)
    * - sign-off
+     - SIGNOFF PASS, 29 checks passed; release run 30
      - SIGNOFF PASS, 29 checks passed; release run 30
      - SIGNOFF PASS, 29 checks passed; release run 30
      - SIGNOFF PASS, 29 checks passed; release run 30
@@ -106,24 +117,29 @@ section Targets and results).
      - +28.4 ps (SS), +185.2 (TT), +248.3 (FF)
      - +24.5 ps (SS), +126.4 (TT), +177.9 (FF) at 0.909 ns (1.1 GHz, limits of kde_engine_fast)
      - +24.8 ps (SS), +141.7 (TT), +192.0 (FF) at 0.909 ns
+     - +19.5 ps (SS), +141.2 (TT), +192.1 (FF) at 0.909 ns
    * - hold
      - +26.0 (SS), +13.6 (TT), +7.4 (FF) in func; +22.7 (SS) in shift
      - +26.4 (SS), +15.3 (TT), +8.5 (FF) in func; +26.4 (SS), +8.5 (FF) in shift
      - +23.9 (SS), +15.5 (TT), +9.1 (FF) in both modes
+     - +22.7 (SS), +15.8 (TT), +9.4 (FF) in both modes
      - +22.7 (SS), +15.8 (TT), +9.4 (FF) in both modes
    * - shift mode
      - +5,955.7 ps (SS)
      - +6,039.7 ps (SS)
      - +6,166.5 ps (SS)
      - +6,112.6 ps (SS)
+     - +6,062.2 ps (SS)
    * - frame rate
      - 53 (bench on the patched RTL)
      - 53 (bench on the release 1.2 RTL)
      - 53 (bench at 0.909 ns); 2.13 Gpixel/s
      - 53 (bench at 0.909 ns)
+     - 53 (bench at 0.909 ns)
    * - lookup latency
      - 5 on every beat
      - 5 on every beat
+     - 5 on every beat (goal: exactly 5)
      - 5 on every beat (goal: exactly 5)
      - 5 on every beat (goal: exactly 5)
    * - cells
@@ -131,17 +147,21 @@ section Targets and results).
      - 48,691 synthesized, 55,656 placed
      - 48,914 synthesized, 56,086 placed
      - 56,591 placed, of which 864 spares (55,727 functional)
+     - 56,591 placed, of which 864 spares, 12 of them used by the ECO
    * - ECO size
      - 236 added, 0 moved, 0 removed, 0 resized
      - \-
      - \-
      - \-
+     - metal only: 0 added, 0 moved, 0 removed, 0 resized; 21 nets rerouted (goal at most 50)
    * - outline
      - same outline, 59.61 % final
      - same outline and pins as release 1.1, 58.97 % final
      - same outline and pins as release 1.2, 59.45 % final
      - same outline and pins as release 1.3, 59.69 % final (59.33 % without the spares)
+     - same outline, pins and cells as release 1.4 (frozen base layers), 59.69 % final
    * - routing layers
+     - same, 0 router violations
      - same, 0 router violations
      - same, 0 router violations
      - same, 0 router violations
@@ -151,27 +171,33 @@ section Targets and results).
      - 317.6 ps at SS (196.0 at FF)
      - 319.1 ps at SS (195.5 at FF)
      - 303.2 ps at SS (186.1 at FF), spare flops included
+     - 303.4 ps at SS (186.2 at FF), spare flops included
    * - clock-path slew
      - 68.2 / 34.3 ps at SS
      - 73.2 / 33.5 ps at SS
      - 59.9 / 33.7 ps at SS
+     - 71.5 / 35.5 ps at SS
      - 71.5 / 35.5 ps at SS
    * - SLVT share
      - 10.6 %
      - 9.2 %
      - 16.5 %
      - 10.9 %
+     - 10.9 %
    * - static IR drop
      - 2.25 % (15.7 mV)
      - 2.31 % (16.2 mV)
      - 2.41 % (16.9 mV)
+     - 2.47 % (17.3 mV)
      - 2.47 % (17.3 mV)
    * - stage balance
      - 861.1 / 862.1 / 859.5 ps, spread 2.6 ps
      - 873.3 / 874.9 / 842.5 ps, spread 32.4 ps
      - 784.8 / 793.8 / 741.9 ps, spread 51.9 ps
      - 798.5 / 809.2 / 792.9 ps, spread 16.3 ps
+     - 798.5 / 809.2 / 792.9 ps, spread 16.2 ps
    * - DRC, LVS
+     - 0 violations, LVS pass
      - 0 violations, LVS pass
      - 0 violations, LVS pass
      - 0 violations, LVS pass
@@ -181,51 +207,65 @@ section Targets and results).
      - 99.6 % lines, 99.5 % branches (release 1.2 RTL)
      - 99.6 % lines, 99.5 % branches (release 1.3 RTL, that of 1.2)
      - 99.6 % lines, 99.5 % branches (release 1.3 RTL)
+     - 99.6 % lines, 99.5 % branches (release 1.5 RTL)
    * - mutants
      - 30 of 30, 20 of 20 (patched RTL)
      - 29 of 30, 20 of 20 (one gate-enable mutant survives, see below)
      - 29 of 30, 20 of 20 (the same gate-enable mutant survives)
      - 29 of 30, 20 of 20 (the same survivor)
+     - 29 of 30, 20 of 20 (the same survivor); 12 of 12 own mutants of the new logic (make align-
+       mutants)
    * - scan
      - 13,897 flops, shift simulation passes
      - 13,897 flops, shift simulation passes
      - 13,897 flops, shift simulation passes
      - 14,005 flops (108 spares), shift simulation passes
+     - 14,005 flops (108 spares, one used), shift simulation passes
    * - power, steady state
      - 78.69 mW on the window (estimate)
      - 63.84 mW on the window (estimate), 14.85 mW less, goal met by 3.85 mW
      - 67.63 mW on its window at 1.1 GHz (estimate), goal 68.849 mW
      - 67.69 mW on release 1.3's window (estimate), goal 68.849 mW; spares 0.25 mW
+     - 67.69 mW on release 1.3's window (estimate), goal 68.849 mW
    * - hold buffers
      - 2,631
      - 1,732
      - 1,634
+     - 1,564
      - 1,564
    * - SRAM clock lead
      - \-
      - 22.7 to 85.8 ps (not a target of release 1.2)
      - 39.8 to 98.0 ps
      - 42.6 to 101.9 ps
+     - 42.6 to 101.9 ps
    * - reset lengths
      - \-
      - \-
      - passes on 4 seeds with synchronizers that resolve at random (see the limitations)
      - passes (release 1.3 RTL)
+     - release 1.3's RTL passes; release 1.5's RTL passes at 1.0 ns (listed under release 1.6 in the
+       project overview)
    * - SRAM clock gating
      - \-
      - passes at the workload
      - passes at the workload
      - passes at the workload
+     - release 1.3's RTL passes; release 1.5's RTL passes (listed under release 1.6 in the project
+       overview)
    * - spare cells
      - \-
      - \-
      - \-
      - 54 groups, 864 cells, 114.95 um2; largest distance 18.39 um (AOI22)
+     - 12 used from 3 groups; group 20's INV, NAND2 and AOI22 used up (21.17, 21.09 and 24.12 um at
+       the cells nearest them), elsewhere within 18.39 um
    * - power
      - 75.74 mW, 58.33 mW in the SRAMs (estimates)
      - 57.71 mW at the workload, 41.47 mW in the SRAMs (estimates)
      - \- (taken on the window)
      - \- (taken on the window)
+     - - (taken on the window)
 
 The SRAM views are the kit's fakeram models, with a typical-only Liberty and no GDS, so every figure
 that rests on the SRAMs is an estimate. The saving of release 1.2 rests on the views' clock energy,
@@ -506,6 +546,41 @@ Its targets are in ``compact/compact.mk``:
 Not run for this release: a crosstalk analysis, and any check of the SRAMs beyond their fakeram
 views. The abutment rule between the supply pins of a pair of macros is held by the column placement
 and the floorplan check, since the fakeram views have no GDS for DRC to see it.
+
+Release 1.7
+-----------
+
+Release 1.7 is the memory derivative (``runs/memories_layout.png``, spare cells in red): release
+1.5's patched sources with ``memories/rtl.patch``, which builds each count bank from two
+fakeram7_128x64 macros and each lookup copy from four fakeram7_256x32 quarters, synthesized at 1.0 ns
+and laid out from synthesis in release 1.5's outline with its pins and M9 stripes (kde_engine
+specification, section Memory derivative). Its figures are in the project overview's results table
+and its run record. RELEASE17-BUILD
+
+Its targets are in ``memories/memories.mk`` and ``memories/rtl_checks.mk``:
+
+* ``make memories-sources`` applies the patch to a copy of release 1.5's sources; ``make
+  memories-synth`` synthesizes them at 1.0 ns, and ``make memories-units`` writes the cell area of
+  each unit for the band widths.
+* ``make memories-floorplan``, ``memories-place``, ``memories-stitch``, ``memories-cts``,
+  ``memories-route``, ``memories-eco`` and ``memories-final`` run the stages, and ``make
+  memories-netlist`` writes the equivalence reference with the spare groups.
+* ``make memories-judge`` routes the placed layout globally and reports the band densities, and
+  ``make memories-ir-estimate`` estimates the static drop with 3 mW on each macro before detailed
+  routing, against release 1.2.
+* ``make memories-wrapper-test``, ``memories-sram-gating``, ``memories-reset-length``,
+  ``memories-grants`` and ``memories-function`` check the RTL; ``make memories-ci`` runs them with
+  the flow through placement, its equivalence, early sign-off, floorplan, scan and spare checks.
+* ``make memories-worst-paths`` lists the worst paths of the final layout, ``make memories-picture``
+  writes the picture, and ``make memories-pin-map`` holds the final pin map to the integration notes'
+  map of releases 1.0 to 1.5.
+* ``make handoff`` (release 1.7 by default) writes the views into ``build/memories/flow/handoff/``,
+  and ``make memories-abstract-compare`` holds the abstract equal to release 1.5's in size, pin
+  names, shapes, places, layers and order, supply stripes included.
+
+Not run for this release: a crosstalk analysis, and any check of the SRAMs beyond their fakeram7
+views. The gap between the two macros of a bank is held by the column placement and the floorplan
+check, since the fakeram7 views have no GDS for DRC to see it.
 
 Limitations of every release
 ----------------------------

@@ -936,7 +936,8 @@ The layout uses 37.9, 30.2 and 19.0 um between the halos, rounded to whole sites
 columns at x = 44.226 (set 0), 95.148 (set 1), 115.830 (lane 0's copy) and 147.204 um (lane 1's
 copy) and leaves 8.38 um to the flag strip. Lane 0's copy stands one site closer to set 1 than the
 halos ask, so that the two halos meet and leave no strip between the columns. The gaps between the
-macros of a column add placeable area to the band west of it, which is margin on these densities.
+macros of set 0's and lane 1's columns add placeable area to the band west of them, which is margin
+on these densities.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -948,6 +949,13 @@ south, the north pair flush with the core's north edge and the south pair with i
 7.15 um between pairs. A copy column holds four quarters, 0 to 3 from north to south, with 9.17 um
 between them. The halos and the pair gaps are placement blockages. The floorplan finds the macros by
 their masters and orders them by the indices in their names.
+
+The column of set 1 and lane 0's copy is 33.04 um wide with its halos, and the middle of its gaps
+lies 19.8 um from the nearest spare column in either channel. On the first layout cells placed in
+those gaps lay up to 21.4 um from a spare of a kind, over the 20 um bound. That column therefore
+holds no cells: the rows are cut at its edges, so that no tap or endcap stands in it, and a placement
+blockage covers it. Its gaps still carry routing. The spare and floorplan checks count it as one
+column, since the two halos meet.
 
 Pins
 ~~~~
@@ -964,20 +972,25 @@ each of the 24 macros, against 63.84 mW on release 1.2 (2.31 % drop). The macro 
 layout before the first detailed route.
 
 Release 1.6's estimate (mean drop per milliwatt at a flat activity) never sees the macros' own power.
-The derivative's estimate (``make memories-ir-estimate``) runs the router's drop analysis on the
-placed layout with 3 mW set on each macro as its own power and the cells at one flat activity that
+The derivative's estimate (``make memories-ir-estimate``) runs the router's drop analysis before
+detailed routing with 3 mW set on each macro as its own power and the cells at one flat activity that
 gives the rest of the power goal (37.5 mW), and the same analysis on release 1.2's placed layout with
 its ten macros at 3 mW and its cells at 33.84 mW (its sign-off power less 30 mW). Release 1.2's
 sign-off drop (2.31 %) is scaled by the largest of three ratios: of the worst nodes, of the 99.9th
-percentiles of the nodes, and of the worst macro pin to release 1.2's 99.9th percentile. The worst
-node of both layouts is the same cell, the smoothing engine's datapath clock gate, whose flat-activity
-current dominates its own rail, so the other two ratios are the ones that see the grid and the
-macros.
+percentiles of the nodes, and of the worst macro pin to release 1.2's 99.9th percentile. On the
+placed layouts the worst node of both is the same cell, the smoothing engine's datapath clock gate:
+its gated tree is not yet built, so it drives every flop of its branch and draws that branch's power
+at its own rail. The grid below was chosen on the first placed layout by the other two ratios, which
+see the grid and the macros. On the released floorplan the placed analysis put that gate beside a
+cluster of the smoothing engine's counters on one rail segment (3.55 % by the 99.9th percentile), so
+the estimate now reads the tree stage's databases of both releases, where the gated trees are built
+and release 1.2's worst node (17.3 mV) lies within 7 % of its sign-off drop (16.2 mV): 2.36 % by the
+worst node, 2.23 % by the 99.9th percentile and 2.25 % by the worst macro pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - grid on release 1.7's placed layout
+   * - grid on release 1.7's first placed layout
      - worst node (mV)
      - 99.9th percentile (mV)
      - worst macro pin (mV)
@@ -1012,7 +1025,8 @@ and the M7 straps (21.6 um apart) miss some 16.72 um columns. M7 straps of 0.544
 each macro column, in the macro grid and joined to M6 and M8, halve the macro pins' drop. The M1, M2,
 M5 and M6 rails and straps and the 2.16 um M5 straps over each macro's M4 supply pins stay as in
 release 1.5. The macro grid finds its masters by query (the masters of the block instances), not by
-the old views' name pattern. The estimate is 2.19 % against the 3 % limit. The grid analysis of the
+the old views' name pattern. The estimate was 2.19 % against the 3 % limit on the first placed
+layout, and 2.36 % on the released floorplan's tree stage. The grid analysis of the
 floorplan leaves 16 M5-to-M6 vias out at the north pairs of the bank columns, where an M6 strap
 straddles the edge of the lower macro's grid; the other M6 straps join those M5 straps.
 
@@ -1025,6 +1039,12 @@ each SRAM gate hung on the lowest tree net that clocks its macro at least 40 ps 
 arrival of the registers that drive the macro's inputs at SS. The 35 ps floor is checked right after
 the tree stage and on the final layout, and the insertion delay of at most 350 ps at SS to every
 flop and macro clock pin.
+
+Every clk_core sink passes through the buffers of the common trunk, from the root down to the first
+net with more than one load. With the empty column, the builder made the one level-1 buffer a BUFx4
+that took 61 ps over about 70 um of wire, and the insertion delay came out at 352 ps at the tree
+stage. The tree hook gives each buffer of the common trunk the root buffer's cell (BUFx16f), which
+moves every sink alike and leaves the skew as built: 322.7 ps at the tree stage.
 
 Spare groups
 ~~~~~~~~~~~~

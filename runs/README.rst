@@ -324,3 +324,30 @@ are in the files named in the last column.
      - 0
      - same layout as attempt 2; all seven configurations SIGNOFF PASS, every own check passed
      - compact.rst
+   * - release 1.7 attempt 1, first floorplan (commit 7bd01e6)
+     - GDS, whole sign-off: 28 passed, frozen error (release 1.5's views not listed), record pending
+     - 0 (+34.1)
+     - 0
+     - +6.5 (FF)
+     - 0 (tightest 96 %)
+     - 0
+     - 24 macros; 109.01 mW; IR 2.14 %; placed spare check 21.37 um, over 20
+     - memories.rst
+   * - release 1.7 attempt 2, column of set 1 and lane 0's copy left empty
+     - GDS (flow timing); insertion delay 352.1 ps at the tree stage, 348.5 ps final
+     - 0 (+24.2)
+     - 0
+     - +10.1 (FF)
+     - 0 (tightest 91 %)
+     - 0
+     - placed spare check 18.21 um
+     - memories.rst
+   * - release 1.7 attempt 3, common trunk on the root buffer's cell (commit 8242c36)
+     - GDS, whole sign-off of the working build: 29 passed, record pending
+     - 0 (+29.4)
+     - 0
+     - +9.2 (FF)
+     - 0 (tightest 91 %)
+     - 0
+     - 10,284 um2 of cells, 60.32 %; 109.40 mW; IR 1.82 %; insertion 322.0 ps
+     - memories.rst
