@@ -193,6 +193,11 @@ Attempt 3 (the release layout, commit 8242c36, 15:17 to 15:22). Floorplan as in 
 
 No target was missed on the release layout, so no further floorplan was needed.
 
+Pin access at the count-bank macros (138 pins on a 21.6 um edge, 0.144 um apart on M4) gave no
+trouble: every attempt routed with 0 router violations. The tightest global-route spot of attempt 1
+(96 %) lay at the pin edge of lane 1's copy column, and that of attempts 2 and 3 (91 %) in the west
+band, not at a bank pair.
+
 Worst paths of the final layout
 -------------------------------
 
