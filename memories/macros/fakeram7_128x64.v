@@ -1,7 +1,7 @@
 // Behavioural model of the 128 x 64 single-port SRAM macro (fakeram7 family) for simulation.
-// Written like the models of the 256 x 64 and 256 x 128 macros: rd_out is unknown after a clock edge
-// with ce_in low, a write returns the old word, and an unknown write enable or address spoils the
-// whole memory.
+// An unknown enable, or an unknown write enable or address in an access, makes the whole array and
+// the read data unknown; rd_out is unknown after a clock edge with ce_in low, and a write returns the
+// old word.
 module fakeram7_128x64 (
   rd_out,
   addr_in,
@@ -28,12 +28,13 @@ module fakeram7_128x64 (
   integer j;
 
   always @(posedge clk) begin
-    if (ce_in) begin
-      if (corrupt_mem_on_X_p && ((^we_in === 1'bx) || (^addr_in === 1'bx))) begin
-        for (j = 0; j < WORD_DEPTH; j = j + 1) begin
-          mem[j] <= {BITS{1'bx}};
-        end
-      end else if (we_in) begin
+    if (corrupt_mem_on_X_p && ((^ce_in === 1'bx) || (ce_in && ((^we_in === 1'bx) || (^addr_in === 1'bx))))) begin
+      for (j = 0; j < WORD_DEPTH; j = j + 1) begin
+        mem[j] <= {BITS{1'bx}};
+      end
+      rd_out <= {BITS{1'bx}};
+    end else if (ce_in) begin
+      if (we_in) begin
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
