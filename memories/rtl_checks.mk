@@ -9,7 +9,7 @@ MEMORIES_WRAPPERS := kde_count_bank kde_lookup_bank
 MEMORIES_WRAPPER_DIR := $(MEMORIES_RTL_CHECKS)/wrapper
 MEMORIES_WRAPPER_OLD := $(foreach wrapper,$(MEMORIES_WRAPPERS),$(MEMORIES_WRAPPER_DIR)/release_1_5/$(wrapper)_release_1_5.sv)
 MEMORIES_WRAPPER_SEEDS ?= 1 2 3 4
-MEMORIES_WRAPPER_CYCLES ?= 20000
+MEMORIES_WRAPPER_CYCLES ?= 40000
 
 $(MEMORIES_WRAPPER_DIR)/release_1_5/%_release_1_5.sv: $(ALIGN_SRC)/applied
 	@mkdir -p $(dir $@)

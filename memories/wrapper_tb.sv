@@ -391,8 +391,10 @@ module wrapper_tb;
     bank_issued = sweep || (owner_smooth ? sm_ce : acc_ce);
     bank_issued_write = sweep || (owner_smooth ? sm_we : acc_we);
     bank_issued_addr = sweep ? sweep_addr : owner_smooth ? sm_addr : acc_addr;
+    // Sweep and smoothing writes store zeros, which cannot tell the halves apart: a word counts as
+    // written only by an accumulator write of non-zero data, and any other write clears that
     if (bank_issued && bank_issued_write)
-      bank_word_written[bank_issued_addr] = 1'b1;
+      bank_word_written[bank_issued_addr] = !sweep && !owner_smooth && acc_wdata != '0;
     if (bank_issued) begin
       bank_accesses++;
       if (sweep)
