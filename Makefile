@@ -42,7 +42,7 @@ signoff-function: $(FLOW_DIR)/placed.def
 # The frame-count ECO's configuration on its patched sources
 .PHONY: signoff-function-frames
 signoff-function-frames: eco-sources
-	signoff run signoff/kde_engine_frames.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/kde_engine_frames.toml --only lock,design,bench,mutants,coverage --out $(ECO_DIR)/function
 
 # CI
 # CI checks the newest RTL and layouts: release 1.7's function groups, wrapper test, SRAM gating and

@@ -7,6 +7,7 @@ MEMORIES_DIR ?= build/memories
 MEMORIES_SRC := $(MEMORIES_DIR)/src
 MEMORIES_FLOW := $(MEMORIES_DIR)/flow
 MEMORIES_STAMPS := $(MEMORIES_DIR)/stamps
+MEMORIES_IR_DIR := $(MEMORIES_DIR)/ir_estimate
 MEMORIES_PATCHES := memories/rtl.patch
 MEMORIES_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("memories/design.json"))["files"]))')
 MEMORIES_MACROS := fakeram7_128x64 fakeram7_256x32
@@ -133,7 +134,7 @@ $(MEMORIES_FLOW)/cts.odb: $(MEMORIES_STAMPS)/cts.hash
 $(MEMORIES_STAMPS)/route.hash: $(MEMORIES_FLOW)/cts.odb FORCE
 	$(call stamp,$< flow/route.tcl $(MEMORIES_BACK_SCRIPTS) $(MEMORIES_SDC_FILES) tools/tools.mk,)
 
-$(MEMORIES_FLOW)/route.odb: $(MEMORIES_STAMPS)/route.hash
+$(MEMORIES_FLOW)/route.odb: $(MEMORIES_STAMPS)/route.hash | $(MEMORIES_IR_DIR)/estimate.txt
 	$(call memories_stage,route,flow/route.tcl,$(MEMORIES_FLOW)/route.log)
 
 $(MEMORIES_STAMPS)/eco.hash: $(MEMORIES_FLOW)/route.odb FORCE
@@ -158,14 +159,18 @@ $(MEMORIES_FLOW)/final/kde_engine.gds: $(MEMORIES_STAMPS)/final.hash
 # nodes, of the 99.9th percentiles, and of the worst macro pin to release 1.2's 99.9th percentile.
 # MEMORIES_IR_STAGE=placed reads the placed layouts instead, where each clock gate's whole gated
 # tree, not yet built, draws its power at the gate.
-MEMORIES_IR_DIR := $(MEMORIES_DIR)/ir_estimate
 MEMORIES_IR_STAGE ?= cts
 MEMORIES_IR_MACRO_MW := 3
 MEMORIES_IR_CELL_MW := 37.5
 RELEASE_1_2_IR_CELL_MW := 33.84
 
-.PHONY: memories-ir-estimate
-memories-ir-estimate: $(MEMORIES_FLOW)/$(MEMORIES_IR_STAGE).odb $(LP_FLOW)/$(MEMORIES_IR_STAGE).odb
+# The estimate fails above the limit, and detailed routing waits for it (order-only, so that an
+# estimate alone reroutes nothing)
+MEMORIES_IR_LIMIT_PCT := 3
+.PHONY: memories-ir-estimate memories-ir-estimate-fails
+memories-ir-estimate: $(MEMORIES_IR_DIR)/estimate.txt
+
+$(MEMORIES_IR_DIR)/estimate.txt: $(MEMORIES_FLOW)/$(MEMORIES_IR_STAGE).odb $(LP_FLOW)/$(MEMORIES_IR_STAGE).odb memories/ir_estimate.tcl scripts/ir_nodes.py
 	@mkdir -p $(MEMORIES_IR_DIR)/release_1_2/reports
 	cp $(LP_FLOW)/$(MEMORIES_IR_STAGE).odb $(MEMORIES_IR_DIR)/release_1_2/
 	$(MEMORIES_ENV) IR_STAGE=$(MEMORIES_IR_STAGE) IR_MACRO_MW=$(MEMORIES_IR_MACRO_MW) IR_CELL_MW=$(MEMORIES_IR_CELL_MW) $(PNR) memories/ir_estimate.tcl \
@@ -184,8 +189,20 @@ memories-ir-estimate: $(MEMORIES_FLOW)/$(MEMORIES_IR_STAGE).odb $(LP_FLOW)/$(MEM
 	  ratios = {"worst node": worst(new, "worst_mv") / worst(old, "worst_mv"), "99.9th percentile": worst(new, "p999_mv") / worst(old, "p999_mv"), \
 	            "worst macro pin": worst(new, "macro_worst_mv") / worst(old, "p999_mv")}; \
 	  [print("%s against release 1.2: %.3f, %.2f %%" % (name, ratio, ratio * float(sys.argv[3]))) for name, ratio in ratios.items()]; \
-	  print("estimate %.2f %% (limit 3 %%)" % (max(ratios.values()) * float(sys.argv[3])))' \
-	  $(MEMORIES_IR_DIR)/memories.txt $(MEMORIES_IR_DIR)/release_1_2.txt $(RELEASE_1_2_IR_PCT) | tee $(MEMORIES_IR_DIR)/estimate.txt
+	  estimate = max(ratios.values()) * float(sys.argv[3]); \
+	  print("estimate %.2f %% (limit %s %%)" % (estimate, sys.argv[4])); \
+	  sys.exit("IR ESTIMATE FAIL: %.2f %% is over %s %%" % (estimate, sys.argv[4]) if estimate > float(sys.argv[4]) else 0)' \
+	  $(MEMORIES_IR_DIR)/memories.txt $(MEMORIES_IR_DIR)/release_1_2.txt $(RELEASE_1_2_IR_PCT) $(MEMORIES_IR_LIMIT_PCT) \
+	  > $(MEMORIES_IR_DIR)/estimate.new || { cat $(MEMORIES_IR_DIR)/estimate.new; exit 1; }
+	mv $(MEMORIES_IR_DIR)/estimate.new $@
+	cat $@
+
+# The same figures held to a limit of 2 %
+memories-ir-estimate-fails: $(MEMORIES_IR_DIR)/estimate.txt
+	$(call expect_failure,$@,$(MEMORIES_IR_DIR)/estimate_fail.log,IR ESTIMATE FAIL,python3 -c 'import sys; \
+	  estimate = float(open(sys.argv[1]).read().split("estimate ")[1].split()[0]); \
+	  print("estimate %.2f %%" % estimate); sys.exit("IR ESTIMATE FAIL: %.2f %% is over 2 %%" % estimate if estimate > 2 else 0)' \
+	  $(MEMORIES_IR_DIR)/estimate.txt)
 
 include memories/rtl_checks.mk
 # FLOORPLAN CHECK
@@ -261,7 +278,8 @@ MEMORIES_CHECK_VARS = FINAL_DEF=$(MEMORIES_FLOW)/final/kde_engine.def FINAL_DB=$
                      CHECK_MODELS='$(MEMORIES_MODELS) tb/cells/asap7_cells.v $(MEMORIES_KIT_CELLS)' \
                      CHECK_LEFS='$(CHECK_LEFS) $(MEMORIES_LEFS)' \
                      OWN_CHECKS='$(OWN_CHECKS) memories-hold-buffer-limit memories-sram-lead-floor memories-sram-lead-cts \
-                       memories-floorplan-final memories-spare-check memories-wrapper-test memories-sram-gating memories-reset-length'
+                       memories-floorplan-final memories-spare-check memories-wrapper-test memories-sram-gating memories-reset-length \
+                       memories-grants'
 
 .PHONY: memories-own-checks memories-own-checks-fail
 memories-own-checks:
@@ -376,16 +394,16 @@ endif
 # The abstract must equal release 1.5's in size, pin names, shapes, places, layers and order, supply
 # stripes included; a copy with two pins of one edge swapped must fail
 .PHONY: memories-abstract-compare memories-abstract-compare-fails
-memories-abstract-compare:
+memories-abstract-compare: align-handoff memories-handoff
 	python3 scripts/compare_abstracts.py $(ALIGN_LAYOUT)/handoff/kde_engine.lef $(MEMORIES_FLOW)/handoff/kde_engine.lef
 
-memories-abstract-compare-fails:
+memories-abstract-compare-fails: align-handoff memories-handoff
 	@mkdir -p $(MEMORIES_CHECKS_DIR)/fail
 	python3 -c 'import sys; t=open(sys.argv[1]).read(); \
 	  t=t.replace("PIN lkp_ref[0]\n", "PIN SWAP_A\n").replace("PIN lkp_ref[1]\n", "PIN lkp_ref[0]\n").replace("PIN SWAP_A\n", "PIN lkp_ref[1]\n"); \
 	  t=t.replace("END lkp_ref[0]\n", "END SWAP_A\n").replace("END lkp_ref[1]\n", "END lkp_ref[0]\n").replace("END SWAP_A\n", "END lkp_ref[1]\n"); \
 	  open(sys.argv[2], "w").write(t)' $(MEMORIES_FLOW)/handoff/kde_engine.lef $(MEMORIES_CHECKS_DIR)/fail/abstract.lef
-	$(call expect_failure,$@,$(MEMORIES_CHECKS_DIR)/fail/abstract.log,FAIL,python3 scripts/compare_abstracts.py \
+	$(call expect_failure,$@,$(MEMORIES_CHECKS_DIR)/fail/abstract.log,FAIL pin lkp_ref\[0\] differs,python3 scripts/compare_abstracts.py \
 	  $(ALIGN_LAYOUT)/handoff/kde_engine.lef $(MEMORIES_CHECKS_DIR)/fail/abstract.lef)
 
 # LAYOUT PICTURE FOR THE RUN RECORD AND THE README
@@ -397,7 +415,7 @@ memories-picture: $(MEMORIES_FLOW)/final/kde_engine.gds
 
 # PIN MAP OF THE INTEGRATION NOTES
 # Release 1.7's pin map, written from its final layout, must equal the one of releases 1.0 to 1.5 in
-# the integration notes (doc/integration_pins.rst) but for its header line
+# the integration notes but for its header line
 .PHONY: memories-pin-map
 memories-pin-map: $(MEMORIES_FLOW)/final/kde_engine.gds
 	@mkdir -p $(MEMORIES_CHECKS_DIR)
@@ -405,17 +423,10 @@ memories-pin-map: $(MEMORIES_FLOW)/final/kde_engine.gds
 	diff <(tail -n +2 doc/integration_pins.rst) <(tail -n +2 $(MEMORIES_CHECKS_DIR)/integration_pins.rst)
 	@echo "release 1.7's pin map equals that of releases 1.0 to 1.5"
 
-# WORST PATHS OF THE FINAL LAYOUT
-# FINAL_SPEF_SS and FINAL_SPEF_FF may name the sign-off run's parasitics
-.PHONY: memories-worst-paths
-memories-worst-paths: CHECKS_DIR = $(MEMORIES_CHECKS_DIR)
-memories-worst-paths: FINAL_DB = $(MEMORIES_FLOW)/eco.odb
-memories-worst-paths: CHECK_SDC_FUNC = $(SDC_FUNC)
-memories-worst-paths: worst-paths
 
 # Release 1.6's pin map, whose pins have places of their own, must fail the comparison
 .PHONY: memories-pin-map-fails
-memories-pin-map-fails:
+memories-pin-map-fails: $(COMPACT_FLOW)/final/kde_engine.gds
 	@mkdir -p $(MEMORIES_CHECKS_DIR)/fail
 	python3 scripts/pin_map.py $(COMPACT_FLOW)/final/kde_engine.def --lef $(PIN_MAP_LEF) --out $(MEMORIES_CHECKS_DIR)/fail/integration_pins.rst
 	$(call expect_failure,$@,$(MEMORIES_CHECKS_DIR)/fail/pin_map.log,^[<>],diff <(tail -n +2 doc/integration_pins.rst) <(tail -n +2 $(MEMORIES_CHECKS_DIR)/fail/integration_pins.rst))

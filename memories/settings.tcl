@@ -31,8 +31,10 @@ set lookup_channel_width 19.0
 set pair_gap_rows 1
 
 # POWER GRID
-# M9 stays as in release 1.5 (the block's supply pins); M8 has twice release 1.5's straps
+# M9 stays as in release 1.5 (the block's supply pins); M8 has twice release 1.5's straps, and M7
+# straps stand over the macro columns
 set strap_m8 {1.6 10.8}
+set macro_strap_m7 {0.544 5.4}
 
 # PLACEMENT
 set place_density 0.62
@@ -42,4 +44,3 @@ set tree_hooks memories/tree_hooks.tcl
 
 # SPARE GROUPS
 set spare_row_count 9
-set macro_strap_m7 {0.544 5.4}

@@ -2,9 +2,9 @@ source compact/tree_hooks.tcl
 
 # COMMON TRUNK
 # Every clk_core sink passes through the buffers from the root down to the first net with more than
-# one load. On the first layout the builder made one of them a BUFx4, which took 61 ps over its
-# 70 um of wire; each is given the root buffer's cell, which moves every sink alike and leaves the
-# skew as built.
+# one load. With the column of set 1 and lane 0's copy left empty, the builder made one of them a
+# BUFx4, which took 61 ps over its 70 um of wire; each is given the root buffer's cell, which moves
+# every sink alike and leaves the skew as built.
 proc strengthen_common_trunk {} {
   set block [ord::get_db_block]
   set strong [[ord::get_db] findMaster $::clock_root_buffer]
