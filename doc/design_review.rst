@@ -1357,3 +1357,153 @@ plan (rows RV17-1 to RV17-6).
      - Release 1.7's grid finds the masters of the block instances by query.
      - grid in the sign-off run; the floorplan stage's count of macros in the grid
      - closed
+
+The changed design (the patch, the models, the floorplan, grid, estimate and tree scripts, the shared
+scripts it opened, the checks and their failure tests, the sign-off configuration, make, CI and the
+documents) was then reviewed by one engineer who had no part in the change, with the requirements,
+the plan, the working build's reports and its sign-off run. That reviewer worked by reading,
+arithmetic and short scripts on the reports, and ran no flow, sign-off or simulation (rows R17-1 to
+R17-17). It found the wrapper patch sound against the plan and release 1.5's wrappers, recomputed the
+column positions, gaps, band widths and densities, the starting utilization and the IR ratios, found
+every stage stamp of the working build equal to one recomputed from the committed files, the abstract
+equal to release 1.5's, and the sign-off figures in the documents equal to the report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 20 8
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+     - status
+   * - R17-1
+     - medium
+     - The IR estimate neither gated nor preceded detailed routing: the stitch waited only for the
+       global-route judge, the estimate never failed above 3 %, and on the released floorplan it was
+       taken after attempt 3's route, once attempt 1's sign-off drop was known.
+     - The estimate now fails above 3 % (with a failure test at 2 %), and detailed routing waits for
+       it (order-only). The run record and RV17-2 give the order of events as it was.
+     - make memories-ir-estimate, memories-ir-estimate-fails; runs/memories.rst
+     - closed in part (the release layout was routed before the wait existed)
+   * - R17-2
+     - low
+     - The specification read as if the estimate and straps had been written into it before the
+       first detailed route.
+     - The specification says that the straps and the estimate's target were committed before the
+       first detailed route and the text written after it.
+     - specification, section Memory derivative
+     - closed
+   * - R17-3
+     - medium
+     - The README stated a clean-clone build and a release run before they had happened.
+     - The README's release 1.7 column and the verdicts are filled from the clean-clone build and the
+       release run once they have run.
+     - README
+     - closed
+   * - R17-4
+     - low
+     - The new models ignored an unknown ce_in, which the 256 x 128 model turns into an unknown
+       array; with the quarter select from the bin, an unknown bin no longer poisons a copy.
+     - Both new models spoil the array and the read data on an unknown ce_in, as the 256 x 128 model
+       does, and their headers say what they model.
+     - memories-wrapper-test, xcheck, bench in the sign-off run
+     - closed
+   * - R17-5
+     - low
+     - The run record gave the flag strip's placed share and density as 7.9 % and 38.6 %; the judge
+       reads 7.4 % and 43.6 %.
+     - Corrected.
+     - runs/memories.rst
+     - closed
+   * - R17-6
+     - low
+     - Four drawn mutants were said to lie in the wrappers; one is at the reset synchronizer's clock
+       pin.
+     - Three, named by module.
+     - runs/memories.rst; README
+     - closed
+   * - R17-7
+     - low
+     - The grants check, on which the power window rests, ran nowhere automatically, and a document
+       said CI ran it.
+     - The grants check joined release 1.7's own checks (with its failure test); the releases
+       document says so.
+     - make memories-own-checks, memories-own-checks-fail
+     - closed
+   * - R17-8
+     - low
+     - The wrapper test counted a count-bank word as read back after a write when the write was the
+       sweep's zeros, which cannot tell the halves apart.
+     - Only an accumulator write of non-zero data marks a word; any other write clears the mark. The
+       run is 40,000 cycles a seed, and every word and quarter is read back after such a write.
+     - make memories-wrapper-test
+     - closed
+   * - R17-9
+     - low
+     - The abstract comparison and the pin-map failure test named no prerequisite for the views they
+       read, and the abstract's failure test matched any FAIL.
+     - Prerequisites added; the failure test expects the swapped pin's line.
+     - make memories-abstract-compare-fails, memories-pin-map-fails
+     - closed
+   * - R17-10
+     - low
+     - memories-worst-paths was defined twice.
+     - One definition removed.
+     - make memories-worst-paths
+     - closed
+   * - R17-11
+     - low
+     - The tree hook's comment put the weak trunk buffer on the first layout, the record called
+       attempt 2 the same floorplan although the copies moved a site, and attempt 2's times did not
+       match the logs.
+     - Comment and record corrected, with times from the logs.
+     - runs/memories.rst
+     - closed
+   * - R17-12
+     - low
+     - Hold buffers came in at 1,384 against 1,830 to 1,930 planned, with no cause given.
+     - The record gives it: only 12 hold buffers serve macro inputs, whose clocks lead their drivers
+       by 42 to 100 ps.
+     - runs/memories.rst
+     - closed
+   * - R17-13
+     - low
+     - A PDN-0257 warning (one VSS M2 rail beside set 0's bank 2 without a via up over two pitches) was
+       not reported.
+     - Recorded with sign-off's drop on that row (6.0 mV against 12.3 mV at the worst VSS node). The
+       grid was left as it is.
+     - runs/memories.rst
+     - stated
+   * - R17-14
+     - low
+     - The estimate gives the macros exactly 3 mW each and spreads their modelled power (16.9 mW at
+       sign-off) over the cells, so the macro columns get about 19 % less current than at sign-off.
+     - Not changed: the macros' modelled power depends on the workload's access rates, which the
+       estimate before routing does not have, and a flat activity gives 2.83 mW a macro, four times
+       the workload's. The estimate read 2.36 % against 1.82 % at sign-off. Stated in the record.
+     - runs/memories.rst
+     - stated
+   * - R17-15
+     - low
+     - A comment cited a document by file name, the M7 macro straps stood under the spare settings,
+       the specification called the macro straps 2.16 um wide, and the RTL checks' rules hold the
+       simulator's own options outside tools/.
+     - The first three corrected. The simulator options follow the earlier releases' check rules and
+       stay; the record lists them.
+     - memories/memories.mk, memories/settings.tcl, specification
+     - closed in part
+   * - R17-16
+     - low
+     - release 1.1's function run in CI had no output folder of its own and emptied the sign-off
+       folder of kde_engine_frames.
+     - It writes to its own folder.
+     - make signoff-function-frames
+     - closed
+   * - R17-17
+     - low
+     - The own clock-path slew check reads SS and FF only (earlier releases too).
+     - Left as it is: the sign-off run judges the clock slew at every corner. Stated in the record.
+     - runs/memories.rst
+     - stated

@@ -569,8 +569,9 @@ Its targets are in ``memories/memories.mk`` and ``memories/rtl_checks.mk``:
   ``make memories-ir-estimate`` estimates the static drop with 3 mW on each macro before detailed
   routing, against release 1.2.
 * ``make memories-wrapper-test``, ``memories-sram-gating``, ``memories-reset-length``,
-  ``memories-grants`` and ``memories-function`` check the RTL; ``make memories-ci`` runs them with
-  the flow through placement, its equivalence, early sign-off, floorplan, scan and spare checks.
+  ``memories-grants`` and ``memories-function`` check the RTL. ``make memories-ci`` runs them but
+  the grants with the flow through placement, its equivalence, early sign-off, floorplan, scan and
+  spare checks, and the grants run in the own checks.
 * ``make memories-worst-paths`` lists the worst paths of the final layout, ``make memories-picture``
   writes the picture, and ``make memories-pin-map`` holds the final pin map to the integration notes'
   map of releases 1.0 to 1.5.

@@ -1023,10 +1023,13 @@ drop below release 1.2's, but left the worst macro pin at 24.8 mV. The drop map 
 columns, where each macro's M5 straps reach the M8 straps only through the core's M6 and M7 straps,
 and the M7 straps (21.6 um apart) miss some 16.72 um columns. M7 straps of 0.544 um every 5.4 um over
 each macro column, in the macro grid and joined to M6 and M8, halve the macro pins' drop. The M1, M2,
-M5 and M6 rails and straps and the 2.16 um M5 straps over each macro's M4 supply pins stay as in
-release 1.5. The macro grid finds its masters by query (the masters of the block instances), not by
+M5 and M6 rails and straps and the 0.12 um M5 straps at a 2.16 um pitch over each macro's M4 supply
+pins stay as in release 1.5. The macro grid finds its masters by query (the masters of the block instances), not by
 the old views' name pattern. The estimate was 2.19 % against the 3 % limit on the first placed
-layout, and 2.36 % on the released floorplan's tree stage. The grid analysis of the
+layout, and 2.36 % on the released floorplan's tree stage. Detailed routing waits for the estimate,
+which fails above 3 %. The straps and the estimate's target were committed before the first detailed
+route; this text was written after it, and the released floorplan's estimate was taken after its
+route, before that wait was added. The grid analysis of the
 floorplan leaves 16 M5-to-M6 vias out at the north pairs of the bank columns, where an M6 strap
 straddles the edge of the lower macro's grid; the other M6 straps join those M5 straps.
 

@@ -37,8 +37,12 @@ Findings on release 1.6
   59.88 % against 63 %, and the true files held to 66 % give 62.95 %. Release 1.7's own failure tests
   name the same test with its own files (53.69 % against 57 %).
 * **IR estimate.** Release 1.6's came after its first routes. Release 1.7's estimate and strap choice
-  were taken on the first placed layout before its first detailed route (commit 7bd01e6 holds the
-  straps and the estimate's target); the specification's text on them was written after that route.
+  were taken on the first placed layout at 14:41, before its first detailed route at 14:44 (commit
+  7bd01e6 holds the straps and the estimate's target). The specification's text on them was written
+  after that route. On the released floorplan (attempts 2 and 3) the estimate was taken only at 15:27
+  and 15:28, after attempt 3's detailed route (15:22): the placed analysis read 3.55 %, and the
+  tree-stage analysis, now the estimate, 2.36 %. Since then detailed routing waits for the
+  tree-stage estimate, which fails above 3 % (``make memories-ir-estimate``, with its failure test).
 
 Floorplan derivation against the layout
 ---------------------------------------
@@ -74,7 +78,7 @@ out), 0.4 % over the plan.
    * - flag strip
      - 8.38
      - 8.8 %
-     - 7.9 %, 38.6 %
+     - 7.4 %, 43.6 %
      - 7.1 %, 44.5 %
 
 The shares and densities are those of ``scripts/region_area.py`` on the placed and the final DEF
@@ -154,7 +158,7 @@ Attempts
 
 IR figures are the sign-off command's; timing figures are the flow's unless named sign-off.
 
-Attempt 1 (commit 7bd01e6, 14:41 to 14:46). The first floorplan: columns at x = 44.226, 95.148,
+Attempt 1 (commit 7bd01e6, flow 14:42 to 14:45, sign-off 14:47 to 15:04). The first floorplan: columns at x = 44.226, 95.148,
 115.884 and 147.258 um, M8 at 10.8 um and M7 straps over the macro columns.
 
 * Judge: global route 0 edges over capacity, tightest 96 % at (147.1, 91.2) um; placed setup +36.1 ps
@@ -172,7 +176,9 @@ Attempt 1 (commit 7bd01e6, 14:41 to 14:46). The first floorplan: columns at x = 
   and power with them passed), and the gaps of that column hold no cells: the rows are cut at its
   edges and a placement blockage covers it. The spare check counts columns whose halos meet as one.
 
-Attempt 2 (15:03 to 15:12). The same floorplan with the column of set 1 and lane 0's copy empty.
+Attempt 2 (placed and judged at 14:52 to 14:53, routed by 15:18). The floorplan of attempt 1 with
+the column of set 1 and lane 0's copy empty; lane 0's copy moved one site west, so that the two
+halos meet, and lane 1's copy with it (x = 115.830 and 147.204 um).
 
 * Judge: 0 edges over capacity, tightest 91 % at (23.9, 78.7) um; placed setup +39.5 ps at SS.
 * Spare check of the placed layout: every functional cell within 18.21 um of a spare of each kind.
@@ -183,7 +189,8 @@ Attempt 2 (15:03 to 15:12). The same floorplan with the column of set 1 and lane
 * Fix: the tree hook gives each buffer of the common trunk (from the root to the first net with more
   than one load) the root buffer's cell, which moves every sink alike.
 
-Attempt 3 (the release layout, commit 8242c36, 15:17 to 15:22). Floorplan as in attempt 2.
+Attempt 3 (the release layout, commit 8242c36, tree stage to final 15:18 to 15:22, sign-off 15:26 to
+15:41). Floorplan and placement as in attempt 2.
 
 * Tree stage: insertion delay 322.7 ps at SS; SRAM leads 39.1 to 93.7 ps over the registers that
   drive each macro.
@@ -364,6 +371,10 @@ Lookup latency 5 on every beat and frame overhead 53 cycles (16,949 cycles a fra
 39,356.5, 56,304.5 and 73,253.5 ns on release 1.7's RTL, the same as on release 1.5's, so release
 1.2's power window (22,409 to 56,305 ns) holds.
 
+The hold buffers (1,384) came in well under the plan's 1,830 to 1,930. The plan counted on buffers at
+the 1,504 macro input pins, but only 12 of the hold buffers serve macro inputs: each macro's clock
+leads the registers that drive it by 42 to 100 ps, which gives those pins their hold margin.
+
 Of the 109.40 mW, 88.93 mW is the macros' (72 mW of it the 3 mW that the limits add to each macro).
 The margin to the 109.5 mW goal is 0.10 mW; attempt 1 drew 109.01 mW, and the common trunk's larger
 buffers and the moved cells of attempts 2 and 3 took most of the difference.
@@ -384,8 +395,10 @@ RTL checks
 * Reset lengths at 1.0 ns (9 clk_core and 3 clk_fab cycles) pass for seeds 1 to 4; 4 and 1 cycles
   fail.
 * Function groups (``make memories-function``): lock, design, bench, coverage and mutants pass; 30 of
-  30 mutants and 20 of 20 control mutants caught. Four drawn mutants lay in the wrappers or their
-  clock gates, and the bench caught all four, so no wrapper test had to be added for them.
+  30 mutants and 20 of 20 control mutants caught. Three drawn mutants lie in the wrappers or their
+  clock gates (in kde_lookup_bank, kde_count_bank and kde_sram_icg; a fourth, first counted with
+  them, sits at the clock pin of the reset synchronizer's first stage). The bench caught all of them,
+  so no wrapper test had to be added.
 
 Own checks
 ----------
@@ -410,6 +423,17 @@ What was not run
 ----------------
 
 * The first two rows of the grid table were trial floorplans run by hand, not by a make target.
+* The estimate gives each macro the 3 mW that sign-off adds and the cells the rest of the goal at a
+  flat activity. Sign-off also gives the macros their modelled power at the workload (16.9 mW, about
+  0.7 mW each), which the estimate spreads over the cells instead; at a flat activity the timer would
+  give each macro 2.83 mW, four times the workload's. The macro columns therefore get about 19 % less
+  current in the estimate than at sign-off. The estimate still read above the sign-off drop.
+* The floorplan's grid leaves one VSS M2 rail segment (x = 39.48 to 71.76 um, y = 52.91 um, beside
+  set 0's bank 2) without a via up over two strap pitches (PDN-0257). Sign-off reads 6.0 mV on that
+  row, against 12.3 mV at the worst VSS node.
+* The own clock-path slew check reads SS and FF only; the TT corner is left to the sign-off run.
+* The simulator's options in the RTL checks' make rules (``--timescale``, ``--top``) stand outside
+  ``tools/``, as in the earlier releases' check rules.
 * The tree-stage IR estimate of attempt 1 was not taken (its tree-stage database was replaced).
 * No crosstalk analysis; the sign-off DRC deck samples windows of the layout, and the router's own
   check covers the whole of it.

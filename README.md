@@ -61,7 +61,7 @@ at commit 8242c36 by the same command, its whole sign-off run against
 | stage balance | within 150 ps of the slowest | 861.1 / 862.1 / 858.4 ps, spread 3.7 ps | 864.4 / 865.7 / 859.0 ps, spread 6.7 ps | 877.0 / 862.3 / 859.7 ps, spread 17.4 ps | make stage-balance |
 | DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | drc, lvs |
 | coverage | 90 % of lines and branches | 99.6 % lines, 99.5 % branches | 99.6 % lines, 99.5 % branches (release 1.5 RTL) | 99.6 % lines, 99.5 % branches (release 1.7 RTL) | coverage |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) | 30 of 30, 20 of 20; four drawn in the wrappers, all caught | mutants |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) | 30 of 30, 20 of 20; three drawn in the wrappers and their gates, all caught | mutants |
 | scan | 8 chains, no chain ending on a synchronizer | 13,865 flops, shift simulation passes | 14,006 flops (108 spares), shift simulation passes | 14,014 flops (108 spares), shift simulation passes | make scan-shift |
 | power, steady state | release 1.1 less 11.0 mW (67.693 mW) on its window; releases 1.6 and 1.7: their goals (64.7 and 109.5 mW) | - | 64.44 mW on release 1.2's window (estimate), goal 64.7 mW | 109.40 mW on release 1.2's window (estimate), goal 109.5 mW | power, goals |
 | hold buffers | at most 2,000 (releases 1.2 to 1.7) | 2,628 | 1,743 | 1,384 | make hold-buffer-limit, make compact-hold-buffer-limit, make memories-hold-buffer-limit |
