@@ -119,6 +119,26 @@ kde_engine_lp,setup_slack_ns,0.028369
 kde_engine_lp,synth_cells,48691
 kde_engine_lp,timed_endpoints,77801
 kde_engine_lp,wire_length_um,426416
+kde_engine_memories,bench_acc_stall_cycles,524
+kde_engine_memories,bench_frame_cycles,16949
+kde_engine_memories,bench_lookup_latency,5
+kde_engine_memories,bench_smooth_width,8
+kde_engine_memories,bench_uniform_pixels_per_cycle,1.868
+kde_engine_memories,bench_uniform_stall_cycles,577
+kde_engine_memories,cell_area_um2,10284.1
+kde_engine_memories,core_area_um2,31593.9
+kde_engine_memories,die_area_um2,34786.9
+kde_engine_memories,excepted_endpoints,694
+kde_engine_memories,exceptions,8
+kde_engine_memories,frame_overhead_cycles,53
+kde_engine_memories,hold_slack_ns,0.009151
+kde_engine_memories,max_delays_ns,11
+kde_engine_memories,period_ns,1
+kde_engine_memories,power_mw,109.397
+kde_engine_memories,setup_slack_ns,0.029371
+kde_engine_memories,synth_cells,49964
+kde_engine_memories,timed_endpoints,79703
+kde_engine_memories,wire_length_um,454854
 kde_engine_spares,bench_acc_stall_cycles,524
 kde_engine_spares,bench_frame_cycles,16949
 kde_engine_spares,bench_lookup_latency,5
