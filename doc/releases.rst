@@ -64,7 +64,7 @@ a drop-in for release 1.5's abstract, not for its power.
      - make compact-own-checks
      - Compact derivative (release 1.6)
    * - 1.7
-     - 8242c36
+     - 07a124b
      - RELRUN17
      - signoff/kde_engine_memories.toml
      - make memories-own-checks

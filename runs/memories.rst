@@ -190,7 +190,9 @@ halos meet, and lane 1's copy with it (x = 115.830 and 147.204 um).
   than one load) the root buffer's cell, which moves every sink alike.
 
 Attempt 3 (the release layout, commit 8242c36, tree stage to final 15:18 to 15:22, sign-off 15:26 to
-15:41). Floorplan and placement as in attempt 2.
+15:41). Floorplan and placement as in attempt 2. The later commits up to 07a124b, the release build,
+change no stage's output: the working build ran the stitch to the finish twice more (settings and a
+comment of the tree hook moved) and gave the same final netlist and DEF.
 
 * Tree stage: insertion delay 322.7 ps at SS; SRAM leads 39.1 to 93.7 ps over the registers that
   drive each macro.
@@ -287,7 +289,7 @@ Release 1.7 against releases 1.5 and 1.6
    * - figure
      - release 1.5 (c25e72d)
      - release 1.6 (5ef3147)
-     - release 1.7 (8242c36)
+     - release 1.7 (07a124b)
    * - memories
      - 8 x 256 x 64, 2 x 256 x 128
      - same
