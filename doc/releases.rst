@@ -536,7 +536,8 @@ Its targets are in ``compact/compact.mk``:
 * ``make compact-judge`` routes the placed layout globally and reports the band densities, and
   ``make compact-ir-estimate`` estimates the static drop on the placed layout.
 * ``make compact-ci`` runs the flow through placement with its equivalence, early sign-off,
-  floorplan, scan and spare checks, and the SRAM gating and reset lengths of the RTL.
+  floorplan, scan and spare checks. The SRAM gating and reset lengths of its RTL (release 1.5's)
+  moved from CI to ``make rtl-checks`` in make signoff with release 1.7.
 * ``make compact-grants`` shows release 1.2's power window on this RTL, ``make compact-picture``
   writes the picture, and ``make compact-pin-map`` the pin map of the integration notes.
 * ``make handoff`` (release 1.6 by default) writes the views into ``build/compact/flow/handoff/``,
