@@ -113,6 +113,9 @@ Releases 1.0 to 1.7 are signed off, and no item is pending. Each item below is g
 - Release 1.7's drop estimate reads the tree stage's database: on placed layouts one clock gate,
   whose gated tree is not yet built, dominates its rail (3.55 % on the released floorplan's placed
   layout against 1.82 % at sign-off).
+- The check rules of every release pass the simulator's own options (`--timescale`, `--top`) outside
+  `tools/` (R17-15), and the own clock-path slew check reads SS and FF only, leaving TT to the
+  sign-off run (R17-17).
 - The hand-off timing models leave out the bounds and false hold paths between the two clocks.
 - The lookup stream's pins are on the west edge, where the aligner abuts.
 - The flow's equivalence checker did not decide release 1.1's routed ECO netlist.
