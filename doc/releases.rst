@@ -65,7 +65,7 @@ a drop-in for release 1.5's abstract, not for its power.
      - Compact derivative (release 1.6)
    * - 1.7
      - 07a124b
-     - RELRUN17
+     - 7135c47
      - signoff/kde_engine_memories.toml
      - make memories-own-checks
      - Memory derivative (release 1.7)
@@ -556,7 +556,13 @@ Release 1.7 is the memory derivative (``runs/memories_layout.png``, spare cells 
 fakeram7_128x64 macros and each lookup copy from four fakeram7_256x32 quarters, synthesized at 1.0 ns
 and laid out from synthesis in release 1.5's outline with its pins and M9 stripes (kde_engine
 specification, section Memory derivative). Its figures are in the project overview's results table
-and its run record. RELEASE17-BUILD
+and its run record. From a clean clone with an empty build folder and an empty HOME, ``make
+signoff SIGNOFF_OPTIONS=--record`` ran from 16:00 to 18:51 without a stop at commit 07a124b. It
+rebuilt releases 1.0 to 1.6 to their recorded checksums, built release 1.7 from synthesis to the
+checksums of its working build, and gave SIGNOFF PASS for all eight configurations (28 and seven
+times 29 passed), with every own check passing on all eight layouts and the placement and RTL checks
+that left CI passing. ``signoff run signoff/kde_engine_memories.toml --release`` then gave
+SIGNOFF PASS (30 passed, 22 recorded figures compared) at commit 7135c47, which adds only the recorded figures.
 
 Its targets are in ``memories/memories.mk`` and ``memories/rtl_checks.mk``:
 

@@ -22,7 +22,32 @@ lane 0's copy holds no cells.
 Release runs
 ------------
 
-RELEASE-RUNS
+* **Clean clone of 07a124b** (empty build folder, empty HOME): ``make signoff
+  SIGNOFF_OPTIONS=--record THREADS=8`` ran from 16:00 to 18:51 without a stop.
+
+  * It rebuilt releases 1.0 to 1.6 to their recorded checksums (fourteen files) and built release
+    1.7 from synthesis to the checksums of its working build (final netlist 9fb65d1a..., DEF
+    b32c3bb7...), which were recorded before the run so that it had to reproduce them. Detailed
+    routing waited for the IR estimate (2.36 %).
+  * All eight configurations gave SIGNOFF PASS (28 and seven times 29 passed), and every own check
+    passed on all eight layouts, release 1.7's grants among them.
+  * The checks that left CI passed: the placement flows of releases 1.0, 1.2 and 1.4 (all three
+    EQUIVALENT at placement, their early sign-off runs and floorplan checks, release 1.4's spare
+    check), and release 1.2's function groups and SRAM gating, release 1.5's function groups and the
+    SRAM gating and reset lengths of release 1.5's RTL.
+  * An earlier clean clone of 8242c36, started at 15:43, was stopped at 16:00 during release 1.7's
+    layout and before its checksum check, once the review's fixes to the models, the wrapper test and
+    the checks were in.
+
+* **Release run at 7135c47** (adds only the recorded figures to 07a124b): ``signoff run
+  signoff/kde_engine_memories.toml --release`` gave SIGNOFF PASS, 30 passed, record 22 of 22.
+* **In the same clone:** ``make handoff`` (release 1.7 by default) built and read back all eleven
+  views from the derivative's final database, and ``make handoff-fails`` failed as it should. ``make
+  memories-abstract-compare`` found the abstract equal to release 1.5's (170.262 x 204.314 um, 477 pins
+  with the M9 supply stripes, the same names, layers, shapes and places), and its copy with two pins
+  swapped failed. ``make memories-pin-map`` found the pin map equal to that of releases 1.0 to 1.5,
+  and release 1.6's pins failed it; ``make memories-ir-estimate-fails`` failed as it should.
+  ``make memories-own-checks-fail`` saw every own check fail on its damaged input.
 
 Findings on release 1.6
 -----------------------

@@ -38,10 +38,10 @@ clone at commit 5ef3147 by the same command, its whole sign-off run against
 `signoff/kde_engine_compact.toml`, its release run at commit c1fa759 and `make compact-own-checks`
 (`runs/compact.rst`). Release 1.7 figures come from its layout, built from synthesis in a clean clone
 at commit 07a124b by the same command, its whole sign-off run against
-`signoff/kde_engine_memories.toml`, its release run at commit RELRUN17 and `make memories-own-checks`
+`signoff/kde_engine_memories.toml`, its release run at commit 7135c47 and `make memories-own-checks`
 (`runs/memories.rst`). The figures of releases 1.1 to 1.5 are in `doc/releases.rst`.
 
-| target | limit | release 1.0 (ecb39c1, release run 54a4362) | release 1.6 (5ef3147, release run c1fa759) | release 1.7 (07a124b, release run RELRUN17) | check |
+| target | limit | release 1.0 (ecb39c1, release run 54a4362) | release 1.6 (5ef3147, release run c1fa759) | release 1.7 (07a124b, release run 7135c47) | check |
 | --- | --- | --- | --- | --- | --- |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release run 29 | SIGNOFF PASS, 29 checks passed; release run 30 | SIGNOFF PASS, 29 checks passed; release run 30 | sign-off command |
 | clock | 1.0 GHz at SS | setup +31.9 ps (SS), +189.7 (TT), +249.6 (FF) | +30.2 ps (SS), +215.8 (TT), +268.0 (FF) | +29.4 ps (SS), +178.3 (TT), +239.5 (FF) | slack |
