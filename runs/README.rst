@@ -351,3 +351,12 @@ are in the files named in the last column.
      - 0
      - 10,284 um2 of cells, 60.32 %; 109.40 mW; IR 1.82 %; insertion 322.0 ps
      - memories.rst
+   * - release 1.7, clean clone of commit 07a124b, 16:00 to 18:51; release run at 7135c47
+     - GDS, whole sign-off: SIGNOFF PASS, 29 passed; release run SIGNOFF PASS, 30 passed
+     - 0 (+29.4)
+     - 0
+     - +9.2 (FF)
+     - 0 (tightest 91 %)
+     - 0
+     - same layout as attempt 3; all eight configurations SIGNOFF PASS, every own check passed
+     - memories.rst

@@ -444,7 +444,11 @@ final layout equal to the integration notes' map of releases 1.0 to 1.5; release
 CI time
 -------
 
-CI-TIME
+CI (``.ci/run`` on a fresh clone with an empty HOME) passed at commit 55527ff in 704 s (11.7 min)
+on an otherwise idle machine; release 1.6's took 1,071 s. It passed before at 8242c36 in 750 s and
+at 143e984 in 817 s, both beside a clean-clone release build. Release 1.2's flow through placement
+and the RTL checks of releases 1.2 and 1.5 left CI for make signoff, and release 1.7's RTL checks and
+flow through placement came in.
 
 What was not run
 ----------------
