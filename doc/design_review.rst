@@ -350,9 +350,9 @@ part of the case has no fix, named in the status.
      - closed
    * - F4
      - medium
-     - The high half had no frame-buffer count and was in no check. A replay that loses its last
-       beats and lkp_last takes the next replay's first beat, and the engine's replay count stays one
-       behind for good. After a drop, a frame buffer that moves on to the next frame misaligns every
+     - The high half had no frame-buffer count and was in no check. A replay shorter than
+       FRAME_PAIRS that loses lkp_last stays open, so the engine stops with STATUS 0x8 and its replay
+       count stays one behind for good. After a drop, a frame buffer that moves on to the next frame misaligns every
        later replay while both low halves agree.
      - The frame buffer counts the replays it sent, at their last beat. In an aligned system that
        count less FRAMES[31:16] equals DROPPED while DROPPED has not saturated, and any other

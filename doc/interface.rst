@@ -120,8 +120,9 @@ Streams
 -------
 
 A transfer on the accumulate stream is a cycle with acc_valid and acc_ready both high. acc_valid may
-rise at any time and need not wait for acc_ready. Every cycle with lkp_valid high is a lookup beat.
-Both streams carry one pair (two pixels) a transfer.
+rise at any time and need not wait for acc_ready. It may also fall again before a transfer, because
+the engine acts only on cycles with acc_valid and acc_ready both high. Every cycle with lkp_valid high
+is a lookup beat. Both streams carry one pair (two pixels) a transfer.
 
 Frames
 ~~~~~~
@@ -174,6 +175,8 @@ progress. It falls in the cycle after the first beat of an accepted replay.
 * A replay ends at the beat with lkp_last or at its FRAME_PAIRS-th beat, whichever comes first. If they
   do not coincide, ERROR.lkp_length is set. A beat with lkp_first inside a replay sets ERROR.lkp_length
   and belongs to the replay.
+* A replay counts to the value that FRAME_PAIRS holds at its first beat. A dropped replay does not hold
+  off idle, so FRAME_PAIRS can be written during one, and that replay keeps its count.
 * A beat outside a replay that does not carry lkp_first is discarded and sets ERROR.lkp_discard.
 * The frame buffer starts a replay only while it sees lkp_open high, and at most one replay for each
   rise of lkp_open. If lkp_open rose again while its replay was still running (after an early
@@ -222,6 +225,10 @@ Where requests meet
        the copies), and lkp_open rises only after smoothing has written both copies
    * - a replay started while lkp_open is low
      - dropped as a whole (see Replays and grants); lkp_open does not rise before its last beat
+   * - a dropped replay whose first beat falls in the cycle after the clk_core edge at which a write of
+       FRAME_PAIRS takes effect
+     - it counts to the new value, but to the old value if that is 1 or 2. If only the new value is 1
+       or 2, it ends at its lkp_last (or after more than 32,768 beats)
    * - acc_first inside an open frame (release 1.5)
      - the pair closes the open frame, with a length error, and the next transferred pair opens the
        next frame (first pending, section Frames), also across CTRL.enable cleared and set again
@@ -353,9 +360,10 @@ Registers are 32 bits wide at word addresses of the AHB slave. Only word accesse
      - (i - 3) x 64
 
 The slave answers ERROR, with the two-cycle AHB error response, and changes nothing for: a write that
-the idle rule refuses, a write to a read-only register, FRAME_PAIRS of 0 or above 16,384, slot 7 of a
-breakpoint group, any unmapped offset, ahb_hsize other than a word, and ahb_haddr[1:0] not zero. Reads
-of mapped registers return OKAY, with unused bits as 0. IDLE and BUSY transfers get a zero-wait OKAY.
+the idle rule refuses, a write to a read-only register, a FRAME_PAIRS write whose whole 32-bit data
+word is 0 or above 16,384 (0x0000_8001 and 0x0001_0001 are refused), slot 7 of a breakpoint group,
+any unmapped offset, ahb_hsize other than a word, and ahb_haddr[1:0] not zero. Reads of mapped
+registers return OKAY, with unused bits as 0. IDLE and BUSY transfers get a zero-wait OKAY.
 An access crosses to clk_core by a four-phase handshake, so the data phase takes several clk_fab cycles.
 In release 1.0, 0x018 is unmapped and answers ERROR.
 
@@ -418,8 +426,9 @@ beat named.
   acc_first, an acc_last on a pair after the frame has closed, acc_first on two pairs in a row
   inside an open frame, and acc_first with acc_last on one pair inside an open frame still leave the
   frame buffer one frame ahead (D = 1), and a replay that loses
-  its last beats together with lkp_last still leaves E = 1 (integration notes, section Recovery from
-  marker faults). The software check is the same for releases 1.1 to 1.5.
+  its last beats together with lkp_last still leaves E = 1 and stops the engine with the replay open
+  (integration notes, section Recovery from marker faults). The software check is the same for
+  releases 1.1 to 1.5.
 * ID does not change in release 1.1. Software tells the releases apart by a read of 0x018, which is
   answered OKAY in release 1.1 and ERROR in release 1.0.
 
@@ -442,9 +451,11 @@ Core reset
 rst_core_n resets all of the clk_core domain: configuration registers return to their reset values
 (CTRL.enable = 0), the frame state, queues, buffers, counters and sticky errors are cleared, and
 acc_ready, lkp_open and flg_valid are low. The reset reaches the logic at the second clk_core edge after
-rst_core_n falls, so a transfer in the cycle before that is accepted and lost with the reset. The reset
-is released at the fourth or fifth edge after rst_core_n rises (five when the first synchronizer stage
-resolves late). The count banks are then swept to zero (256 cycles) before acc_ready can rise and
+rst_core_n falls, so a transfer in the cycle before that is accepted and lost with the reset.
+acc_ready and lkp_open are low from the cycle after that edge, and flg_valid from the cycle after the
+third edge, so a flag beat due in the cycle after the second edge still leaves. The reset is released
+at the fourth or fifth edge after rst_core_n rises (five when the first synchronizer stage resolves
+late). The count banks are then swept to zero (256 cycles) before acc_ready can rise and
 before the engine is idle, so software polls STATUS.idle before it writes the configuration. The lookup
 copies are not cleared, because no replay is granted before smoothing has written them.
 
@@ -485,9 +496,13 @@ Minimum lengths
      - the core can still act on a request for 3 clk_core edges after it falls, and the fabric side
        must not take that acknowledge as the answer to its first access after the reset
 
-The lengths assume that a two-flop synchronizer shows a change within three edges of its clock. They
-scale as 9 = floor(3 Tf / Tc) + 2 and 3 = floor(6 Tc / Tf) + 1 for other clock periods. Four-state
-simulation with random synchronizer outcomes failed at 5 clk_core cycles and at 1 clk_fab cycle.
+The lengths assume that a two-flop synchronizer shows a change within three edges of its clock. With
+Tc the period of clk_core and Tf that of clk_fab, they are floor(3 Tf / Tc) + 2 and
+floor(6 Tc / Tf) + 1 cycles, which give 9 and 3 at 1.0 ns and 2.5 ns. The handshake between the
+clocks works at any ratio of the two, but timing is signed off only at the rated periods (clk_core at
+1.0 ns, or 0.909 ns for the 1.1 GHz speed grade, and clk_fab at 2.5 ns). Either clock may therefore
+run slower, with the lengths that the two formulas give, but not faster. Four-state simulation with
+random synchronizer outcomes failed at 5 clk_core cycles and at 1 clk_fab cycle.
 
 The 1.1 GHz speed grade (release 1.3, clk_core at 0.909 ns) needs a longer core reset. The rule for
 rst_core_n is the least N with N Tc > 3 Tf + Tc. At 0.909 ns, 9 cycles give 8.18 ns against 8.41 ns,

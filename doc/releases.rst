@@ -598,10 +598,10 @@ Limitations of every release
   the frame buffer a frame apart. Release 1.1 makes both visible to software through FRAMES
   (kde_engine integration notes, section Recovery from marker faults), and release 1.5 keeps
   alignment after the second (row T3 closed).
-* A core reset alone (T1), a lost acc_first, acc_first on two pairs in a row (AL4) or with acc_last
-  on one pair inside an open frame, and a replay that loses lkp_last still leave the two a frame
-  apart. Recovery from them is a core reset with the frame-buffer flush. A frame number on both
-  streams is not built.
+* A core reset alone (T1), a lost acc_first, and acc_first on two pairs in a row (AL4) or with
+  acc_last on one pair inside an open frame still leave the two a frame apart, and a replay that loses
+  lkp_last stops the engine with the replay open. Recovery from them is a core reset with the
+  frame-buffer flush. A frame number on both streams is not built.
 * If the aligner stops inside a frame after enable is cleared, the engine never becomes idle and
   only a core reset with the flush brings it back (T4).
 * SMOOTH_WIDTH 16 is not built, and the width is frozen at 8.

@@ -120,8 +120,9 @@ Log code
 ~~~~~~~~
 
 The code of S is 8 bits. It is 0 for S = 0. Otherwise, with ``e = floor(log2 S)``, it is
-``{e + 1 (5 bits), m (3 bits)}``, where m holds the three bits below the leading one of S, zero-filled
-when e < 3. Since e + 1 is at most 22, the level ``code[7:2]`` lies in 0 to 45.
+``{e + 1 (5 bits), m (3 bits)}``, where m is bits e-1 to e-3 of S. When e < 3, the places below bit 0
+are filled with zeros (S = 3 gives m = 100b). Since e + 1 is at most 22, the level ``code[7:2]`` lies
+in 0 to 45.
 
 Percentile and threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,11 +211,17 @@ word that is not buffered costs a read and a later write-back.
 * After the closing pair of a frame, each unit writes back its buffer. The set is closed when all four
   units are empty.
 
-N is sized from the sustained workload, which is eight interleaved segments with differences spread
-about 1.5 bins either side of each segment's hot centre. A queue model gave an accumulate time of 17,038
-cycles a frame at N = 4 and 16,676 at N = 8. Uniformly random bins miss on almost every pixel and load
-each bank port at about 0.98 operations a cycle. That is the bank-conflict case, which the frame-rate
-target excludes, and the bench reports its rate and stall cycles without a bound.
+N is sized from the sustained workload of the testbench. Each pixel takes one of the eight segments at
+random. One pixel in 128 lies off the cluster, and each of its three differences is uniform over the
+signed 10-bit range. For every other pixel, the difference on each axis is the middle of the segment's
+bin 3 or 4 on that axis plus the sum of four integers drawn uniformly from -0.65 to +0.65 bin widths.
+That bell has a standard deviation of 0.75 to 0.77 bin widths and reaches 2.6 bin widths either side
+of the middle. The bins are 40 to 80 units of the normalized difference wide. A queue model gave an
+accumulate time of 17,038 cycles a frame at N = 4 and 16,676 at N = 8, and the workload run measures
+524 stall cycles in its four frames at N = 8, about 16,515 cycles a frame. Uniformly random bins miss
+on almost every pixel and load each bank port at about 0.98 operations a cycle. That is the
+bank-conflict case, which the frame-rate target excludes, and the bench reports its rate and stall
+cycles without a bound.
 
 Smoothing engine and turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

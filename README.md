@@ -80,10 +80,11 @@ includes the 3 mW that the specification adds for each SRAM.
 Releases 1.0 to 1.7 are signed off, and no item is pending. Each item below is given in full in
 `doc/releases.rst`.
 
-- A core reset alone (review row T1), a lost acc_first, acc_first on two pairs in a row (AL4) or
-  with acc_last on one pair inside an open frame, and a replay that loses lkp_last leave the engine
-  and the frame buffer a frame apart. Recovery is a core reset with the frame-buffer flush, which an
-  aligner that stops inside a frame after enable is cleared also needs (T4).
+- A core reset alone (review row T1), a lost acc_first, and acc_first on two pairs in a row (AL4) or
+  with acc_last on one pair inside an open frame leave the engine and the frame buffer a frame apart.
+  A replay that loses lkp_last stops the engine with the replay open. Recovery is a core reset with
+  the frame-buffer flush, which an aligner that stops inside a frame after enable is cleared also
+  needs (T4).
 - FRAMES cannot see a frame buffer that moves on after a dropped replay (F4), and only the
   reference model reaches a wrap of FRAMES (F9).
 - Releases 1.0 and 1.1 keep about 2,630 hold buffers (4.6 % of the cells).
