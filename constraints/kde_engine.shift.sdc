@@ -1,8 +1,9 @@
 set core_period 10000
 set fab_period 10000
 set scan_mode 1
-# scan_en is timed against clk_core, so its paths to the fabric flops count as crossings, and in
-# this mode crossings are bounded by the shift period rather than the core period
+# The tester gives both clocks the same edges, so scan_en, which is timed against clk_core, is checked
+# at the fabric flops like any path of one clock. The handshake's crossings are bounded by the shift
+# period rather than the core period.
 set crossing_bound 10000
 source [file join [file dirname [info script]] kde_engine.shared.sdc]
 
