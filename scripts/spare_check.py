@@ -12,9 +12,10 @@ CLOCK_TREE_MASTER = re.compile(r"^(BUF|CKINV|INV|HB)")
 INVERTER_MASTER = re.compile(r"^(CKINV|INV)")
 CLOCK_GATE_MASTER = re.compile(r"^ICG")
 
-# Repair leaves buffers, hold buffers and inverter pairs in the scan enable tree, and single-load
-# buffers between a QN and the next SI (a scan_in port and the first SI, the last QN and a scan_out
-# port), so both paths are followed through them, the scan path from either end.
+# Repair leaves buffers, hold buffers and inverter pairs in the scan enable tree, and buffers and
+# inverter pairs between a QN and the next SI (a scan_in port and the first SI, the last QN and a
+# scan_out port), so both paths are followed through them, the scan path from either end. Where the
+# QN also drives logic, the repair's buffers and inverters on the way to an SI have other loads too.
 SCAN_ENABLE_MASTER = re.compile(r"^(BUF|HB|CKINV|INV)")
 BUFFER_MASTER = re.compile(r"^(BUF|HB)")
 MAX_SCAN_BUFFERS = 16
@@ -1093,9 +1094,10 @@ class Check:
         return None, buffers, f"more than {MAX_SCAN_BUFFERS} buffers in a row"
 
     def scan_source(self, instance):
-        """Follow SI back through single-load buffers to the first driver that is not a buffer."""
+        """Follow SI back through buffers and inverter pairs to the first driver that is neither."""
         netlist = self.netlist
         key = (instance, "SI")
+        inverters = 0
         for _ in range(MAX_SCAN_BUFFERS + 1):
             net = netlist.net(*key)
             if net is None:
@@ -1104,14 +1106,15 @@ class Check:
             if len(drivers) != 1:
                 return None, f"{net} has {len(drivers)} drivers ({listing(drivers) or 'none'})"
             driver = drivers[0]
-            master = netlist.master(driver[0])
-            if driver[0] == "PIN" or not BUFFER_MASTER.match(master or ""):
+            master = netlist.master(driver[0]) or ""
+            if driver[0] == "PIN" or not (BUFFER_MASTER.match(master) or INVERTER_MASTER.match(master)):
+                if inverters % 2:
+                    return None, f"an odd count of inverters ({inverters}) on the way from {pin_text(driver)}"
                 return driver, None
-            loads = [load for load in netlist.others(net, *driver) if netlist.direction(*load) == "INPUT"]
-            if len(loads) != 1:
-                return None, f"buffer {driver[0]} on the way drives {len(loads)} loads ({listing(loads)})"
+            if INVERTER_MASTER.match(master):
+                inverters += 1
             key = (driver[0], signal_pins(self.masters[master], "INPUT")[0])
-        return None, f"more than {MAX_SCAN_BUFFERS} buffers in a row"
+        return None, f"more than {MAX_SCAN_BUFFERS} buffers and inverters in a row"
 
 def main():
     parser = argparse.ArgumentParser()

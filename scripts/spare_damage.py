@@ -5,7 +5,8 @@ import re
 import sys
 
 LAYOUT_DAMAGES = ["group-removed", "input-untied", "output-connected", "gate-off-tree", "enable-low",
-                  "flop-clock-on-tree", "se-off", "qn-extra-load", "gate-inverted", "enable-moved", "output-open"]
+                  "flop-clock-on-tree", "se-off", "qn-extra-load", "gate-inverted", "enable-moved", "output-open",
+                  "si-inverted"]
 CHAIN_DAMAGES = ["chain-clock", "chain-swapped"]
 # Damages of an ECO's list of used spares
 LIST_DAMAGES = ["list-missing", "list-tied", "list-resized", "list-renamed"]
@@ -14,10 +15,13 @@ OPENED = {"input-untied", "output-open"}
 PIN = re.compile(r"\(\s+(\S+)\s+(\S+)\s+\)")
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED)\s+\(\s+(-?\d+)\s+(-?\d+)\s+\)\s+(\w+)")
 
-# Added by gate-inverted between the tree and the gate's clock pin
+# Added by gate-inverted between the tree and the gate's clock pin, and by si-inverted between the
+# first flop's scan input and its driver
 INVERTER = "damage_clock_inverter"
 INVERTER_MASTER = "INVx2_ASAP7_75t_L"
 INVERTED_NET = "damage_clock_inverted"
+SI_INVERTER = "damage_scan_inverter"
+SI_INVERTED_NET = "damage_scan_inverted"
 
 
 # DEF
@@ -124,17 +128,21 @@ def plan_layout(args):
         "gate-inverted": [((gate, "CLK"), INVERTED_NET)],
         "enable-moved": [((gate, "ENA"), functional)],
         "output-open": [((f"{prefix}nand1", "Y"), None)],
+        "si-inverted": [((f"{prefix}flop0", "SI"), SI_INVERTED_NET)],
     }[args.damage]
 
-    if args.damage == "gate-inverted":
-        tree = pin_net.get((gate, "CLK"))
-        placement = PLACEMENT.search(components.get(gate, ""))
-        if tree is None or placement is None:
-            return plan, f"{gate} is not placed or its CLK is on no net"
+    inverted = {"gate-inverted": (gate, "CLK", INVERTER, INVERTED_NET),
+                "si-inverted": (f"{prefix}flop0", "SI", SI_INVERTER, SI_INVERTED_NET)}.get(args.damage)
+    if inverted:
+        instance, pin, inverter, inverted_net = inverted
+        source = pin_net.get((instance, pin))
+        placement = PLACEMENT.search(components.get(instance, ""))
+        if source is None or placement is None:
+            return plan, f"{instance} is not placed or its {pin} is on no net"
         x, y, orientation = placement.group(2, 3, 4)
-        plan.added_components.append(f"    - {INVERTER} {INVERTER_MASTER} + PLACED ( {x} {y} ) {orientation} ;\n")
-        plan.added_nets[INVERTED_NET] = [(INVERTER, "Y")]
-        plan.edits[tree] = nets[tree] + [(INVERTER, "A")]
+        plan.added_components.append(f"    - {inverter} {INVERTER_MASTER} + PLACED ( {x} {y} ) {orientation} ;\n")
+        plan.added_nets[inverted_net] = [(inverter, "Y")]
+        plan.edits[source] = nets[source] + [(inverter, "A")]
 
     for key, target in moves:
         if args.damage != "output-connected" and key not in pin_net:

@@ -26,7 +26,7 @@ spare-check-placed:
 # run, and any one missed fails the target. A damaged DEF is removed once its test has passed, because
 # each copy takes about 100 MB.
 SPARE_DAMAGES := group-removed input-untied output-connected gate-off-tree enable-low flop-clock-on-tree \
-  se-off qn-extra-load gate-inverted chain-clock chain-swapped
+  se-off qn-extra-load gate-inverted si-inverted chain-clock chain-swapped
 # Two digits, as in the instance names. The group must be on clk_core.
 SPARE_DAMAGE_GROUP := 17
 SPARE_DAMAGED := spare_g$(SPARE_DAMAGE_GROUP)
@@ -99,6 +99,10 @@ spare-check-fails-qn-extra-load:
 # An inverter added between the tree and the clock pin of the group's gate
 spare-check-fails-gate-inverted:
 	$(call spare_failure,gate-inverted,FAIL $(SPARE_DAMAGED)_icg/CLK: .* carries clk_core inverted)
+
+# One inverter put between the group's first flop's scan input and its driver
+spare-check-fails-si-inverted:
+	$(call spare_failure,si-inverted,FAIL $(SPARE_DAMAGED)_flop0/SI: an odd count of inverters \(1\) on the way)
 
 # The group's first flop moved in the chain record from its clk_core chain into the clk_fab chain
 spare-check-fails-chain-clock:
