@@ -46,40 +46,28 @@ OWN_FAILURE_TESTS := $(addsuffix -fails,$(OWN_CHECKS)) $(OWN_EXTRA_FAILURE_TESTS
 .PHONY: signoff own-checks own-checks-fail $(OWN_CHECKS) $(OWN_FAILURE_TESTS)
 
 # SIGN-OFF
-# Releases 1.0 to 1.4 are rebuilt as far as their inputs changed. Release 1.5 is then built from
-# release 1.4's database, and releases 1.6 and 1.7 from synthesis, inside the recipe, so that a
-# failure of one still leaves the others judged. The final netlists and DEFs of the released layouts
-# must equal the recorded ones. Each layout is then judged by the sign-off command and by the
-# project's own checks, and the checks that left CI (the placement flows of releases 1.0, 1.2 and
-# 1.4 with their checks, and the RTL checks of releases 1.2 and 1.5) run last. Every step always runs, and any one failing fails the target. The commands stay
-# on lines of their own, because make -n runs every line that calls make.
+# Releases 2.0, 2.1 and 2.2 are built from synthesis inside the recipe, so that a failure of one
+# still leaves the others judged, and release 1.2's floorplan is built as the reference of their
+# frozen ports and pins. Their final netlists and DEFs must equal the recorded ones. Each layout is
+# then judged by the sign-off command and by the project's own checks. Every step always runs, and
+# any one failing fails the target. The commands stay on lines of their own, because make -n runs
+# every line that calls make. Releases 1.0 to 1.7 are withdrawn, and their sign-off is that of
+# commit bc6a0d5.
 SIGNOFF_FAILED := $(CHECKS_DIR)/signoff.failed
-signoff: final eco-final eco-synth lp-final fast-final spares-final
+signoff: lp-floorplan
 	@mkdir -p $(CHECKS_DIR) && rm -f $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) align-final || echo "ECO of release 1.5" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) compact-final || echo "layout of release 1.6" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) memories-final || echo "layout of release 1.7" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) grade-final || echo "layout of release 2.0" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) compact-final || echo "layout of release 2.1" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) memories-final || echo "layout of release 2.2" >> $(SIGNOFF_FAILED)
 	sha256sum -c runs/release_checksums.sha256 || echo "a released layout differs from its release" >> $(SIGNOFF_FAILED)
-	signoff run signoff/kde_engine.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks || echo "own checks of release 1.0" >> $(SIGNOFF_FAILED)
-	signoff run signoff/kde_engine_frames.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine_frames" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) eco-own-checks || echo "own checks of release 1.1" >> $(SIGNOFF_FAILED)
-	signoff run signoff/kde_engine_lp.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine_lp" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) lp-own-checks || echo "own checks of release 1.2" >> $(SIGNOFF_FAILED)
-	signoff run signoff/kde_engine_fast.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine_fast" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) fast-own-checks || echo "own checks of release 1.3" >> $(SIGNOFF_FAILED)
-	signoff run signoff/kde_engine_spares.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine_spares" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) spares-own-checks || echo "own checks of release 1.4" >> $(SIGNOFF_FAILED)
 	signoff run signoff/kde_engine_align.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine_align" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) align-own-checks || echo "own checks of release 1.5" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) grade-own-checks || echo "own checks of release 2.0" >> $(SIGNOFF_FAILED)
 	signoff run signoff/kde_engine_compact.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine_compact" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) compact-own-checks || echo "own checks of release 1.6" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) compact-own-checks || echo "own checks of release 2.1" >> $(SIGNOFF_FAILED)
 	signoff run signoff/kde_engine_memories.toml $(SIGNOFF_OPTIONS) || echo "signoff run of kde_engine_memories" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) memories-own-checks || echo "own checks of release 1.7" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) placement-checks || echo "placement checks of releases 1.0, 1.2 and 1.4" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) rtl-checks || echo "RTL checks of releases 1.2 and 1.5" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) memories-own-checks || echo "own checks of release 2.2" >> $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "SIGN-OFF FAILED:"; cat $(SIGNOFF_FAILED); exit 1; fi
-	@echo "releases 1.0 to 1.7 signed off as released, and every own check passed on all eight layouts"
+	@echo "releases 2.0, 2.1 and 2.2 signed off as released, and every own check passed on all three layouts"
 
 # The checks judge the layout as it stands and never start the flow; a missing input fails them
 own-checks:

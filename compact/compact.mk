@@ -5,7 +5,7 @@
 COMPACT_DIR ?= build/compact
 COMPACT_FLOW := $(COMPACT_DIR)/flow
 COMPACT_STAMPS := $(COMPACT_DIR)/stamps
-COMPACT_RTL = $(ALIGN_RTL)
+COMPACT_RTL = $(RECONFIG_RTL)
 COMPACT_ENV := FLOW_OUT=$(COMPACT_FLOW) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) FLOW_SETTINGS=compact/settings.tcl
 COMPACT_SETTINGS := compact/settings.tcl $(SPARES_SETTINGS)
 COMPACT_BACK_SCRIPTS := $(SPARES_BACK_SCRIPTS) compact/settings.tcl compact/tree_hooks.tcl
@@ -32,7 +32,7 @@ compact-eco: $(COMPACT_FLOW)/eco.odb
 compact-final: $(COMPACT_FLOW)/final/kde_engine.gds $(COMPACT_FLOW)/netlist_spares.v
 
 # SYNTHESIS AT 1.0 NS
-$(COMPACT_STAMPS)/synth.hash: $(ALIGN_SRC)/applied FORCE
+$(COMPACT_STAMPS)/synth.hash: $(RECONFIG_SRC)/applied FORCE
 	$(call stamp,$(COMPACT_RTL) $(SYNTH_SCRIPT) tools/tools.mk $(COMPACT_SDC_FILES),$(SMOOTH_WIDTH))
 
 $(COMPACT_FLOW)/synth/kde_engine.v: $(COMPACT_STAMPS)/synth.hash
@@ -181,8 +181,8 @@ compact-sram-lead-cts:
 # The gating check runs the workload at 1.0 ns on the patched RTL and testbench; the failure test
 # holds the count banks' gates open in a copy
 COMPACT_GATING_DIR := $(COMPACT_DIR)/gating
-COMPACT_ACTIVITY = ACTIVITY_BENCH=$(ALIGN_SRC)/tb/kde_engine_tb.sv \
-  ACTIVITY_RUN='+test=workload +period_ns=1 +case_dir=$(ALIGN_SRC)/tests/cases'
+COMPACT_ACTIVITY = ACTIVITY_BENCH=$(RECONFIG_SRC)/tb/kde_engine_tb.sv \
+  ACTIVITY_RUN='+test=workload +period_ns=1 +case_dir=$(RECONFIG_SRC)/tests/cases'
 
 # $(1) folder, $(2) RTL files
 define compact_gating
@@ -193,27 +193,27 @@ define compact_gating
 endef
 
 .PHONY: compact-sram-gating compact-sram-gating-fails compact-sram-gating-run
-compact-sram-gating: align-sources $(LP_GATING_MODELS)
-	$(call compact_gating,$(COMPACT_GATING_DIR)/release_1_5,$(ALIGN_RTL))
+compact-sram-gating: reconfig-sources $(LP_GATING_MODELS)
+	$(call compact_gating,$(COMPACT_GATING_DIR)/release_1_5,$(RECONFIG_RTL))
 
 compact-sram-gating-run:
 	$(call compact_gating,$(GATING_DIR),$(GATING_RTL))
 
-compact-sram-gating-fails: align-sources $(LP_GATING_MODELS)
+compact-sram-gating-fails: reconfig-sources $(LP_GATING_MODELS)
 	@mkdir -p $(COMPACT_GATING_DIR)/open/rtl
-	cp $(ALIGN_RTL) $(COMPACT_GATING_DIR)/open/rtl/
+	cp $(RECONFIG_RTL) $(COMPACT_GATING_DIR)/open/rtl/
 	sed -i 's/    .enable  (ram_ce),/    .enable  (1'"'"'b1),/' $(COMPACT_GATING_DIR)/open/rtl/kde_count_bank.sv
 	$(call expect_failure,$@,$(COMPACT_GATING_DIR)/open_check.log,SRAM GATING FAIL,$(MAKE) --no-print-directory \
 	  -f $(TOP_MAKEFILE) compact-sram-gating-run GATING_DIR=$(COMPACT_GATING_DIR)/open \
-	  GATING_RTL='$(addprefix $(COMPACT_GATING_DIR)/open/rtl/,$(notdir $(ALIGN_RTL)))')
+	  GATING_RTL='$(addprefix $(COMPACT_GATING_DIR)/open/rtl/,$(notdir $(RECONFIG_RTL)))')
 
 # Release 1.5's RTL at a clk_core period of 1.0 ns, with both resets at the interface specification's
 # minimum lengths for that period (9 clk_core and 3 clk_fab cycles)
 COMPACT_RESET_DIR := $(COMPACT_DIR)/reset_length
 COMPACT_RESET_BIN := $(COMPACT_RESET_DIR)/obj/reset_length_tb
-COMPACT_RESET_RTL = $(filter-out %/kde_sync.sv,$(ALIGN_RTL))
+COMPACT_RESET_RTL = $(filter-out %/kde_sync.sv,$(RECONFIG_RTL))
 
-$(COMPACT_RESET_BIN): $(ALIGN_SRC)/applied $(LP_GATING_MODELS) $(RESET_LENGTH_BENCH) compact/compact.mk
+$(COMPACT_RESET_BIN): $(RECONFIG_SRC)/applied $(LP_GATING_MODELS) $(RESET_LENGTH_BENCH) compact/compact.mk
 	@mkdir -p $(COMPACT_RESET_DIR)
 	rm -rf $(COMPACT_RESET_DIR)/obj
 	verilator --binary --timing -Wno-fatal --timescale 1ns/100fs --x-assign unique --x-initial unique \
@@ -222,9 +222,9 @@ $(COMPACT_RESET_BIN): $(ALIGN_SRC)/applied $(LP_GATING_MODELS) $(RESET_LENGTH_BE
 	  || { tail -n 40 $(COMPACT_RESET_DIR)/build.log; exit 1; }
 
 compact_reset_run = $(COMPACT_RESET_BIN) +verilator+seed+$(1) +verilator+rand+reset+2 +verilator+quiet +seed=$(1) \
-  +trials=$(RESET_LENGTH_TRIALS) +core_reset_cycles=9 $(2) 2>&1 | awk '!/^- / { print; last = $$0 } END { exit last != "RESET LENGTH PASS" }'
+  +trials=$(RESET_LENGTH_TRIALS) $(2) +core_reset_cycles=9 2>&1 | awk '!/^- / { print; last = $$0 } END { exit last != "RESET LENGTH PASS" }'
 
-.PHONY: compact-reset-length compact-reset-length-fails
+.PHONY: compact-reset-length compact-reset-length-fails compact-reset-length-sweep-fails
 compact-reset-length: $(COMPACT_RESET_BIN)
 	@failed=""; \
 	for seed in $(RESET_LENGTH_SEEDS); do \
@@ -246,15 +246,34 @@ compact-reset-length-fails: FAIL_DIR := $(COMPACT_RESET_DIR)/fail
 compact-reset-length-fails: $(COMPACT_RESET_BIN)
 	$(call expect_failure,$@,$(COMPACT_RESET_DIR)/fail/short.log,RESET LENGTH FAIL,$(call compact_reset_run,1,+core_reset_cycles=4 +fab_reset_cycles=1))
 
+# A copy of the RTL in which kde_frame_ctrl's registered ready ignores the sweep, so that acc_ready
+# rises two cycles after the release
+COMPACT_SWEEP_DIR := $(COMPACT_RESET_DIR)/sweep
+COMPACT_SWEEP_BIN := $(COMPACT_SWEEP_DIR)/obj/reset_length_tb
+
+$(COMPACT_SWEEP_BIN): $(RECONFIG_SRC)/applied $(LP_GATING_MODELS) $(RESET_LENGTH_BENCH) compact/compact.mk
+	rm -rf $(COMPACT_SWEEP_DIR) && mkdir -p $(COMPACT_SWEEP_DIR)/rtl
+	cp $(COMPACT_RESET_RTL) $(COMPACT_SWEEP_DIR)/rtl/
+	sed -i '/acc_\(ready\|release\)_q *<=/s/ & ~sweep_active//' $(COMPACT_SWEEP_DIR)/rtl/kde_frame_ctrl.sv
+	verilator --binary --timing -Wno-fatal --timescale 1ns/100fs --x-assign unique --x-initial unique \
+	  -j $(RESET_LENGTH_JOBS) --top-module reset_length_tb -GCORE_PERIOD=1.0 -Mdir $(COMPACT_SWEEP_DIR)/obj -o reset_length_tb \
+	  $(RESET_LENGTH_MODELS) $(addprefix $(COMPACT_SWEEP_DIR)/rtl/,$(notdir $(COMPACT_RESET_RTL))) $(RESET_LENGTH_BENCH) \
+	  > $(COMPACT_SWEEP_DIR)/build.log 2>&1 || { tail -n 40 $(COMPACT_SWEEP_DIR)/build.log; exit 1; }
+
+compact-reset-length-sweep-fails: FAIL_DIR := $(COMPACT_SWEEP_DIR)
+compact-reset-length-sweep-fails: COMPACT_RESET_BIN := $(COMPACT_SWEEP_BIN)
+compact-reset-length-sweep-fails: $(COMPACT_SWEEP_BIN)
+	$(call expect_failure,$@,$(COMPACT_SWEEP_DIR)/seed_1.log,FAIL .*acc_ready rose at clk_core edge,$(call compact_reset_run,1,))
+
 # LOOKUP GRANTS ON RELEASE 1.5'S RTL
 # The workload at 1.0 ns with the grant probe: release 1.2's power window runs from the grant of
 # frame 0 to that of frame 2, and the grants must fall at the same times on this RTL
 .PHONY: compact-grants
-compact-grants: align-sources $(LP_GATING_MODELS)
+compact-grants: reconfig-sources $(LP_GATING_MODELS)
 	@mkdir -p $(COMPACT_DIR)/grants
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) sram-activity SRAM_ACTIVITY_DIR=$(COMPACT_DIR)/grants/run \
-	  ACTIVITY_RTL='$(LP_GATING_MODELS) $(ALIGN_RTL)' ACTIVITY_BENCH='$(ALIGN_SRC)/tb/kde_engine_tb.sv scripts/grant_probe.sv' \
-	  ACTIVITY_RUN='+test=workload +period_ns=1 +case_dir=$(ALIGN_SRC)/tests/cases' > $(COMPACT_DIR)/grants/run.log 2>&1 \
+	  ACTIVITY_RTL='$(LP_GATING_MODELS) $(RECONFIG_RTL)' ACTIVITY_BENCH='$(RECONFIG_SRC)/tb/kde_engine_tb.sv scripts/grant_probe.sv' \
+	  ACTIVITY_RUN='+test=workload +period_ns=1 +case_dir=$(RECONFIG_SRC)/tests/cases' > $(COMPACT_DIR)/grants/run.log 2>&1 \
 	  || { tail -20 $(COMPACT_DIR)/grants/run.log; exit 1; }
 	grep '^GRANT' $(COMPACT_DIR)/grants/run/workload.log
 
@@ -268,8 +287,8 @@ COMPACT_START_UTILIZATION := 0.63
 COMPACT_CHECK_VARS = FINAL_DEF=$(COMPACT_FLOW)/final/kde_engine.def FINAL_DB=$(COMPACT_FLOW)/eco.odb \
                      FINAL_NETLIST=$(COMPACT_FLOW)/final/kde_engine.v SCAN_CHAINS=$(COMPACT_FLOW)/scan_chains.json \
                      START_DEF=$(COMPACT_FLOW)/floorplan.def START_NETLIST=$(COMPACT_FLOW)/synth/kde_engine.v \
-                     OUTLINE_UTILIZATION=$(COMPACT_START_UTILIZATION) OWN_EXTRA_FAILURE_TESTS=check-outline-start-fails \
-                     CHECKS_DIR=$(COMPACT_CHECKS_DIR) CHECK_RTL='$(ALIGN_RTL)' CHECK_SDC_FUNC=$(SDC_FUNC) \
+                     OUTLINE_UTILIZATION=$(COMPACT_START_UTILIZATION) OWN_EXTRA_FAILURE_TESTS='check-outline-start-fails compact-reset-length-sweep-fails' \
+                     CHECKS_DIR=$(COMPACT_CHECKS_DIR) CHECK_RTL='$(RECONFIG_RTL)' CHECK_SDC_FUNC=$(SDC_FUNC) \
                      CHECK_MODELS='$(wildcard tb/macros/*.v) tb/cells/asap7_cells.v $(COMPACT_KIT_CELLS)' \
                      OWN_CHECKS='$(OWN_CHECKS) compact-hold-buffer-limit compact-sram-lead-floor compact-sram-lead-cts \
                        compact-floorplan-final compact-spare-check compact-sram-gating compact-reset-length'
@@ -352,7 +371,7 @@ signoff-lock-compact:
 	signoff run signoff/kde_engine_compact.toml --only lock --out $(COMPACT_DIR)/lock
 
 compact-equivalence: $(COMPACT_FLOW)/placed.def
-	$(call equivalence,$(COMPACT_FLOW)/equivalence,$(COMPACT_FLOW)/placed_noscan.v,$(COMPACT_FLOW)/synth/hints,$(abspath $(ALIGN_RTL)),$(SMOOTH_WIDTH),$(SS_LIBS))
+	$(call equivalence,$(COMPACT_FLOW)/equivalence,$(COMPACT_FLOW)/placed_noscan.v,$(COMPACT_FLOW)/synth/hints,$(abspath $(RECONFIG_RTL)),$(SMOOTH_WIDTH),$(SS_LIBS))
 
 compact-early: $(COMPACT_FLOW)/placed.def
 	signoff run signoff/kde_engine_compact.toml --early $(COMPACT_FLOW)/placed.def
@@ -372,7 +391,7 @@ compact-handoff-fails: compact-handoff
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff-fails FLOW_DIR=$(COMPACT_FLOW) HANDOFF_SUBMAKE=1 \
 	  -o $(COMPACT_FLOW)/eco.odb -o $(COMPACT_FLOW)/final/kde_engine.gds
 
-ifeq ($(RELEASE)-$(HANDOFF_DIR),1.6-)
+ifeq ($(RELEASE)-$(HANDOFF_DIR),2.1-)
 .PHONY: handoff handoff-fails
 handoff: compact-handoff
 handoff-fails: compact-handoff-fails

@@ -34,3 +34,9 @@ set tree_hooks compact/tree_hooks.tcl
 # SPARE GROUPS
 # Nine rows spread evenly over the core, since no column leaves a strip under or over its macros
 set spare_row_count 9
+
+# HOLD ECO
+# At FF the stream port paths bind setup, and a hold buffer that the ECO puts on a port input
+# (lkp_valid, 22 ps) takes that much from them. The tolerance holds where less than 250 ps is left,
+# which covers clk_core at SS and leaves FF, with over 250 ps in hand, to the sign-off.
+set eco_setup_floor 250                        ;# ps

@@ -25,12 +25,12 @@ memories-sources: $(MEMORIES_SRC)/applied
 
 # The copy is made afresh whenever release 1.5's sources or the patch change in content. The model,
 # the case vectors and the testbench are release 1.5's, since the ports do not change.
-$(MEMORIES_STAMPS)/sources.hash: $(ALIGN_SRC)/applied FORCE
-	$(call stamp,$(MEMORIES_PATCHES) $(ALIGN_DIR)/stamps/sources.hash $(ALIGN_PATCHES),)
+$(MEMORIES_STAMPS)/sources.hash: $(RECONFIG_SRC)/applied FORCE
+	$(call stamp,$(MEMORIES_PATCHES) $(RECONFIG_DIR)/stamps/sources.hash $(RECONFIG_PATCHES),)
 
 $(MEMORIES_SRC)/applied: $(MEMORIES_STAMPS)/sources.hash
 	rm -rf $(MEMORIES_SRC) && mkdir -p $(MEMORIES_SRC)
-	cd $(ALIGN_SRC) && cp -r --parents rtl tb model tests $(abspath $(MEMORIES_SRC))/
+	cd $(RECONFIG_SRC) && cp -r --parents rtl tb model tests $(abspath $(MEMORIES_SRC))/
 	for patch in $(MEMORIES_PATCHES); do \
 	  patch -d $(MEMORIES_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
@@ -384,7 +384,7 @@ memories-handoff-fails: memories-handoff
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff-fails FLOW_DIR=$(MEMORIES_FLOW) HANDOFF_SUBMAKE=1 HANDOFF_SETTINGS=memories/settings.tcl \
 	  -o $(MEMORIES_FLOW)/eco.odb -o $(MEMORIES_FLOW)/final/kde_engine.gds -o $(MEMORIES_FLOW)/floorplan.odb -o $(MEMORIES_FLOW)/placed.def
 
-ifeq ($(RELEASE)-$(HANDOFF_DIR),1.7-)
+ifeq ($(RELEASE)-$(HANDOFF_DIR),2.2-)
 .PHONY: handoff handoff-fails
 handoff: memories-handoff
 handoff-fails: memories-handoff-fails

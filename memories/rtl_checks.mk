@@ -128,7 +128,7 @@ $(MEMORIES_RESET_BIN): $(MEMORIES_SRC)/applied $(LP_GATING_MODELS) $(MEMORIES_MO
 	  || { tail -n 40 $(MEMORIES_RESET_DIR)/build.log; exit 1; }
 
 memories_reset_run = $(MEMORIES_RESET_BIN) +verilator+seed+$(1) +verilator+rand+reset+2 +verilator+quiet +seed=$(1) \
-  +trials=$(RESET_LENGTH_TRIALS) +core_reset_cycles=9 $(2) 2>&1 | awk '!/^- / { print; last = $$0 } END { exit last != "RESET LENGTH PASS" }'
+  +trials=$(RESET_LENGTH_TRIALS) $(2) +core_reset_cycles=9 2>&1 | awk '!/^- / { print; last = $$0 } END { exit last != "RESET LENGTH PASS" }'
 
 .PHONY: memories-reset-length memories-reset-length-fails
 memories-reset-length: memories-sources $(MEMORIES_RESET_BIN)

@@ -10,6 +10,7 @@ module reset_length_tb;
   localparam int REACH_EDGE = 2;              // clk_core edge after the fall of rst_core_n that resets the logic
   localparam int RELEASE_EDGE_EARLY = 4;      // clk_core edges after the rise of rst_core_n
   localparam int RELEASE_EDGE_LATE = 5;
+  localparam int SWEEP_CYCLES = 256;          // count bank sweep after the release, with acc_ready low
   localparam int FAB_SEES_RELEASE = 3;        // clk_fab cycles after the release that may still see ERROR
   localparam int QUIET_FAB_CYCLES = 14;       // idle bus ahead of the first access after a core reset
   localparam int ACCESS_LIMIT = 200;          // clk_fab cycles before an access counts as hung
@@ -426,15 +427,42 @@ module reset_length_tb;
 
   // CORE PORTS
   // CTRL.enable is never set and no stream is driven, so no frame opens and no replay is granted.
+  // acc_ready still rises once the count banks have been swept after a core reset, and is low from
+  // the cycle after the reset reaches the logic until then. The sweep is counted from the fourth
+  // edge after rst_core_n rises, the earlier of the two releases, because the bench cannot see which
+  // one the synchronizer gave. After a late release a rise up to one cycle early therefore passes.
+  localparam int READY_EDGE = RELEASE_EDGE_EARLY + SWEEP_CYCLES;  // earliest edge that may raise acc_ready
+
   logic core_checks_on = 1'b0;
-  logic ports_high_before = 1'b0;
+  logic ready_before = 1'b0;
+  logic lookup_before = 1'b0;            // lkp_open or flg_valid
+  int core_low_edges = 0;                // clk_core edges since rst_core_n fell, 0 while it is high
+  int core_high_edges = 0;               // clk_core edges since rst_core_n rose, 0 while it is low
 
   always @(posedge clk_core) begin
     if (core_checks_on) begin
-      if ((acc_ready || lkp_open || flg_valid) && !ports_high_before)
-        fail($sformatf("acc_ready %b lkp_open %b flg_valid %b with CTRL.enable at 0 and no stream", acc_ready,
-                       lkp_open, flg_valid));
-      ports_high_before = acc_ready || lkp_open || flg_valid;
+      if ((lkp_open || flg_valid) && !lookup_before)
+        fail($sformatf("lkp_open %b flg_valid %b with CTRL.enable at 0 and no stream", lkp_open, flg_valid));
+      if (acc_ready && !ready_before && core_high_edges == 0)
+        fail("acc_ready rose while rst_core_n was low");
+      else if (acc_ready && !ready_before && core_high_edges < READY_EDGE)
+        fail($sformatf("acc_ready rose at clk_core edge %0d after rst_core_n rose, before the sweep ends at edge %0d",
+                       core_high_edges, READY_EDGE));
+      else if (acc_ready && core_low_edges == REACH_EDGE)
+        fail("acc_ready still high in the cycle after the core reset reached the logic");
+      lookup_before = lkp_open || flg_valid;
+      ready_before = acc_ready;
+    end
+
+    // Counted after the checks, so that acc_ready is judged by the edge that launched it
+    if (!rst_core_n) begin
+      core_high_edges = 0;
+      if (core_low_edges <= REACH_EDGE)
+        core_low_edges++;
+    end else begin
+      core_low_edges = 0;
+      if (core_high_edges < READY_EDGE)
+        core_high_edges++;
     end
   end
 

@@ -1,46 +1,25 @@
 include = "signoff/kde_engine_align.limits.toml"
-design = "align/design.json"
+design = "grade/design.json"
 
-# Release 1.5: the frame-alignment change, built in metal from spare cells on release 1.4's routed
-# database. The reference of the equivalence check is the synthesized patched RTL with the spares
-# that the ECO left unused.
+# Release 2.0: release 1.5's patched sources with the enable rule of reconfig/, synthesized at
+# 0.909 ns and laid out by release 1.4's flow in release 1.5's outline, with spare groups, in a build
+# folder of its own. The reference of the equivalence check is the floorplan's netlist with the spare
+# groups added.
 [vars]
-synth_v = "build/align/layout/netlist_reference.v"
-layout_def = "build/align/layout/final/kde_engine.def"
-layout_gds = "build/align/layout/final/kde_engine.gds"
+synth_v = "build/grade/layout/flow/netlist_spares.v"
+layout_def = "build/grade/layout/flow/final/kde_engine.def"
+layout_gds = "build/grade/layout/flow/final/kde_engine.gds"
 
 [files]
 synth = "$synth_v"
 def = "$layout_def"
 gds = "$layout_gds"
 
+# Release 1.2's floorplan sets the ports, pins and outline that releases 1.2 to 1.5 share
 [frozen]
-start = "build/spares/flow/final/kde_engine.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "release 1.5 is a metal-only ECO on release 1.4 that drops in for it: the same cells in the same places and the same ports, pin shapes and places, pin order and outline"
-
-# ECO SIZE
-# A metal-only change adds, moves, removes and resizes no cell. The estimate is 20 to 25 rerouted
-# nets, and the bound twice its upper end.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 50
+start = "build/lp/flow/floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a drop-in replacement for release 1.5: the same ports, pin shapes and places, pin order and outline"
 
 # POWER OVER THE STEADY STATE
 # Release 1.3's window and goal: from the grant that opens the replay of frame 0 to that of frame 2

@@ -1,9 +1,10 @@
 include = "signoff/kde_engine_compact.limits.toml"
 design = "compact/design.json"
 
-# Release 1.6: release 1.5's patched sources synthesized at 1.0 ns and laid out in the derivative's
-# smaller outline, with spare groups, in a build folder of its own. The reference of the equivalence
-# check is the floorplan's netlist with the spare groups added.
+# Release 1.8: release 1.5's patched sources with the enable rule of reconfig/, synthesized at 1.0 ns
+# and laid out in the compact derivative's smaller outline, with spare groups, in a build folder of
+# its own. The reference of the equivalence check is the floorplan's netlist with the spare groups
+# added.
 [vars]
 synth_v = "build/compact/flow/netlist_spares.v"
 layout_def = "build/compact/flow/final/kde_engine.def"
@@ -14,10 +15,11 @@ synth = "$synth_v"
 def = "$layout_def"
 gds = "$layout_gds"
 
+# Release 1.2's floorplan sets the ports, pins and outline that releases 1.2 to 1.5 share
 [frozen]
-start = "build/align/layout/final/kde_engine.def"
+start = "build/lp/flow/floorplan.def"
 keep = ["ports", "pin_order"]
-reason = "release 1.6 takes release 1.5's place on the chip's pin map: the same ports on the same edges in the same order, in an outline of its own"
+reason = "release 2.1 takes release 1.5's place on the chip's pin map: the same ports on the same edges in the same order, in an outline of its own"
 
 # POWER OVER THE STEADY STATE
 # Release 1.2's window: from the grant that opens the replay of frame 0 to that of frame 2 in the

@@ -1,7 +1,7 @@
 include = "signoff/kde_engine_memories.limits.toml"
 design = "memories/design.json"
 
-# Release 1.7: release 1.5's function on the fakeram7 memories (each count bank two 128 x 64 macros,
+# Release 2.2: release 2.1's function on the fakeram7 memories (each count bank two 128 x 64 macros,
 # each lookup copy four 256 x 32 macros), synthesized at 1.0 ns and laid out in release 1.5's outline
 # with release 1.5's pins and supply stripes, with spare groups, in a build folder of its own. The
 # reference of the equivalence check is the floorplan's netlist with the spare groups added.
@@ -15,14 +15,15 @@ synth = "$synth_v"
 def = "$layout_def"
 gds = "$layout_gds"
 
+# Release 1.2's floorplan sets the ports, pins and outline that releases 1.2 to 1.5 share
 [frozen]
-start = "build/align/layout/final/kde_engine.def"
+start = "build/lp/flow/floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.7 is a drop-in for release 1.5's abstract: the same ports, pin shapes and places, pin order and outline"
+reason = "release 2.2 is a drop-in for release 1.5's abstract: the same ports, pin shapes and places, pin order and outline"
 
 # POWER OVER THE STEADY STATE
 # Release 1.2's window: from the grant that opens the replay of frame 0 to that of frame 2 in the
-# workload run at 1.0 ns; the grants fall at the same times on release 1.7's RTL (make memories-grants).
+# workload run at 1.0 ns; the grants fall at the same times on release 2.2's RTL (make memories-grants).
 [power]
 from_ns = 22409
 to_ns = 56305
@@ -50,8 +51,8 @@ model = ["memories/macros/fakeram7_128x64.v"]
 name = "fakeram7_256x32"
 model = ["memories/macros/fakeram7_256x32.v"]
 
-# Release 1.5's memory views, which release 1.7 does not instantiate: the frozen check reads release
-# 1.5's final layout, which holds them
+# The memory views of releases 1.2 to 1.5, which release 2.2 does not instantiate: the frozen check
+# reads release 1.2's floorplan, which holds them
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
