@@ -129,8 +129,8 @@ Frames
 
 A frame is FRAME_PAIRS pairs (register, 1 to 16,384, reset value 16,384).
 
-* A frame opens at a transferred pair that carries acc_first while no frame is open. Frame n is counted
-  in count set n mod 2.
+* A frame opens at a transferred pair that carries acc_first while no frame is open, or later at such
+  a pair that was held while CTRL.enable was 0 (see below). Frame n is counted in count set n mod 2.
 * A frame closes at the pair that carries acc_last or at its FRAME_PAIRS-th pair, whichever comes first.
   If the two do not coincide, ERROR.acc_length is set.
 * A pair that is transferred while no frame is open and does not carry acc_first is discarded and sets
@@ -155,12 +155,25 @@ A frame is FRAME_PAIRS pairs (register, 1 to 16,384, reset value 16,384).
   like every other beat. Only the faulty frame and the one after it differ, each by that one pair.
 
 acc_ready is high only when the engine is out of reset and has swept its count banks, every update unit
-has room for the pairs in flight, and either a frame is open or a new frame may open. A new frame may
-open only while CTRL.enable is 1, the count set of that frame is clear, and at most one earlier frame
-has not yet finished its replay. This holds for the pair that opens a frame by first pending too. acc_ready falls for one cycle after a frame that opens and closes on
-one pair. Because acc_ready is registered, a pair with acc_first (from release 1.5 any pair while
-first pending is set) can still open a frame in the cycle after CTRL.enable is cleared; that frame is
-then completed and replayed like any other.
+has room for the pairs in flight, no pair is held (below), and either a frame is open, a new frame may
+open, or CTRL.enable is 0. A new frame may open only while CTRL.enable is 1, the count set of that
+frame is clear, and at most one earlier frame has not yet finished its replay. This holds for the
+pair that opens a frame by first pending too. acc_ready falls for one cycle after a frame that opens
+and closes on one pair. Because acc_ready is registered, a pair that starts a frame (acc_first, or any
+pair while first pending is set) still opens one in the cycle after CTRL.enable is cleared, if a new
+frame could open in the cycle before; that frame is then completed and replayed like any other.
+
+While CTRL.enable is 0 and no frame is open, the engine still takes pairs (from release 2.0), so
+that the frame buffer sees where each source frame ends and can replay the last one. A pair that
+does not start a frame is discarded as above. A pair that starts a frame at a time when no new frame
+may open is held instead:
+
+* It stays in the input register, opens no frame, sets no error and moves no count, and acc_ready
+  stays low while it is held. Its transfer clears first pending.
+* It opens the next frame in the cycle after a new frame may open again, as a pair with acc_first
+  transferred in that cycle would, with its own acc_last and under the configuration of that time.
+  acc_ready can rise in the cycle after.
+* It does not hold off STATUS.idle, it is not readable, and it is lost with a core reset.
 
 Replays and grants
 ~~~~~~~~~~~~~~~~~~
@@ -250,8 +263,12 @@ Where requests meet
        idle
      - ERROR response, no change; writing CTRL.enable = 1 while it is already 1 is answered OKAY
    * - clearing CTRL.enable in mid-frame
-     - the open frame completes, every closed frame is smoothed, granted and replayed, then the engine
-       is idle; no new frame opens until enable is set again
+     - the open frame completes, the rest of its source frame is taken and discarded, and the next pair
+       that starts a frame is held; every closed frame is smoothed, granted and replayed, then the
+       engine is idle; the held pair opens the next frame once enable is set again (from release 2.0)
+   * - a pair that starts a frame while CTRL.enable is 0 and no frame is open (from release 2.0)
+     - held, with no error; it opens the next frame, under the configuration written in between, once
+       enable is set again and a new frame may open
    * - an AHB access while the core is in reset
      - ERROR response
    * - accumulate or lookup traffic while the core is in reset
@@ -264,7 +281,8 @@ Where requests meet
      - the order is free: a read of one register returns either the old or the new value, and reads of
        several registers can mix two frames
    * - clearing CTRL.enable in the cycle that a pair with acc_first is transferred
-     - the order is free: the frame may open, and is then completed and replayed
+     - the frame opens if a new frame could open in the cycle before, and is then completed and
+       replayed; otherwise the pair is held
 
 Configuration and enable
 ------------------------
@@ -274,10 +292,12 @@ Configuration (GAIN, BP, FRACTION, FRAME_PAIRS) can be written only while the en
 gets an AHB ERROR response and changes nothing. Clearing CTRL.enable and clearing ERROR bits are
 accepted at any time. The engine is idle when CTRL.enable is 0, no accumulate frame is open, every
 accumulated frame has been replayed and its last beat has read the lookup copies, the update units are
-empty and the reset sweep is done. A dropped replay in progress does not hold off idle. Software clears enable, polls
-STATUS.idle, writes the new configuration and sets enable again. The next frame opens at the next
-transferred pair with acc_first, or at the next transferred pair if first pending (section Frames)
-was set when enable was cleared (release 1.5).
+empty and the reset sweep is done. A dropped replay in progress does not hold off idle. Software
+clears enable, polls STATUS.idle, writes the new configuration and sets enable again. The next frame
+opens with the held pair (section Frames), or, if none is held, at the next transferred pair that
+starts a frame. The held pair is the first pair of the source frame that followed the disable, so
+software that moves to an unrelated stream stops the source first, or applies a core reset with the
+frame-buffer flush.
 
 If the frame buffer never replays an accumulated frame, acc_ready stays low from the third frame on
 and the engine never becomes idle. The same holds when the aligner stops inside a frame after enable
@@ -457,7 +477,9 @@ third edge, so a flag beat due in the cycle after the second edge still leaves. 
 at the fourth or fifth edge after rst_core_n rises (five when the first synchronizer stage resolves
 late). The count banks are then swept to zero (256 cycles) before acc_ready can rise and
 before the engine is idle, so software polls STATUS.idle before it writes the configuration. The lookup
-copies are not cleared, because no replay is granted before smoothing has written them.
+copies are not cleared, because no replay is granted before smoothing has written them. From the end
+of the sweep CTRL.enable is 0, so pairs are taken: those without acc_first are discarded, and the
+first pair with acc_first is held and opens the first frame once enable is set (section Frames).
 
 While the core is in reset, every AHB access is answered ERROR. The fabric side sees the core reset
 through a two-flop synchronizer, so an access up to three clk_fab cycles after the core's own release

@@ -6,7 +6,10 @@ pixel of a frame into a 3-D grid of normalized detector differences per care-are
 frame's histogram, and flags the pixels of the same frame whose smoothed density falls below a
 per-segment percentile. The chip carries eight copies, each between the die-to-die aligner (west) and
 the defect-merge block (east). We harden it as one flat macro on ASAP7 at 1.0 GHz, and release 1.3
-is a 1.1 GHz speed grade of the same engine with the same ports, pins and outline.
+is a 1.1 GHz speed grade of the same engine with the same ports, pins and outline. The delivered
+releases are 2.0 (the 1.1 GHz speed grade in release 1.5's outline), 2.1 (the compact derivative)
+and 2.2 (the memory derivative), all three from release 1.5's sources with the enable rule of
+section Frame sequencing.
 
 The ports, the register map and the frame protocol are specified in the interface specification
 (kde_engine interface). This document gives the function, the micro-architecture, the clocking and the
@@ -303,6 +306,20 @@ end = acc_last OR (acc_open AND start). The pair with acc_first is
 counted in the closing frame's histogram and SEG_PIXELS and looked up in the next frame's replay.
 Release 1.5 builds this in metal from release 1.4's spare cells (section Spare cells).
 
+From release 2.0 the sequencer takes pairs while CTRL.enable is 0 and no frame is open, and holds the
+next pair that starts a frame. Three registers of the acc_ready logic carry the rule:
+
+* acc_ready is decided one cycle ahead, as before, and high also while CTRL.enable is 0, unless a pair
+  is held or will be held after this cycle.
+* A second register, set where a new frame may open, qualifies each taken pair. A pair that starts a
+  frame while it is low sets held and keeps its acc_last beside it. The input registers load only on
+  a transfer, so the pair itself waits there.
+* A third register gives the held pair a slot in the cycle after a new frame may open again. The slot
+  takes the place of a transfer, with start forced and the kept acc_last, so the frame opens under
+  the configuration of that cycle.
+
+While CTRL.enable stays 1 every cycle of acc_ready is as in release 1.5.
+
 Sizes
 -----
 
@@ -583,7 +600,8 @@ Release 1.6 is release 1.5's function (release 1.4's sources with the frame-alig
 synthesized) at clk_core 1.0 GHz in a smaller outline of its own, so that the chip's eight engines
 take less area. It keeps release 1.2's SRAM clock gates, release 1.4's spare groups and tree stage,
 and every target of this specification except the outline, which it replaces with its own. Releases
-1.0 to 1.5 are built as before.
+1.0 to 1.5 are built as before. Release 2.1 is this derivative built again, with every rule of this
+section, from release 1.5's sources with the enable rule (section Frame sequencing).
 
 Outline and budget
 ~~~~~~~~~~~~~~~~~~
@@ -817,7 +835,9 @@ the kit's fakeram7 memory views, which offer neither the 256 x 64 count bank nor
 lookup copy. It runs clk_core at 1.0 GHz in release 1.5's outline with release 1.5's ports, pin
 shapes and places, pin order and M9 supply stripes, so that it drops into release 1.5's abstract (not
 into its power), and it keeps release 1.2's SRAM clock gates, release 1.4's spare groups and release
-1.6's tree stage. Only the memories change. Releases 1.0 to 1.6 are built as before.
+1.6's tree stage. Only the memories change. Releases 1.0 to 1.6 are built as before. Release 2.2
+is this derivative built again, with every rule of this section, from release 2.1's sources (the
+enable rule of section Frame sequencing) and the same memory patch.
 
 Memories and wrappers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1112,3 +1132,11 @@ changes the RTL by one more patch on release 1.5's patched sources, which builds
 lookup copies from the fakeram7 macros (section Memory derivative); its reason is the chip's memory
 family. Releases 1.0 to 1.5 and 1.7 keep the outline as given, and SMOOTH_WIDTH, L and the frame
 overhead of 53 cycles stay as given in every release.
+
+Releases 2.0 to 2.2 change the RTL by one more patch on release 1.5's patched sources, the enable
+rule of the frame sequencer (section Frame sequencing), in ``reconfig/``. Its reason is that
+clearing CTRL.enable could leave the engine and the frame buffer waiting for each other for good.
+Release 2.0 is laid out from synthesis at 0.909 ns by release 1.4's flow, with release 1.5's
+outline, pins, macro placement and power grid. Release 2.1 is the compact derivative and release 2.2
+the memory derivative built again from these sources, each with the floorplan of its section.
+Releases 1.0 to 1.7 are withdrawn.
