@@ -68,11 +68,12 @@ set_output_delay {*}$fab_edge -min 0 [get_ports -filter "direction == output" ah
 # while the synchronized request or acknowledge settles. The data wires are bounded to one core
 # period so that they settle before the two-flop synchronizer passes the control bit. The shift mode
 # widens the bound to its own period (crossing_bound). The exceptions start at the registers of
-# one clock, which are the handshake's alone among the paths to the other clock. A port timed
-# against one clock (scan_en and rst_core_n in the shift mode) keeps its setup and hold checks at
-# the other clock's registers.
+# one clock, which are the handshake's alone among the paths to the other clock, besides the core
+# reset's level into the fabric's two-flop synchronizer. A port timed against one clock (scan_en and
+# rst_core_n in the shift mode) keeps its setup and hold checks at the other clock's registers.
 set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_fab]
 set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock clk_fab] -to [get_clocks clk_core]
-# The receiving side never samples crossing data in the cycle that it changes, so hold is not checked
+# The receiving side never samples crossing data in the cycle that it changes, and a synchronizer's
+# first stage may take a change at either edge, so hold is not checked
 set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_fab]
 set_false_path -hold -from [all_registers -clock clk_fab] -to [get_clocks clk_core]

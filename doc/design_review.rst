@@ -1507,3 +1507,80 @@ equal to release 1.5's, and the sign-off figures in the documents equal to the r
      - Left as it is: the sign-off run judges the clock slew at every corner. Stated in the record.
      - runs/memories.rst
      - stated
+
+Review of the enable rule (releases 2.0 to 2.2)
+-----------------------------------------------
+
+The frame sequencer's rule while CTRL.enable is 0, the crossing exceptions that now start at the
+registers of one clock, the model and testbench patches, the spare check's scan-input tracing and the
+documents were reviewed by a reviewer who had no part in the change, with the requirements, the
+issue and the working build. The review traced the held pair cycle by cycle against every condition
+of a frame opening, simulated the bench on the patched RTL and on release 1.5's frame sequencer,
+proved with a model checker that the patched sequencer equals release 1.5's in every cycle while
+CTRL.enable stays 1 and that a held pair never meets a transfer or an open frame, and timed release
+2.2's routed database in both modes. It found the RTL and the exceptions sound, and seven faults in
+the documents and comments, all fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 20 8
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+     - status
+   * - R20-1
+     - medium
+     - With first pending set when CTRL.enable is cleared, the next pair is taken and held, and first
+       pending is cleared, while the interface, the specification and a comment of the patch said that
+       acc_ready stays low and that only an opening clears the bit.
+     - The texts say that the next transfer clears first pending and that the pair opens the frame
+       or, while no frame may open, is held; the held pair is named as the next pair that starts a
+       frame.
+     - held_pending case of the enable run
+     - closed
+   * - R20-2
+     - medium
+     - acc_ready now rises at the end of the reset sweep with CTRL.enable at 0, so a frame-buffer
+       flush after software has polled STATUS.idle would drop a pair that the engine already holds.
+     - The integration notes' power-up sequence gives the rise (about 261 cycles after rst_core_n
+       rises) and asks for the flush, or a held aligner, before it.
+     - reset-length bench (edge 260 and later); integration notes, section Resets
+     - closed
+   * - R20-3
+     - medium
+     - The timing-model section kept a placeholder where the shift-mode hold of scan_en at the fabric
+       flops belongs.
+     - The section says that the sign-off runs time these paths at SS and FF from release 2.0; the
+       figures of each release stand in its record.
+     - sign-off timing; runs/reconfig.rst
+     - closed
+   * - R20-4
+     - low
+     - A held pair that closes its frame at once moves FRAMES at its release, after enable is set,
+       which the FRAMES table did not cover; the integration notes spoke of a source frame of one
+       pair only.
+     - New row of the FRAMES table; the D = 1 allowance speaks of any held pair with acc_last.
+     - held_single case of the enable run
+     - closed
+   * - R20-5
+     - low
+     - "acc_ready stays low from the third frame on" no longer holds while CTRL.enable is 0.
+     - Qualified with "while CTRL.enable is 1".
+     - interface, section Configuration and enable
+     - closed
+   * - R20-6
+     - low
+     - The specification counted three registers for the rule; the patch adds four beside acc_ready.
+     - The section names the ready register and the four added ones.
+     - specification, section Frame sequencing
+     - closed
+   * - R20-7
+     - low
+     - The false hold also covers the core reset's level into the fabric synchronizer, which the
+       comment did not name and whose reason it did not give.
+     - The comment names it and gives a synchronizer's reason.
+     - exceptions check of the sign-off run
+     - closed

@@ -129,8 +129,8 @@ Frames
 
 A frame is FRAME_PAIRS pairs (register, 1 to 16,384, reset value 16,384).
 
-* A frame opens at a transferred pair that carries acc_first while no frame is open, or later at such
-  a pair that was held while CTRL.enable was 0 (see below). Frame n is counted in count set n mod 2.
+* A frame opens at a transferred pair that carries acc_first while no frame is open, or later at a
+  pair that was held while CTRL.enable was 0 (see below). Frame n is counted in count set n mod 2.
 * A frame closes at the pair that carries acc_last or at its FRAME_PAIRS-th pair, whichever comes first.
   If the two do not coincide, ERROR.acc_length is set.
 * A pair that is transferred while no frame is open and does not carry acc_first is discarded and sets
@@ -143,12 +143,13 @@ A frame is FRAME_PAIRS pairs (register, 1 to 16,384, reset value 16,384).
   FRAME_PAIRS-th pair and a pair that also carries acc_last included. Up to release 1.4 such a pair
   set ERROR.acc_length and belonged to the open frame.
 * Such a closing pair sets one state bit, first pending (release 1.5). While it is set, the next
-  transferred pair opens the next frame as if it carried acc_first, whether or not it does, under the
-  usual conditions for opening below, and acc_ready stays low until they hold, as after an acc_last.
-  A pair without acc_first is therefore not discarded while first pending is set. First pending is
-  cleared only when a frame opens and by the core reset. It is kept while CTRL.enable is 0, so across
-  a reconfiguration the pair that opens the next frame is still the one that follows the closing pair
-  in the stream. No frame is open while it is set. It is not readable.
+  transferred pair starts the next frame as if it carried acc_first, whether or not it does: it opens
+  the frame under the usual conditions for opening below, and while CTRL.enable is 1 acc_ready stays
+  low until they hold, as after an acc_last. While CTRL.enable is 0 that pair is taken and held
+  instead (below). A pair without acc_first is therefore not discarded while first pending is set.
+  First pending is cleared by the next transfer and by the core reset, so across a reconfiguration
+  the pair that opens the next frame is still the one that follows the closing pair in the stream.
+  No frame is open while it is set. It is not readable.
 * The cost of this rule, after a marker fault only: the pair with acc_first (two pixels of the next
   source frame) is counted in the closing frame's histogram and SEG_PIXELS, and is missing from those
   of the next frame. The frame buffer replays it with the next frame, in whose replay it is looked up
@@ -295,12 +296,13 @@ accumulated frame has been replayed and its last beat has read the lookup copies
 empty and the reset sweep is done. A dropped replay in progress does not hold off idle. Software
 clears enable, polls STATUS.idle, writes the new configuration and sets enable again. The next frame
 opens with the held pair (section Frames), or, if none is held, at the next transferred pair that
-starts a frame. The held pair is the first pair of the source frame that followed the disable, so
+starts a frame. The held pair is the next pair that starts a frame after the disable (the first pair
+of the next source frame, or the pair after a closing acc_first if first pending was set), so
 software that moves to an unrelated stream stops the source first, or applies a core reset with the
 frame-buffer flush.
 
 If the frame buffer never replays an accumulated frame, acc_ready stays low from the third frame on
-and the engine never becomes idle. The same holds when the aligner stops inside a frame after enable
+while CTRL.enable is 1, and the engine never becomes idle. The same holds when the aligner stops inside a frame after enable
 was cleared. There is no abort, so a core reset (with the frame-buffer flush of section Resets) is then
 the only way back to idle.
 
@@ -409,6 +411,10 @@ beat named.
    * - a pair in cycle c closes a frame, by acc_last, by acc_first inside the open frame (release 1.5)
        or as its FRAME_PAIRS-th pair (a frame of one pair included)
      - +1 at the edge that ends cycle c + 1
+     - unchanged
+   * - a held pair (from release 2.0) opens and closes its frame in its release cycle c, by its
+       acc_last or at FRAME_PAIRS = 1
+     - +1 at the edge that ends cycle c + 1, after CTRL.enable was set, not at its transfer
      - unchanged
    * - a beat in cycle c ends an accepted replay, by lkp_last or as its FRAME_PAIRS-th beat
      - unchanged

@@ -1,15 +1,19 @@
 kde_engine releases
 ===================
 
-kde_engine has eight releases. Release 1.0 is the frozen design, laid out from synthesis. Releases
-1.1 and 1.5 change a routed database by an ECO, and releases 1.2, 1.3 and 1.4 lay the design out
-anew with the same outline, pins, macro placement and power grid. Releases 1.0 to 1.5 therefore
-have an abstract of the same size and pins, and the chip can take any of them in place of another.
-Release 1.3 is the 1.1 GHz speed grade (clk_core at 0.909 ns), which releases 1.4 and 1.5 keep.
-Release 1.6 is a compact derivative with release 1.5's function at 1.0 GHz on a smaller die of its
-own, with release 1.5's pin order. Release 1.7 is a memory derivative with release 1.5's function at
-1.0 GHz on the kit's fakeram7 macros, in release 1.5's outline and with its pins and supply stripes:
-a drop-in for release 1.5's abstract, not for its power.
+kde_engine has eleven releases, of which releases 2.0, 2.1 and 2.2 are delivered. Release 2.0 is the
+1.1 GHz speed grade in release 1.5's outline and pins, release 2.1 the compact derivative and
+release 2.2 the memory derivative, all three built from synthesis of release 1.5's sources with the
+enable rule of the frame sequencer. Releases 1.0 to 1.7 are withdrawn (section Withdrawn releases).
+Release 1.0 is the frozen design, laid out from synthesis. Releases 1.1 and 1.5 change a routed
+database by an ECO, and releases 1.2, 1.3 and 1.4 lay the design out anew with the same outline,
+pins, macro placement and power grid. Releases 1.0 to 1.5 and 2.0 therefore have an abstract of the
+same size and pins. Release 1.3 is the 1.1 GHz speed grade (clk_core at 0.909 ns), which releases
+1.4, 1.5 and 2.0 keep. Releases 1.6 and 2.1 are the compact derivative with release 1.5's function
+at 1.0 GHz on a smaller die of their own, with release 1.5's pin order. Releases 1.7 and 2.2 are the
+memory derivative with release 1.5's function at 1.0 GHz on the kit's fakeram7 macros, in release
+1.5's outline and with its pins and supply stripes: a drop-in for release 1.5's abstract, not for its
+power.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +73,27 @@ a drop-in for release 1.5's abstract, not for its power.
      - signoff/kde_engine_memories.toml
      - make memories-own-checks
      - Memory derivative (release 1.7)
+   * - 2.0
+     - LAYOUT_COMMIT
+     - RELEASE_RUN
+     - signoff/kde_engine_align.toml
+     - make grade-own-checks
+     - Enable rule and shift-mode hold (releases 2.0 to 2.2)
+   * - 2.1
+     - LAYOUT_COMMIT
+     - RELEASE_RUN
+     - signoff/kde_engine_compact.toml
+     - make compact-own-checks
+     - Enable rule and shift-mode hold (releases 2.0 to 2.2)
+   * - 2.2
+     - LAYOUT_COMMIT
+     - RELEASE_RUN
+     - signoff/kde_engine_memories.toml
+     - make memories-own-checks
+     - Enable rule and shift-mode hold (releases 2.0 to 2.2)
+
+The configurations of releases 1.5, 1.6 and 1.7 judge releases 2.0, 2.1 and 2.2 from commit e2662cc
+on; each earlier release is judged by its configuration at the commit of its release run.
 
 The run records named in the last column are kept in ``runs/``.
 
@@ -589,6 +614,61 @@ Its targets are in ``memories/memories.mk`` and ``memories/rtl_checks.mk``:
 Not run for this release: a crosstalk analysis, and any check of the SRAMs beyond their fakeram7
 views. The gap between the two macros of a bank is held by the column placement and the floorplan
 check, since the fakeram7 views have no GDS for DRC to see it.
+
+Releases 2.0 to 2.2
+-------------------
+
+Releases 2.0, 2.1 and 2.2 are release 1.5's patched sources with the patches in ``reconfig/``: the
+frame sequencer takes pairs while CTRL.enable is 0 and holds the next start pair (kde_engine
+interface, section Frames), with the reference model and the testbench to match. Their crossing
+exceptions start at the registers of one clock, so scan_en and rst_core_n keep setup and hold at
+the fabric flops in the shift mode. All three are laid out from synthesis, so each layout is new
+(``runs/reconfig.rst``):
+
+* Release 2.0 is the 1.1 GHz speed grade: synthesized at 0.909 ns and laid out by release 1.4's flow
+  with release 1.5's outline, pins, macro placement and power grid and 54 spare groups
+  (``make grade-final``, folders ``build/grade/synth`` and ``build/grade/layout``). It replaces
+  releases 1.3 to 1.5.
+* Release 2.1 is the compact derivative built again (``make compact-final``). It replaces release 1.6.
+* Release 2.2 is the memory derivative built again (``make memories-final``). It replaces release 1.7.
+
+RELEASE_2_RUNS
+
+Their targets:
+
+* ``make reconfig-sources`` applies the patches to a copy of release 1.5's sources and writes the case
+  vectors again; ``make reconfig-model-test`` runs the model's tests and writes the vectors twice;
+  ``make reconfig-test-fails`` shows the enable run failing on release 1.5's frame sequencer.
+* ``make grade-synth``, ``grade-place`` and ``grade-final`` run release 1.4's stages for release 2.0
+  in its own folders, and ``make grade-own-checks`` runs release 1.4's own checks on its layout with
+  the four-state check, SRAM gating and reset lengths of its RTL (``make grade-worst-paths`` lists its
+  worst paths). ``make handoff RELEASE=2.0`` writes its views.
+* Releases 2.1 and 2.2 keep the targets of releases 1.6 and 1.7 below, on the patched sources. ``make
+  handoff`` builds the views of release 2.2 by default, and ``make handoff RELEASE=2.1`` those of
+  release 2.1.
+
+Not run for these releases: a crosstalk analysis, any check of the SRAMs beyond their fakeram views,
+the own checks' failure tests of release 2.0 (the same checks are seen failing on releases 1.4, 2.1
+and 2.2), and the comparison of their abstracts with those of the withdrawn releases (the frozen
+check holds their ports, pins, pin order and, for releases 2.0 and 2.2, outline against release
+1.2's floorplan).
+
+Withdrawn releases
+------------------
+
+Releases 1.0 to 1.7 are withdrawn, for two faults that none of them can be rid of in metal:
+
+* With CTRL.enable cleared, acc_ready stayed low once the engine's frame had closed. A frame closed by
+  count before the end of its source frame, or a frame that lost its acc_last, then waited for pairs
+  that the frame buffer had to send before it could end and replay the frame, and STATUS.idle never
+  came. The way out was a core reset with the frame-buffer flush, which loses every stored frame.
+* Their crossing exceptions ran from clock to clock, so in the shift mode the hold of scan_en and
+  rst_core_n at the fabric flops and clock gates was not checked, in the flow's repair or at
+  sign-off.
+
+Their scripts, patches and ECO scripts stay in the tree, outside ``make signoff`` and CI. They are
+built and signed off at commit bc6a0d5, whose ``make signoff`` rebuilds all eight to the checksums in
+its ``runs/release_checksums.sha256``. Sections Release 1.0 to Release 1.7 describe them as released.
 
 Limitations of every release
 ----------------------------

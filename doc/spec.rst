@@ -307,16 +307,17 @@ counted in the closing frame's histogram and SEG_PIXELS and looked up in the nex
 Release 1.5 builds this in metal from release 1.4's spare cells (section Spare cells).
 
 From release 2.0 the sequencer takes pairs while CTRL.enable is 0 and no frame is open, and holds the
-next pair that starts a frame. Three registers of the acc_ready logic carry the rule:
+next pair that starts a frame. The ready register and four added registers carry the rule:
 
 * acc_ready is decided one cycle ahead, as before, and high also while CTRL.enable is 0, unless a pair
   is held or will be held after this cycle.
-* A second register, set where a new frame may open, qualifies each taken pair. A pair that starts a
-  frame while it is low sets held and keeps its acc_last beside it. The input registers load only on
-  a transfer, so the pair itself waits there.
-* A third register gives the held pair a slot in the cycle after a new frame may open again. The slot
-  takes the place of a transfer, with start forced and the kept acc_last, so the frame opens under
-  the configuration of that cycle.
+* An open-allowed register, loaded with the frame-may-open term at the same edge, qualifies each
+  taken pair. A pair that starts a frame while it is low sets the held bit, and its acc_last goes to
+  a register beside it. The input registers load only on a transfer, so the pair itself waits there.
+  That transfer clears first pending.
+* A release register gives the held pair a slot in the cycle after a new frame may open again. The
+  slot takes the place of a transfer, with start forced and the kept acc_last, so the frame opens
+  under the configuration of that cycle.
 
 While CTRL.enable stays 1 every cycle of acc_ready is as in release 1.5.
 
