@@ -264,6 +264,10 @@ foreach entry $sram_gates {
   puts [format "%s/clk: gate %s on %s, %.1f um from the pin%s, %.1f ps at the macro for a target of %.1f ps" \
     [$inst getName] [$gate getName] [$tap getName] $distance [expr {$repeat ? " through a buffer" : ""}] $arrival $target]
 }
+# A release's hooks may move gates that came to stand at one sink
+if {[llength [info procs sram_gates_after]]} {
+  sram_gates_after $sram_gates
+}
 detailed_placement
 
 # SCAN CHAINS BY CLOCK LEAF

@@ -4,9 +4,12 @@
 SPARES_DIR ?= build/spares
 SPARES_FLOW := $(SPARES_DIR)/flow
 SPARES_STAMPS := $(SPARES_DIR)/stamps
-SPARES_ENV := FLOW_OUT=$(SPARES_FLOW) SDC_FUNC=$(FAST_SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) FLOW_SETTINGS=spares/settings.tcl
-SPARES_SETTINGS := spares/settings.tcl spares/groups.tcl $(FAST_SETTINGS)
-SPARES_BACK_SCRIPTS := $(FAST_BACK_SCRIPTS) spares/settings.tcl spares/groups.tcl spares/tree_hooks.tcl
+# A later release that runs this flow may name settings of its own, read over these
+SPARES_FLOW_SETTINGS ?= spares/settings.tcl
+SPARES_EXTRA_SCRIPTS ?=
+SPARES_ENV := FLOW_OUT=$(SPARES_FLOW) SDC_FUNC=$(FAST_SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) FLOW_SETTINGS=$(SPARES_FLOW_SETTINGS)
+SPARES_SETTINGS := spares/settings.tcl spares/groups.tcl $(FAST_SETTINGS) $(SPARES_EXTRA_SCRIPTS)
+SPARES_BACK_SCRIPTS := $(FAST_BACK_SCRIPTS) spares/settings.tcl spares/groups.tcl spares/tree_hooks.tcl $(SPARES_EXTRA_SCRIPTS)
 
 # $(1) stage name, $(2) script, $(3) log
 define spares_stage

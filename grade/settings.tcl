@@ -1,0 +1,4 @@
+source spares/settings.tcl
+
+# CLOCK TREE
+set tree_hooks grade/tree_hooks.tcl
