@@ -25,40 +25,40 @@ kde_engine_align,bench_lookup_latency,5
 kde_engine_align,bench_smooth_width,8
 kde_engine_align,bench_uniform_pixels_per_cycle,1.868
 kde_engine_align,bench_uniform_stall_cycles,577
-kde_engine_align,cell_area_um2,10246.2
+kde_engine_align,cell_area_um2,10397.8
 kde_engine_align,core_area_um2,31593.9
 kde_engine_align,die_area_um2,34786.9
-kde_engine_align,excepted_endpoints,718
+kde_engine_align,excepted_endpoints,328
 kde_engine_align,exceptions,8
 kde_engine_align,frame_overhead_cycles,53
-kde_engine_align,hold_slack_ns,0.009371
+kde_engine_align,hold_slack_ns,0.007464
 kde_engine_align,max_delays_ns,10.909
 kde_engine_align,period_ns,0.909
-kde_engine_align,power_mw,67.6935
-kde_engine_align,setup_slack_ns,0.019485
-kde_engine_align,synth_cells,49903
-kde_engine_align,timed_endpoints,78037
-kde_engine_align,wire_length_um,432284
+kde_engine_align,power_mw,68.4329
+kde_engine_align,setup_slack_ns,0.030866
+kde_engine_align,synth_cells,53428
+kde_engine_align,timed_endpoints,76530
+kde_engine_align,wire_length_um,443658
 kde_engine_compact,bench_acc_stall_cycles,524
 kde_engine_compact,bench_frame_cycles,16949
 kde_engine_compact,bench_lookup_latency,5
 kde_engine_compact,bench_smooth_width,8
 kde_engine_compact,bench_uniform_pixels_per_cycle,1.868
 kde_engine_compact,bench_uniform_stall_cycles,577
-kde_engine_compact,cell_area_um2,10217
+kde_engine_compact,cell_area_um2,10305.6
 kde_engine_compact,core_area_um2,26555.3
 kde_engine_compact,die_area_um2,29489.1
-kde_engine_compact,excepted_endpoints,718
+kde_engine_compact,excepted_endpoints,328
 kde_engine_compact,exceptions,8
 kde_engine_compact,frame_overhead_cycles,53
-kde_engine_compact,hold_slack_ns,0.009172
+kde_engine_compact,hold_slack_ns,0.008721
 kde_engine_compact,max_delays_ns,11
 kde_engine_compact,period_ns,1
-kde_engine_compact,power_mw,64.4439
-kde_engine_compact,setup_slack_ns,0.030186
-kde_engine_compact,synth_cells,49591
-kde_engine_compact,timed_endpoints,78685
-kde_engine_compact,wire_length_um,424621
+kde_engine_compact,power_mw,63.8253
+kde_engine_compact,setup_slack_ns,0.027911
+kde_engine_compact,synth_cells,51945
+kde_engine_compact,timed_endpoints,75846
+kde_engine_compact,wire_length_um,437933
 kde_engine_fast,bench_acc_stall_cycles,524
 kde_engine_fast,bench_frame_cycles,16949
 kde_engine_fast,bench_lookup_latency,5
@@ -125,20 +125,20 @@ kde_engine_memories,bench_lookup_latency,5
 kde_engine_memories,bench_smooth_width,8
 kde_engine_memories,bench_uniform_pixels_per_cycle,1.868
 kde_engine_memories,bench_uniform_stall_cycles,577
-kde_engine_memories,cell_area_um2,10284.1
+kde_engine_memories,cell_area_um2,10356.9
 kde_engine_memories,core_area_um2,31593.9
 kde_engine_memories,die_area_um2,34786.9
-kde_engine_memories,excepted_endpoints,694
+kde_engine_memories,excepted_endpoints,328
 kde_engine_memories,exceptions,8
 kde_engine_memories,frame_overhead_cycles,53
-kde_engine_memories,hold_slack_ns,0.009151
+kde_engine_memories,hold_slack_ns,0.00819
 kde_engine_memories,max_delays_ns,11
 kde_engine_memories,period_ns,1
-kde_engine_memories,power_mw,109.397
-kde_engine_memories,setup_slack_ns,0.029371
-kde_engine_memories,synth_cells,49964
-kde_engine_memories,timed_endpoints,79703
-kde_engine_memories,wire_length_um,454854
+kde_engine_memories,power_mw,108.806
+kde_engine_memories,setup_slack_ns,0.029234
+kde_engine_memories,synth_cells,53172
+kde_engine_memories,timed_endpoints,77401
+kde_engine_memories,wire_length_um,459182
 kde_engine_spares,bench_acc_stall_cycles,524
 kde_engine_spares,bench_frame_cycles,16949
 kde_engine_spares,bench_lookup_latency,5
