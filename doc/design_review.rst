@@ -1352,7 +1352,7 @@ plan (rows RV17-1 to RV17-6).
      - closed
    * - RV17-6
      - low
-     - The shared grid stage builds the macro grid for masters matching fakeram_.*, which no fakeram7
+     - The shared grid stage builds the macro grid for masters matching ``fakeram_.*``, which no fakeram7
        master matches.
      - Release 1.7's grid finds the masters of the block instances by query.
      - grid in the sign-off run; the floorplan stage's count of macros in the grid

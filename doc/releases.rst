@@ -74,20 +74,20 @@ power.
      - make memories-own-checks
      - Memory derivative (release 1.7)
    * - 2.0
-     - LAYOUT_COMMIT
-     - RELEASE_RUN
+     - 4c39751
+     - 4c39751
      - signoff/kde_engine_align.toml
      - make grade-own-checks
      - Enable rule and shift-mode hold (releases 2.0 to 2.2)
    * - 2.1
-     - LAYOUT_COMMIT
-     - RELEASE_RUN
+     - 4c39751
+     - 4c39751
      - signoff/kde_engine_compact.toml
      - make compact-own-checks
      - Enable rule and shift-mode hold (releases 2.0 to 2.2)
    * - 2.2
-     - LAYOUT_COMMIT
-     - RELEASE_RUN
+     - 4c39751
+     - 4c39751
      - signoff/kde_engine_memories.toml
      - make memories-own-checks
      - Enable rule and shift-mode hold (releases 2.0 to 2.2)
@@ -100,15 +100,22 @@ The run records named in the last column are kept in ``runs/``.
 Builds and release runs
 -----------------------
 
-We build each release from a clean clone with an empty build folder by
-``make signoff SIGNOFF_OPTIONS=--record``. It rebuilds the earlier releases, checks their final
-netlists and DEFs against ``runs/release_checksums.sha256``, builds the new release, and runs the
-whole sign-off and the own checks on every layout. The release run is
-``signoff run <configuration> --release`` on the same layout at a later commit, and it compares the
-figures that the build recorded. Each release's own checks have a failure test that shows every one
-of them failing on a damaged copy: ``make own-checks-fail``, ``make eco-own-checks-fail``,
-``make lp-own-checks-fail``, ``make fast-own-checks-fail``, ``make spares-own-checks-fail`` and
-``make align-own-checks-fail``.
+Releases 2.0 to 2.2 are built and judged together. The working build runs the whole sign-off of
+each with ``--record``, which writes its figures to ``runs/signoff.csv``, and its own checks, and the
+checksums of the three final netlists and DEFs go to ``runs/release_checksums.sha256``. The commit
+that holds both is the layout commit. A clean clone of it with an empty build folder and an empty
+HOME then runs ``make signoff SIGNOFF_OPTIONS=--release``, which rebuilds the three layouts, checks
+them against the recorded checksums, and runs the sign-off at the release bars, which compare its
+figures with the recorded ones, and every own check. Each release's own checks have a failure test
+that shows every one of them failing on a damaged copy: ``make compact-own-checks-fail`` and ``make
+memories-own-checks-fail`` for releases 2.1 and 2.2.
+
+Up to release 1.7 each release was built from a clean clone by ``make signoff
+SIGNOFF_OPTIONS=--record``, which rebuilt the earlier releases and checked them against their
+checksums, and the release run was ``signoff run <configuration> --release`` on the same layout at a
+later commit that added only the recorded figures. The failure tests of their own checks are ``make
+own-checks-fail``, ``make eco-own-checks-fail``, ``make lp-own-checks-fail``, ``make
+fast-own-checks-fail``, ``make spares-own-checks-fail`` and ``make align-own-checks-fail``.
 
 Results of releases 1.1 to 1.5
 ------------------------------
@@ -632,7 +639,12 @@ the fabric flops in the shift mode. All three are laid out from synthesis, so ea
 * Release 2.1 is the compact derivative built again (``make compact-final``). It replaces release 1.6.
 * Release 2.2 is the memory derivative built again (``make memories-final``). It replaces release 1.7.
 
-RELEASE_2_RUNS
+The working build's whole sign-off runs with ``--record`` gave SIGNOFF PASS (29 passed) for all
+three at commit 4c39751, which records their figures and checksums, and every own check passed on
+all three layouts (``make grade-own-checks``, ``compact-own-checks``, ``memories-own-checks``).
+``make compact-own-checks-fail`` and ``make memories-own-checks-fail`` saw every own check fail on its
+damaged input. The clean-clone build of commit 4c39751 is recorded in ``runs/reconfig.rst``. Their figures are in the project overview's results table and in
+``runs/reconfig.rst``.
 
 Their targets:
 
@@ -684,6 +696,9 @@ Limitations of every release
   frame-buffer flush. A frame number on both streams is not built.
 * If the aligner stops inside a frame after enable is cleared, the engine never becomes idle and
   only a core reset with the flush brings it back (T4).
+* From release 2.0 acc_ready rises at the end of the reset sweep with CTRL.enable at 0, so the
+  frame-buffer flush that goes with a core reset must come within about 261 clk_core cycles of the
+  reset's end (R20-2), and a held pair with acc_last leaves D = 1 while enable stays 0.
 * SMOOTH_WIDTH 16 is not built, and the width is frozen at 8.
 * Every layout stamp hashes ``tools/tools.mk``, so a change of any tool option there reruns every
   release's layout (review row R14-13). The checksums in ``make signoff`` show the result unchanged.

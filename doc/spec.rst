@@ -780,8 +780,8 @@ Pins
 ~~~~
 
 Every port keeps release 1.5's edge, layer and shape, and the order along its edge, so that the
-chip's neighbours keep their pin order: west (acc_ in the north half, lkp_ in the south half) and
-east (flg_) on M4/M6, south (AHB, clocks, resets, scan) on M5/M7, supplies on M9. The span of each old
+chip's neighbours keep their pin order: west (``acc_`` in the north half, ``lkp_`` in the south half) and
+east (``flg_``) on M4/M6, south (AHB, clocks, resets, scan) on M5/M7, supplies on M9. The span of each old
 edge between its 5 um corner margins is mapped onto the same span of the new edge, and each pin is
 then put on the nearest free track of its layer, two tracks from the pin of the same layer before it
 and beyond the pin of any layer before it. Each half of an edge is filled from its middle outward, so

@@ -360,3 +360,57 @@ are in the files named in the last column.
      - 0
      - same layout as attempt 3; all eight configurations SIGNOFF PASS, every own check passed
      - memories.rst
+   * - release 2.2, first layout of the enable rule (working build)
+     - GDS, whole sign-off: 29 passed, record failed against release 1.7's figures
+     - 0 (+29.2)
+     - 0
+     - +8.2 (FF)
+     - 0 (tightest 94 %)
+     - 0
+     - 10,357 um2 of cells, 60.55 %; 108.81 mW; IR 2.05 %; insertion 336.6 ps
+     - reconfig.rst
+   * - release 2.1 attempt 1
+     - ECO stage stopped: setup at FF 282.7 to 260.9 ps, over the 20 ps tolerance
+     - 0 (+20.8, flow)
+     - 0
+     - +10.0 (FF, flow)
+     - 0
+     - not run
+     - 58,433 cells
+     - reconfig.rst
+   * - release 2.1 attempt 2, tolerance held below 250 ps of slack
+     - GDS, whole sign-off with --record: SIGNOFF PASS, 29 passed
+     - 0 (+27.9)
+     - 0
+     - +8.7 (FF)
+     - 0 (tightest 101 % at placement)
+     - 0
+     - 10,306 um2 of cells, 71.19 %; 63.83 mW; IR 2.17 %; insertion 295.7 ps
+     - reconfig.rst
+   * - release 2.0 attempt 1
+     - GDS, whole sign-off: IR 3.90 % on VSS, gate-level simulation lost two case files; spare check failed
+     - 0 (+28.0, flow)
+     - 0
+     - +10.1 (FF, flow)
+     - 0 (tightest 97 %)
+     - 0
+     - SRAM gates side by side on a rail fed from one end
+     - reconfig.rst
+   * - release 2.0 attempt 2, SRAM gates 6 um apart
+     - GDS, whole sign-off with --record: SIGNOFF PASS, 29 passed
+     - 0 (+30.9 at 0.909 ns)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 10,398 um2 of cells, 60.17 %; 68.43 mW; IR 2.33 %; insertion 329.3 ps
+     - reconfig.rst
+   * - releases 2.0 to 2.2, clean clone of 4c39751 with --release
+     - started at 05:42
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - same layouts (checksums)
+     - reconfig.rst
