@@ -659,11 +659,15 @@ Their targets:
   handoff`` builds the views of release 2.2 by default, and ``make handoff RELEASE=2.1`` those of
   release 2.1.
 
+Their abstracts were compared with release 1.5's, rebuilt at commit bc6a0d5 to its recorded
+checksum: releases 2.0 and 2.2 equal it, and release 2.1 agrees in pin names, edges, layers and order
+(``runs/reconfig.rst``). ``make memories-abstract-compare`` and ``compact-abstract-compare`` name
+release 1.5's views in ``build/align/layout``, which the head builds only with the constraints of
+releases 2.0 to 2.2.
+
 Not run for these releases: a crosstalk analysis, any check of the SRAMs beyond their fakeram views,
-the own checks' failure tests of release 2.0 (the same checks are seen failing on releases 1.4, 2.1
-and 2.2), and the comparison of their abstracts with those of the withdrawn releases (the frozen
-check holds their ports, pins, pin order and, for releases 2.0 and 2.2, outline against release
-1.2's floorplan).
+and the own checks' failure tests of release 2.0 (the same checks are seen failing on releases 2.1
+and 2.2).
 
 Withdrawn releases
 ------------------

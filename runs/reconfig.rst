@@ -249,22 +249,28 @@ Release runs
   every own check fail on its damaged input.
 * **Clean clone of 4c39751** (empty build folder, empty HOME): ``make signoff
   SIGNOFF_OPTIONS=--release THREADS=8`` started at 05:42.
+* **Hand-off, in the working build:** ``make handoff`` (release 2.2), ``make handoff RELEASE=2.0``
+  and ``RELEASE=2.1`` built and read back all eleven views of each, and ``make handoff-fails`` failed
+  as it should on release 2.2's damaged views. The integration notes' model table takes the scan_en
+  and rst_core_n arcs from release 2.2's shift-mode views.
+* **Abstracts against release 1.5's:** release 1.5 was rebuilt in a clone of commit bc6a0d5 to its
+  recorded final DEF (ae746aa0...), with its views. ``scripts/compare_abstracts.py`` found the
+  abstracts of releases 2.0 and 2.2 equal to release 1.5's (170.262 x 204.314 um, 477 pins with the
+  M9 stripes, the same names, layers and shapes), and release 2.1's in agreement in pin names, edges,
+  layers and order at its own size (``--order-only --size 156.762x188.114``), as ``make
+  memories-abstract-compare`` and ``compact-abstract-compare`` do on a build that holds release 1.5.
 * **CI** (``.ci/run`` on a fresh clone with an empty HOME) passed at 20527fc in 1,003 s, beside a
   whole sign-off run. The later commits change only records and documents.
 
 Not run or not checked
 ----------------------
 
-* The abstracts of releases 2.0 to 2.2 were not compared with those of the withdrawn releases, whose
-  layouts are built only at commit bc6a0d5. The frozen check of each sign-off run holds their ports,
-  pins, pin order and (2.0, 2.2) outline against release 1.2's floorplan.
 * The own checks' failure tests of release 2.0 were not run; the same checks are seen failing in
   ``make compact-own-checks-fail`` and ``make memories-own-checks-fail``.
 * The reset-length bench passes with a core reset of 4 cycles at 1.0 ns as well, so it shows the
   minimum lengths sufficient, not necessary, and its failure test fails on the short fabric reset
   alone. Until this change the failure test's own core length came after the default one and was
   never applied.
-* The hand-off views of release 2.2 were built in the working build (``make handoff``, all eleven
-  read back), and the integration notes' model table takes the scan_en and rst_core_n arcs from
-  them. Those of releases 2.0 and 2.1 were not built, and ``make handoff-fails`` was not run.
+* ``make handoff-fails`` ran for release 2.2 alone, and the abstracts' own failure tests were not run
+  again.
 * No crosstalk analysis was run, and no check of the SRAMs goes beyond their fakeram views.

@@ -112,9 +112,6 @@ Releases 2.0, 2.1 and 2.2 are signed off, and no item is pending. Each item belo
   `tools/` (R17-15), and the own clock-path slew check reads SS and FF only (R17-17).
 - The hand-off timing models leave out the bounds and false hold paths between the two clocks.
 - The lookup stream's pins are on the west edge, where the aligner abuts.
-- The abstracts of releases 2.0 to 2.2 were not compared with those of the withdrawn releases; the
-  sign-off's frozen check holds their ports, pins, pin order and (2.0, 2.2) outline against release
-  1.2's floorplan.
 
 ## Building and testing
 
