@@ -259,8 +259,8 @@ Release runs
   M9 stripes, the same names, layers and shapes), and release 2.1's in agreement in pin names, edges,
   layers and order at its own size (``--order-only --size 156.762x188.114``), as ``make
   memories-abstract-compare`` and ``compact-abstract-compare`` do on a build that holds release 1.5.
-* **CI** (``.ci/run`` on a fresh clone with an empty HOME) passed at 20527fc in 1,003 s, beside a
-  whole sign-off run. The later commits change only records and documents.
+* **CI** (``.ci/run`` on a fresh clone with an empty HOME) passed at 20527fc in 1,003 s and at
+  6a6cab1 in 1,187 s, each beside a whole sign-off run.
 
 Not run or not checked
 ----------------------

@@ -115,8 +115,8 @@ Releases 2.0, 2.1 and 2.2 are signed off, and no item is pending. Each item belo
 
 ## Building and testing
 
-CI runs `make ci` through `.ci/run` and took 1,003 s on a fresh clone at commit 20527fc, beside a whole
-sign-off run; the later commits change only records and documents. Its
+CI runs `make ci` through `.ci/run` and took 1,187 s on a fresh clone at commit 6a6cab1, beside a
+whole sign-off run (1,003 s at 20527fc). Its
 function groups are the sign-off command's lock, design, bench, mutant and coverage checks, and it
 runs:
 
