@@ -643,7 +643,10 @@ The working build's whole sign-off runs with ``--record`` gave SIGNOFF PASS (29 
 three at commit 4c39751, which records their figures and checksums, and every own check passed on
 all three layouts (``make grade-own-checks``, ``compact-own-checks``, ``memories-own-checks``).
 ``make compact-own-checks-fail`` and ``make memories-own-checks-fail`` saw every own check fail on its
-damaged input. The clean-clone build of commit 4c39751 is recorded in ``runs/reconfig.rst``. Their figures are in the project overview's results table and in
+damaged input. A clean clone of commit 4c39751 with an empty build folder and an empty HOME ran
+``make signoff SIGNOFF_OPTIONS=--release`` from 05:42 to 07:26. It rebuilt the three layouts to the
+recorded checksums, gave SIGNOFF PASS at the release bars for each (30 passed, record 22 of 22), and
+every own check passed. Their figures are in the project overview's results table and in
 ``runs/reconfig.rst``.
 
 Their targets:

@@ -405,8 +405,8 @@ are in the files named in the last column.
      - 0
      - 10,398 um2 of cells, 60.17 %; 68.43 mW; IR 2.33 %; insertion 329.3 ps
      - reconfig.rst
-   * - releases 2.0 to 2.2, clean clone of 4c39751 with --release
-     - started at 05:42
+   * - releases 2.0 to 2.2, clean clone of 4c39751 with --release, 05:42 to 07:26
+     - GDS, three whole sign-offs: SIGNOFF PASS, 30 passed, record 22 of 22 each; every own check passed
      - as above
      - 0
      - as above

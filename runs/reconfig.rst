@@ -248,7 +248,11 @@ Release runs
   ``memories-own-checks`` pass; ``make compact-own-checks-fail`` and ``memories-own-checks-fail`` see
   every own check fail on its damaged input.
 * **Clean clone of 4c39751** (empty build folder, empty HOME): ``make signoff
-  SIGNOFF_OPTIONS=--release THREADS=8`` started at 05:42.
+  SIGNOFF_OPTIONS=--release THREADS=8`` ran from 05:42 to 07:26 without a stop. It built release 1.2's
+  floorplan and the three layouts from synthesis, and all six final netlists and DEFs equal the
+  recorded checksums. kde_engine_align, kde_engine_compact and kde_engine_memories each gave SIGNOFF
+  PASS at the release bars, 30 passed, record 22 of 22. Every own check passed on the three
+  layouts.
 * **Hand-off, in the working build:** ``make handoff`` (release 2.2), ``make handoff RELEASE=2.0``
   and ``RELEASE=2.1`` built and read back all eleven views of each, and ``make handoff-fails`` failed
   as it should on release 2.2's damaged views. The integration notes' model table takes the scan_en

@@ -39,8 +39,10 @@ The figures come from the release layouts, built from synthesis in the working b
 the whole sign-off run of each configuration with `--record` (`signoff/kde_engine_align.toml` for
 release 2.0, `signoff/kde_engine_compact.toml` for 2.1, `signoff/kde_engine_memories.toml` for 2.2)
 and by the own checks (`make grade-own-checks`, `make compact-own-checks`, `make
-memories-own-checks`), at commit 4c39751. The clean-clone build of that commit with `--release`
-is recorded in `runs/reconfig.rst`.
+memories-own-checks`), at commit 4c39751. A clean clone of that commit, with an empty build folder
+and an empty HOME, ran `make signoff SIGNOFF_OPTIONS=--release` from 05:42 to 07:26: it rebuilt the
+three layouts to the recorded checksums and gave SIGNOFF PASS at the release bars for each (30
+passed, record 22 of 22), and every own check passed (`runs/reconfig.rst`).
 
 | target | limit | release 2.0 | release 2.1 | release 2.2 | check |
 | --- | --- | --- | --- | --- | --- |
